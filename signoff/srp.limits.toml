@@ -1,7 +1,7 @@
 # Simeulue-SRP sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 60000                  # ceiling: twice the 30,000 cells of trial synthesis at four ways
 
 [[corner]]
 name = "SS"                    # 0.63 V, 100 C: setup and hold
@@ -81,3 +81,9 @@ min = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: 3:2 at 48% starting utilization (die 40,423 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 40000
+max = 40800

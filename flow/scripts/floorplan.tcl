@@ -92,27 +92,18 @@ foreach inst [$block getInsts] {
 }
 
 # The die is exactly 3:2 and the core is inset by 40 sites, which is also a
-# whole number of M4 and M5 tracks. An even row count keeps the core width
-# on the site grid.
+# whole number of M4 and M5 tracks. The outline is fixed at RTL freeze:
+# 592 rows gave 48.14 % starting utilization with the netlist of run S3
+# (246.240 x 164.160 um), and later netlists keep that die. An even row
+# count keeps the core width on the site grid.
 set site        [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set row_height  [microns [$site getHeight]]
 set site_width  [microns [$site getWidth]]
 set core_inset  [expr {40 * $site_width}]
 set target_util 0.48
+set core_rows   592
 
-set best_rows  0
-set best_error 1.0
-for {set rows 2} {$rows <= 4000} {incr rows 2} {
-    set core_height [expr {$rows * $row_height}]
-    set core_width  [expr {1.5 * ($core_height + 2 * $core_inset) - 2 * $core_inset}]
-    set error       [expr {abs(($cell_area + $macro_area) / ($core_width * $core_height) - $target_util)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set best_rows  $rows
-    }
-}
-
-set core_height [expr {$best_rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height  [expr {$core_height + 2 * $core_inset}]
 set die_width   [expr {1.5 * $die_height}]
 set core_width  [expr {$die_width - 2 * $core_inset}]
@@ -132,7 +123,7 @@ odb::dbDoubleProperty_create $block floorplan_macro_area_um2 $macro_area
 puts "Floorplan"
 puts [format "  standard cells     %10.1f um2  %6d cells, scan flops included" $cell_area $cell_count]
 puts [format "  macros             %10.1f um2  %6d macros" $macro_area [llength $macros]]
-puts [format "  rows               %10d      of %.3f um" $best_rows $row_height]
+puts [format "  rows               %10d      of %.3f um" $core_rows $row_height]
 puts [format "  die                %10.3f x %.3f um" $die_width $die_height]
 puts [format "  core               %10.3f x %.3f um, inset %.3f um" $core_width $core_height $core_inset]
 puts [format "  utilization        %10.2f %%  target %.0f %%" [expr {100 * $core_util}] [expr {100 * $target_util}]]

@@ -152,21 +152,16 @@ proc stack_template {net bottom_layer} {
 }
 
 # ------------------------------------------------------------------------------
-# Fine M6 over the macros
+# M6 over the context-state macros
 # ------------------------------------------------------------------------------
 
-# The macro grids keep every core strap off M6 above a macro, so the fine
-# M6 straps are drawn here. Each is centred on an M4 supply stripe of its
-# own net, where it covers the M6 pads of the stacks that pdngen put on
-# that stripe under every M7 strap of the net, and so needs no via of its
-# own. The stripes of the other net lie 0.384 um from its centre and keep
-# their stacks clear of it.
-# The straps stop 0.1 um short of the macro edges, because macros abut and
-# their stripes need not line up across the join.
+# The macro grids keep every core strap off M6 above a macro, so the M6
+# straps of a macro are drawn here. Each is centred on an M4 supply stripe
+# of its own net, where it covers the M6 pads of the stacks that pdngen put
+# on that stripe under every M7 strap of the net, and so needs no via of its
+# own. The straps stop 0.1 um short of the macro edges.
 set tech     [ord::get_db_tech]
 set m6_layer [$tech findLayer M6]
-set pitch    [expr {round($fine_pitch * $dbu)}]
-set half     [expr {round(0.544 * $dbu / 2)}]
 set inset    [expr {round(0.1 * $dbu)}]
 set drawn    0
 set extra    0
@@ -183,9 +178,15 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# Only the context-state macros (under 10 um tall) get M6 straps of their
+# own, a 0.288 um strap on every stripe, because the whole 8 mW of each
+# enters through a few stripes. The large macros are fed from the fine M7
+# straps alone: M6 is the only horizontal layer over the way row, and
+# 0.544 um straps on every third stripe there left the buses so few tracks
+# that global routing sent them round the row (timing correlation record).
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} { continue }
+  if {![$master isBlock] || [$master getHeight] >= 10 * $dbu} { continue }
   set box    [$inst getBBox]
   set flip_y [expr {[$inst getOrient] in {MX R180}}]
 
@@ -199,18 +200,10 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # VDD on every third VDD stripe, VSS half a pitch away on a VSS stripe.
-  # A macro under 10 um tall (the context state) gets a 0.288 um strap on
-  # every stripe instead, because its whole 8 mW enters through a few
-  # stripes. In the early estimate this took 3 to 5 mV off each rail there.
-  set first [lindex [lsort -integer [dict get $stripes VDD]] 0]
-  set small [expr {[$master getHeight] < 10 * $dbu}]
-  set strap [expr {$small ? round(0.288 * $dbu / 2) : $half}]
+  set strap [expr {round(0.288 * $dbu / 2)}]
   foreach net_name {VDD VSS} {
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
-    set phase [expr {$net_name eq "VDD" ? 0 : $pitch / 2}]
     foreach y [dict get $stripes $net_name] {
-      if {!$small && ($y - $first - $phase) % $pitch != 0} { continue }
       odb::dbSBox_create $swire $m6_layer [expr {[$box xMin] + $inset}] [expr {$y - $strap}] \
         [expr {[$box xMax] - $inset}] [expr {$y + $strap}] STRIPE
       incr drawn
@@ -233,7 +226,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "Fine M6 over the macros: $drawn straps, $extra more stacks under them"
+puts "M6 over the context-state macros: $drawn straps, $extra more stacks under them"
 
 # ------------------------------------------------------------------------------
 # Stacks under M6 straps

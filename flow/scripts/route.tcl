@@ -40,11 +40,49 @@ global_route \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+set grt_setup_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+set grt_hold_before  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
 
-# Timing repair ends with the clock tree stage. Repair on global-route
-# parasitics, with the routes re-planned for each change, made no progress
-# in 15 minutes at its first iteration (routing run R1), and it is left to
-# an ECO on the routed database.
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+# The placement estimate sees a Steiner tree and no detour, so the wires
+# that global routing sends round congestion are timed here first. Each
+# round of repair is legalized and its changed nets routed again before
+# the next round reads the parasitics.
+# A long-wire buffer can land over a macro, up to about 40 um from the
+# nearest row, so legalization may move a cell that far.
+proc route_changed_nets {} {
+    global_route -start_incremental
+    detailed_placement -max_displacement {50 40}
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+route_changed_nets
+
+# Routed hold came out about 10 ps worse than on global-route parasitics
+# (routing run R7), and the margins cover that.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+route_changed_nets
+
+set grt_setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+set grt_hold  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/6_global_route_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $report_dir/6_global_route_hold.rpt
+puts "Global route"
+puts [format "  setup WNS at SS    %8.1f ps before repair, %8.1f ps after" $grt_setup_before $grt_setup]
+puts [format "  hold WNS at FF     %8.1f ps before repair, %8.1f ps after" $grt_hold_before $grt_hold]
+write_db $build_dir/6_global_route.odb
+
+# Detailed routing takes about an hour, and what it saves on setup does not
+# make up a miss of more than about 20 ps here.
+if {$grt_setup < -20.0 || $grt_hold < -20.0} {
+    error [format "route.tcl: global-route timing (setup %.1f ps, hold %.1f ps) is not near closure" $grt_setup $grt_hold]
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route

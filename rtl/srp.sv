@@ -545,8 +545,14 @@ module srp
   // Output queues
   // ------------------------------------------------------------------------------
 
+  // Bit 3 of the result code and the reserved bits of the result are
+  // constants, so the queue holds the 242 bits around them.
+  logic [241:0] rw_queue_data;
+
+  assign rw_data = {rw_queue_data[241:210], 13'd0, rw_queue_data[209:163], 1'b0, rw_queue_data[162:0]};
+
   srp_output_queue #(
-    .WIDTH (256)
+    .WIDTH (242)
   ) u_rw_queue (
     .region_clk (output_clk),
     .rst_n      (core_rst_n),
@@ -555,10 +561,10 @@ module srp
     .active     (rw_active),
     .write_possible (decide_valid),
     .write      (rw_write),
-    .write_data (rw_word),
+    .write_data ({rw_word[255:224], rw_word[210:164], rw_word[162:0]}),
     .out_valid  (rw_valid),
     .out_ready  (rw_ready),
-    .out_data   (rw_data),
+    .out_data   (rw_queue_data),
     .count      (rw_count)
   );
 

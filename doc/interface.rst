@@ -402,7 +402,8 @@ The following table gives the result codes.
      - Stale descriptor
      - The descriptor failed its check
 
-Codes 3 and 6 to 15 are not produced.
+Codes 3 and 6 to 15 are not produced. Bit 3 of the field (``rw_data[163]``)
+is therefore always 0.
 
 6.5 Contexts
 ------------

@@ -137,6 +137,13 @@ names  = ["rc_data[46]", "rc_data[47]", "rc_data[48]", "rc_data[49]", "rc_data[5
 reason = "bits 62 to 46 of the recirculation request are reserved as 0 and bit 63, the beat type of the descriptor, is 1"
 
 [[allow]]
+what   = "constant_output"
+names  = ["rw_data[163]", "rw_data[211]", "rw_data[212]", "rw_data[213]", "rw_data[214]", "rw_data[215]",
+          "rw_data[216]", "rw_data[217]", "rw_data[218]", "rw_data[219]", "rw_data[220]", "rw_data[221]",
+          "rw_data[222]", "rw_data[223]"]
+reason = "bits 223 to 211 of the result are reserved as 0, and no result code reaches 8, so bit 3 of the code field (bit 163) is 0"
+
+[[allow]]
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words and the slave ignores address bits 1 and 0"

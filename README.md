@@ -23,9 +23,14 @@ run, S3, on the design of commit b4d4bc9, which ends with SIGNOFF FAIL as well. 
 in `signoff/pending` with its figure. The main misses are timing after routing (setup -521.9 ps at SS on a
 long routed wire of the parser stream, hold -98.4 ps, no repair after routing yet), port-register skew
 (73 ps against 47 ps), static drop at the context-state SRAM (25.3 mV on VDD, 31.7 mV on VSS against
-21 mV), and routing markers at the pin edges of the context-segment SRAMs. Commit 34deb04 is the RTL
-freeze candidate: its RTL changes were called for by the clock tree and first full-pass reports
-(`runs/clock-tree.rst`, `runs/first-full-pass.rst`).
+21 mV), and routing markers at the pin edges of the context-segment SRAMs. Commit 3144274 is the RTL
+freeze candidate. Its RTL changes were called for by the clock tree and first full-pass reports
+(`runs/clock-tree.rst`, `runs/first-full-pass.rst`), up to the earlier candidate 34deb04, and by the
+`rtl` report of sign-off run S3. That report found 13 result bits differing from the RTL, because
+synthesis had merged the queue registers of the reserved bits and bit 3 of the result code, which are
+always 0. Commit 3144274 therefore drives these bits as constants at the `rw_data` port. The `rtl` and
+`structure` checks pass on a placed and scan-stitched database of that commit, and have not yet been
+run on a routed one.
 
 ## Targets
 

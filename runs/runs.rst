@@ -318,3 +318,36 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,009.0
      - 48.14 (floorplan)
      - README
+   * - G1, global route
+     - 34deb04
+     - global route of C7, repair stopped in incremental routing
+     - -566.0 (global route)
+     - -120,202
+     - -96.2 (global route)
+     - 44
+     - -
+     - -
+     - -
+     - Timing correlation and global route
+   * - G2, global route
+     - 34deb04
+     - global route of C7 without M6 straps over the large macros
+     - -92.7 (global route)
+     - -22,833
+     - -33.5 (global route)
+     - 0
+     - -
+     - -
+     - -
+     - Timing correlation and global route
+   * - G3, global route
+     - 34deb04
+     - G2 with repair on global-route parasitics
+     - +10.0 (global route)
+     - 0
+     - HOLD_G3
+     - 0
+     - -
+     - -
+     - -
+     - Timing correlation and global route

@@ -11,6 +11,28 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # ------------------------------------------------------------------------------
+# Supplies and output
+# ------------------------------------------------------------------------------
+
+# The routing stage placed the fill. The routed database came from DEF and
+# has no global connection rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+    error "eco.tcl: some nets are not routed"
+}
+
+# Both are written ahead of extraction, which orders every wire again and
+# drops the router's patches. Without them sign-off's router check finds
+# minimum-area markers, and the reordered wires end in short segments that
+# the GDS stream shortens.
+write_db $build_dir/6_eco.odb
+write_def $build_dir/6_eco.def
+
+# ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
@@ -38,23 +60,6 @@ set hold_before  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]
 # reported 2.5 million violations at its first iteration even with no cell
 # changed (routing run R6). The stage therefore passes the routed database
 # on with its extracted timing, and the misses stand in the sign-off report.
-
-# ------------------------------------------------------------------------------
-# Supplies and output
-# ------------------------------------------------------------------------------
-
-# The routing stage placed the fill. The routed database came from DEF and
-# has no global connection rules.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-
-if {![design_is_routed]} {
-    error "eco.tcl: some nets are not routed"
-}
-write_db $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
 
 # ------------------------------------------------------------------------------
 # Reports

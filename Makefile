@@ -280,6 +280,8 @@ signoff: gds views
 	own floorplan   $(MAKE) --no-print-directory check-floorplan; \
 	own gds_layers  $(PYTHON_EXE) tests/check_gds_layers.py $(SRP)/7_final.gds; \
 	own gds_bad     env RESULTS_DIR=$(abspath $(SRP)) tests/cases/gds_planted_layer.sh; \
+	own round_trip  env RESULTS_DIR=$(abspath $(SRP)) $(PYTHON_EXE) tests/check_round_trip.py; \
+	own trip_bad    env RESULTS_DIR=$(abspath $(SRP)) PYTHON_EXE=$(PYTHON_EXE) tests/cases/round_trip_planted.sh; \
 	own setup       $(MAKE) --no-print-directory check-setup; \
 	own slvt        env ODB=$(SRP)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
 	own gating      env ODB=$(SRP)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \

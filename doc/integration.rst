@@ -165,3 +165,53 @@ detailed router stops on such a stack, so the block's routing stage reads a
 run-time copy without Pad; no wire of the block is on Pad. The final stage
 reads the routed design back as DEF with the derived technology, so the
 final database and its views carry the platform's layers, Pad included.
+
+5 Routing-stage technology
+==========================
+
+With M8, M9 and V9 gone, the kit's Pad layer is the next layer above M7, and
+no cut layer lies between them. In the router's published source, track
+assignment takes, for a route guide on a layer with right-way-only routing
+such as M7, the default via of the next layer up, which it expects to be a
+cut layer. Above M7 that layer is Pad, which has no via, and the installed
+router stops with a segmentation fault as soon as one guide lies on M7. A guide below M7 never
+reaches that code, so a design that stays off M7 routes cleanly on the
+derived platform. The following table gives the smallest case that shows
+the fault (run D4 of the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Input
+     - The kit's own small test design ``gcd`` after its clock tree, built
+       by OpenROAD-flow-scripts on the derived platform, then globally
+       routed on M2 to M7 with M2 to M5 derated by 0.65, which puts three
+       guides on M7
+   * - Message
+     - ``Signal 11 received`` after ``[INFO DRT-0181] Start track
+       assignment.``
+   * - Stack frame
+     - ``drt::FlexTAWorker::assignIroute_availTracks(drt::taPin*, int&,
+       int&, int&)``, called from ``FlexTAWorker::assignIroute``
+   * - Without the fault
+     - The same design at the stock derating (no guide on M7), and the same
+       derating with Pad left out of the technology (eight guides on M7), pass
+       track assignment
+
+The block's routing stage therefore routes on a run-time copy of the
+technology without Pad (``route_tech.lef`` in the results folder). It writes
+the clock-tree database as DEF without Pad's tracks and reads it with that
+copy. A non-default rule that names Pad would also stop the DEF reader, and
+the block's clock tree uses none. The ECO stage writes its database and DEF
+before extraction, which reorders every wire and drops the router's patches,
+and the final stage reads that DEF with the platform's own technology, so
+the final database, the GDS and the views carry Pad as the platform does. No
+wire of the block is on Pad.
+
+The DEF round trip is held by a check of the project's own in ``make
+signoff``, which compares every wire segment, patch, via and block pin of
+each layer between the routed database, the final database and the GDS.
+The final database and GDS of run D2, made from the routed database of
+routing run R7, pass it with no shape lost.

@@ -318,3 +318,47 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,009.0
      - 48.14 (floorplan)
      - README
+   * - D1, round-trip check on S3
+     - 34deb04
+     - routed database of R7 against the final database and GDS of S3
+     - -
+     - -
+     - -
+     - -
+     - 61,085 patches lost, 344 shapes missing from the GDS
+     - -
+     - -
+     - DEF round trip
+   * - D2, ECO, final and GDS stages on R7
+     - 34deb04
+     - final, GDS; ECO stage writes ahead of extraction
+     - -524.4 (final stage, extracted)
+     - -145,651
+     - -114.3 (FF)
+     - -
+     - no shape lost
+     - -
+     - -
+     - DEF round trip
+   * - D3, sign-off routing, drc and lvs on D2
+     - 34deb04
+     - sign-off, three checks
+     - -
+     - -
+     - -
+     - -
+     - 188 sign-off router markers, 10,901 deck markers
+     - -
+     - -
+     - DEF round trip
+   * - D4, Pad crash on the kit's gcd
+     - -
+     - detailed route, stopped in track assignment
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF round trip

@@ -175,6 +175,17 @@ def compare_gds(final, dbu, gds, lyt):
                 miscounted.append(gds_name)
             label = "cuts" if layer.startswith("V") else "all"
             print(f"  {gds_name:<6} {label:<9} {database_count:>9} {gds_count:>9} {'':>8} {extra:>7}")
+
+    # A layer that the database leaves empty must be empty in the GDS too.
+    compared = {name for layer in by_layer for name in (layer, f"{layer}.PIN")}
+    for name in sorted(layers):
+        if name in compared or not re.fullmatch(r"[MV]\d+(\.PIN)?", name):
+            continue
+        region, gds_count = gds_region(name)
+        if gds_count:
+            extra_total += gds_count
+            print(f"  {name:<6} {'all':<9} {0:>9} {gds_count:>9} {'':>8} {gds_count:>7}")
+
     problems = []
     if missing_total:
         problems.append(f"{missing_total} shapes of the database missing from the GDS")

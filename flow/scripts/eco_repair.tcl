@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# eco_repair.tcl : timing repair on the routed database
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+set input 6_route.odb
+source [file join [file dirname [info script]] common.tcl]
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The parasitics come from the extraction of eco.tcl. This session reads
+# the routed database again, since extraction drops the router's patches.
+set spef $build_dir/6_eco_before.spef
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+
+proc slack_figures {} {
+    return [list \
+        [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}] \
+        [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]]
+}
+lassign [slack_figures] setup_before hold_before
+puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# ------------------------------------------------------------------------------
+# Connections before repair
+# ------------------------------------------------------------------------------
+
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} { continue }
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set before [net_pins $block]
+
+# Only the cells that repair adds or resizes may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 3 -repair_tns 100
+repair_timing -hold -hold_margin 3 -allow_setup_violations -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Every net whose pins, cells or places changed loses its wires and is
+# routed again; the others keep theirs.
+set after [net_pins $block]
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} { continue }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr changed
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental
+
+detailed_route \
+    -output_drc $report_dir/6_eco_drc.rpt \
+    -droute_end_iter 10 \
+    -or_seed 1 \
+    -verbose 1

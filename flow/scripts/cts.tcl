@@ -273,6 +273,102 @@ set register_target [mean_arrival [register_clock_pins clk] SS]
 puts [format "Mean register arrival of clk at SS: %.1f ps" $register_target]
 
 # ------------------------------------------------------------------------------
+# Late gated branches
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the gated branches with chains of delay buffers
+# (delaybuf_*), and some chains overshoot. In clock tree run C8 the
+# registers behind the host counter, context list and register file gates
+# came 40 to 65 ps after the mean register arrival, and sign-off holds the
+# port registers among them within 47 ps of that mean. Each chain whose
+# latest register is later than the mean by more than branch_late loses
+# buffers from its end until it is not, as long as its earliest register
+# stays within branch_late of the mean on the early side.
+set branch_late 25.0
+
+# Register clock pins at the end of the clock network below a net
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set current [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$current getId]]} { continue }
+        dict set seen [$current getId] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} { continue }
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend sinks [iterm_pin $iterm]
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc single_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Chains of delay buffers, each from its first buffer to its last
+set chains {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} { continue }
+    set input_driver [single_driver [[$inst findITerm A] getNet]]
+    if {$input_driver ne "NULL" && [string match delaybuf_* [$input_driver getName]]} { continue }
+    set chain [list $inst]
+    while {1} {
+        set output_net [[[lindex $chain end] findITerm Y] getNet]
+        set loads [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} { break }
+        lappend chain [lindex $loads 0]
+    }
+    lappend chains $chain
+}
+
+set clk_register_pins [dict create]
+foreach pin [register_clock_pins clk] { dict set clk_register_pins [get_full_name $pin] 1 }
+set branch_removed 0
+foreach chain $chains {
+    set sinks {}
+    foreach pin [clock_sinks [[[lindex $chain end] findITerm Y] getNet]] {
+        if {[dict exists $clk_register_pins [get_full_name $pin]]} { lappend sinks $pin }
+    }
+    if {[llength $sinks] == 0} { continue }
+    set arrivals [lmap pin $sinks { rise_arrival $pin SS }]
+    set late  [expr {[tcl::mathfunc::max {*}$arrivals] - $register_target}]
+    set early [expr {[tcl::mathfunc::min {*}$arrivals] - $register_target}]
+    while {$late > $branch_late && [llength $chain] > 0} {
+        set buffer [lindex $chain end]
+        set step [expr {[rise_arrival [iterm_pin [$buffer findITerm Y]] SS] - [rise_arrival [iterm_pin [$buffer findITerm A]] SS]}]
+        if {$early - $step < -$branch_late} { break }
+        set input_net  [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm Y] getNet]
+        set loads [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        odb::dbInst_destroy $buffer
+        foreach iterm $loads { $iterm connect $input_net }
+        odb::dbNet_destroy $output_net
+        set chain [lrange $chain 0 end-1]
+        set late  [expr {$late - $step}]
+        set early [expr {$early - $step}]
+        incr branch_removed
+    }
+}
+estimate_parasitics -placement
+set register_target [mean_arrival [register_clock_pins clk] SS]
+puts [format "Late gated branches: %d delay buffers removed, mean register arrival of clk at SS now %.1f ps" $branch_removed $register_target]
+
+# ------------------------------------------------------------------------------
 # Macro branch ahead of the register mean
 # ------------------------------------------------------------------------------
 

@@ -172,7 +172,7 @@ SCAN_FILES  := $(SRP)/4_place.odb flow/scripts/scan_stitch.tcl $(STAGE_FILES)
 CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/port_registers.tcl $(STAGE_FILES)
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
-ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl $(STAGE_FILES)
+ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl $(STAGE_FILES)
 
 $(STAMPS)/scan.key: $(SCAN_FILES) FORCE
 	$(call update_key,$(SCAN_FILES))
@@ -212,6 +212,7 @@ $(SRP)/6_route.odb: $(STAMPS)/route.key
 $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
 
 check-scan: $(SRP)/4_1_scan.odb
 	tests/scan/run.sh $(SRP) $(BUILD)/scan

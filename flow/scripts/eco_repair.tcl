@@ -26,6 +26,12 @@ proc slack_figures {} {
 lassign [slack_figures] setup_before hold_before
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# A database that meets timing is passed on as eco.tcl wrote it.
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+    puts "ECO: no timing miss, nothing repaired"
+    exit
+}
+
 # ------------------------------------------------------------------------------
 # Connections before repair
 # ------------------------------------------------------------------------------
@@ -89,3 +95,36 @@ detailed_route \
     -droute_end_iter 10 \
     -or_seed 1 \
     -verbose 1
+
+set drc_count 0
+if {[file isfile $report_dir/6_eco_drc.rpt]} {
+    set channel [open $report_dir/6_eco_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} { incr drc_count }
+    }
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Fill, supplies and output
+# ------------------------------------------------------------------------------
+
+set fillers {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco_repair.tcl: some nets are not routed"
+}
+
+# Written ahead of any extraction, which drops the router's patches
+write_db $build_dir/6_eco.odb
+write_def $build_dir/6_eco.def
+puts "ECO: $changed nets routed again, $drc_count router violations left"

@@ -27,7 +27,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF  := signoff
 
 .PHONY: all setup check-setup synth floorplan pdn place early check-floorplan ci \
-        scan check-scan cts route eco final gds views signoff FORCE
+        scan check-scan cts route eco final gds views views-update handoff check-views \
+        signoff FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -229,7 +230,8 @@ views: $(SRP)/views/srp.lef
 
 FINAL_FILES := $(SRP)/6_eco.odb flow/scripts/final.tcl $(STAGE_FILES)
 GDS_FILES   := $(SRP)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(STAMPS)/setup.key
-VIEW_FILES  := $(SRP)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl $(STAGE_FILES)
+VIEW_FILES  := $(SRP)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl \
+               flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(STAGE_FILES)
 
 $(STAMPS)/final.key: $(FINAL_FILES) FORCE
 	$(call update_key,$(FINAL_FILES))
@@ -248,8 +250,53 @@ $(SRP)/7_final.gds: $(STAMPS)/gds.key
 	RESULTS_DIR=$(abspath $(SRP)) $(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(LOGS)/7_final_gds.log
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SRP)/7_final.gds $(SRP)/reports/7_final.png
 
+# The abstract, a Liberty model for each corner and the constraints of each
+# mode as applied, in build/srp/views
 $(SRP)/views/srp.lef: $(STAMPS)/views.key
 	RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/8_views.log
+
+# The abstract and the Liberty models are committed under views/, which the
+# sign-off compares with the ones just built. After a full run they are
+# copied there again and committed.
+VIEWS_COMMITTED := srp.lef srp_SS.lib srp_TT.lib srp_FF.lib
+
+views-update: $(SRP)/views/srp.lef
+	mkdir -p views
+	cp $(addprefix $(SRP)/views/,$(VIEWS_COMMITTED)) views/
+
+# ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+
+# GDS, abstract, Liberty and SPEF for each corner, netlists, the
+# constraints of each mode and the scan chains, with their checksums. The
+# kit has one extraction rule set, so the three SPEF files are the same
+# extraction.
+HANDOFF := $(SRP)/handoff
+
+handoff: $(HANDOFF)/SHA256SUMS
+
+$(HANDOFF)/SHA256SUMS: $(SRP)/views/srp.lef $(SRP)/7_final.gds $(SRP)/4_1_scan_chains.tsv \
+                       flow/scripts/handoff_check.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(SRP)/7_final.gds $(HANDOFF)/srp.gds
+	$(PYTHON_EXE) tests/check_gds_layers.py $(HANDOFF)/srp.gds 2>&1 | tee $(LOGS)/9_handoff.log
+	cp $(addprefix $(SRP)/views/,$(VIEWS_COMMITTED) srp_func.sdc srp_shift.sdc) $(HANDOFF)/
+	cp $(SRP)/7_final.v $(HANDOFF)/srp.v
+	cp $(SRP)/7_final_pg.v $(HANDOFF)/srp_pg.v
+	for corner in SS TT FF; do cp $(SRP)/7_final.spef $(HANDOFF)/srp_$$corner.spef; done
+	cp $(SRP)/4_1_scan_chains.tsv $(HANDOFF)/srp_scan_chains.tsv
+	for mode in func shift; do \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_check.tcl || exit 1; \
+	done 2>&1 | tee -a $(LOGS)/9_handoff.log
+	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+# The models against flat timing of the routed netlist at SS and FF, and
+# the same check on a model with one slowed arc
+check-views: $(SRP)/views/srp.lef
+	THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/views_check
+	THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/views_planted
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -262,7 +309,7 @@ $(SRP)/views/srp.lef: $(STAMPS)/views.key
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
 OWN := $(BUILD)/signoff/own.txt
 
-signoff: gds views
+signoff: handoff
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(OWN)
 	@own() { \
@@ -290,6 +337,8 @@ signoff: gds views
 	own util_bad    env ODB=$(SRP)/7_final.odb TARGETS_WORK=$(BUILD)/signoff/targets tests/cases/targets_utilization_planted.sh; \
 	own idle_bad    env ODB=$(SRP)/7_final.odb TARGETS_WORK=$(BUILD)/signoff/targets THREADS=$(THREADS) tests/cases/targets_idle_power_planted.sh; \
 	own clocks      env CLOCK_REPORT_INPUT=7_final.odb $(STAGE) flow/scripts/clock_report.tcl; \
+	own views       env THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/signoff/views; \
+	own views_bad   env THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/signoff/views_planted; \
 	cat $(OWN); \
 	! grep -q FAIL $(OWN)
 

@@ -55,6 +55,20 @@ name  = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract and the timing models are committed under views/ and must
+# equal the ones that make views has just built from the routed database.
+[[rebuilt]]
+committed = "views/srp.lef"
+built     = "build/srp/views/srp.lef"
+
+[[rebuilt]]
+committed = "views/srp_*.lib"
+built     = "build/srp/views/srp_*.lib"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -10,8 +10,11 @@ M7, with M8 and M9 removed) at 943 ps (1.06 GHz), with 12 SRAM macros.
 ![Routed layout of run S3, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
-`doc/plan.rst`, the chip's obligations in `doc/integration.rst` and the review findings in
-`doc/design_review.rst`. Run records are in `runs/`, with the run table in `runs/runs.rst`.
+`doc/plan.rst`, the integration notes with the hand-off set and the chip's obligations in
+`doc/integration.rst`, the release notes in `doc/release_notes.rst` and the review findings in
+`doc/design_review.rst`. Run records are in `runs/`, with the run table in `runs/runs.rst`. The abstract
+and the timing models of run S3 are committed under `views/`; they are rebuilt from each full run and
+must be copied there again (`make views-update`) and committed after the next one.
 
 ## Status
 
@@ -104,7 +107,10 @@ under it.
 | `make route` | global and detailed routing on M2 to M7 with fill (`6_route.odb`) |
 | `make final` | final database, DEF, netlists, SDC and SPEF (`7_final.*`) |
 | `make gds` | GDS streamed with the platform's layer map (`7_final.gds`) |
-| `make views` | abstract LEF and Liberty timing models in `build/srp/views` |
+| `make views` | abstract LEF, a Liberty timing model for each corner and the constraints of each mode in `build/srp/views` |
+| `make handoff` | the hand-off set in `build/srp/handoff`: GDS, abstract, timing models, netlists, SPEF for each corner, constraints of each mode and scan chains, with checksums |
+| `make check-views` | the timing models against flat timing of the routed netlist at the ports, at SS and FF, and the same check on a planted model |
+| `make views-update` | copies the rebuilt abstract and timing models into `views/`, to be committed after each full run |
 | `make signoff` | every stage from a clean checkout, `signoff run signoff/srp.toml` in full, and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
 

@@ -7,20 +7,127 @@ Simeulue-SRP integration notes
 
 Simeulue-SRP (top module ``srp``) is the SRv6 segment-list processor of one
 ingress pipeline, and the chip places one instance in each of its eight
-pipelines. It is a hard block on the seven-metal ASAP7 stack (M1 to M7), with
-its ports, registers and behaviour given in the Simeulue-SRP interface
-specification and its structure in the Simeulue-SRP design plan. The parser
-stream enters on the west edge, the rewrite result and the recirculation
-request leave on the east edge, the AXI4-Lite slave sits on the east half of
-the south edge, and clocks, resets and scan are on the north edge. The block
-uses M1 to M7 over its whole area, with the power grid on M6 and M7, so the
-chip routes no wire across it.
+pipelines. It is a hard block of 246.24 by 164.16 µm on the seven-metal
+ASAP7 stack (M1 to M7), with its ports, registers and behaviour given in the
+Simeulue-SRP interface specification and its structure in the Simeulue-SRP
+design plan. The block uses M1 to M7 over its whole area, with the power
+grid on M6 and M7, so the chip routes no wire across it.
 
-2 Obligations of the chip
-=========================
+The figures in these notes come from sign-off run S3 on the routed database
+of commit b4d4bc9 (RTL of commit 34deb04), and from the project's checks run
+on that database. The block is not signed off, and every figure will be
+refreshed by the next full run.
 
-The block is signed off on the assumptions below. The following table gives
-each obligation of the chip and the reason for it.
+2 Clocks
+========
+
+The block has two clock pins, both fed by the chip's clock generator.
+``axi_clk`` is ``clk`` divided by two, and every rising edge of ``axi_clk``
+falls on a rising edge of ``clk``. The two clocks are timed as one
+synchronous pair, and no crossing between them is asynchronous. The
+following table gives the clocks of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - ``clk``
+     - 943 ps
+     - 28 ps
+     - 8 ps
+   * - ``func``
+     - ``axi_clk``
+     - 1,886 ps
+     - 57 ps
+     - 8 ps
+   * - ``shift``
+     - ``clk``, ``axi_clk``
+     - 10 ns, from the tester clock
+     - 28 ps, 57 ps
+     - 8 ps
+
+The chip must deliver the rising edges of ``axi_clk`` to the block's pin
+within 25 ps of those of ``clk``, at every corner. The block's constraints
+add 25 ps of setup and hold uncertainty to every path between the two clocks
+for that offset and for no more.
+
+Inside the block the ``axi_clk`` tree is meant to reach its registers within
+25 ps of the ``clk`` tree, and the port budgets count from the mean clock
+arrival at the block's registers. The budgets therefore hold for chip
+registers on the port paths that are clocked at that mean arrival, and any
+other latency moves them by the difference. The following table gives
+the mean register arrivals of the routed block, midway between early and
+late, from the project's clock report (run S3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean (ps)
+     - ``axi_clk`` mean (ps)
+     - Difference (ps)
+     - Limit (ps)
+   * - SS
+     - 553.7
+     - 512.8
+     - -40.9
+     - 25
+   * - TT
+     - 413.6
+     - 384.2
+     - -29.4
+     - 25
+   * - FF
+     - 336.3
+     - 309.0
+     - -27.3
+     - 25
+
+The ``axi_clk`` tree misses its balance at every corner, which is an open
+item (section 11). The timing models give each tree's shortest and longest
+insertion delay, with the block's derates, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on the clock pins. The following table gives
+them for the rising edge (run S3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` shortest (ps)
+     - ``clk`` longest (ps)
+     - ``axi_clk`` shortest (ps)
+     - ``axi_clk`` longest (ps)
+   * - SS
+     - 403.4
+     - 611.1
+     - 451.9
+     - 534.2
+   * - TT
+     - 304.7
+     - 499.9
+     - 341.0
+     - 402.3
+   * - FF
+     - 249.3
+     - 439.2
+     - 276.0
+     - 325.0
+
+The models' range covers every clock pin that a tree reaches, with early and
+late derates, whereas the first table gives the mean over the registers
+alone, so the two tables differ.
+
+3 Resets and start-up
+=====================
+
+Each domain has its own synchronous, active-low reset, and a reset of one
+domain leaves the other running. The following table gives the chip's
+obligations for the resets and the start-up, with the reason for each.
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +135,6 @@ each obligation of the chip and the reason for it.
    * - Subject
      - Obligation
      - Reason
-   * - Clocks
-     - ``axi_clk`` is ``clk`` divided by two. Its rising edges reach the
-       block's pin within 25 ps of those of ``clk``, at every corner
-     - The two clocks are timed as one synchronous pair, and the block's
-       constraints cover only 25 ps between them. The timing model gives
-       both insertion delays for the balance
    * - Core reset
      - ``rst_n`` is synchronous to ``clk``, active low, and asserted for at
        least two ``clk`` cycles
@@ -67,101 +168,396 @@ each obligation of the chip and the reason for it.
        bits are 0
      - A packet whose beat count disagrees with its segment count gives an
        undefined result
-   * - Start-up
-     - Software fills every way (TABLE_CMD fill), then writes the entries in
-       use, before it sets CONTROL.ADMIT
-     - After power-up the ways hold words with arbitrary check bits
-   * - After a core reset
-     - Software restores KEY_BITS and sets CONTROL.ADMIT again
-     - A core reset keeps the tables but sets KEY_BITS to 64 and clears
-       CONTROL. ``in_ready`` stays 0 until ADMIT is set
-   * - Scan
-     - ``scan_en`` is 0 in functional mode. In shift mode it is 1 and both
-       clock pins run at 10 ns from the tester clock. The 16 chains are
-       reached through ``scan_in[15:0]`` and ``scan_out[15:0]``
-     - Each chain lies in one clock domain, and every clock gate opens
-       when ``scan_en`` is 1
-   * - Power
-     - VDD and VSS bumps on a 40 µm pitch, alternating, at the positions
-       used for the block's drop sign-off
-     - The block's 3% static drop is counted from those bumps. The drop of
-       the package and the chip's own grid up to the bumps comes on top and
-       must be budgeted by the chip
+   * - Scan enable
+     - ``scan_en`` is 0 from power-up on in functional use
+     - Every clock gate opens and every flop shifts while it is 1
 
-3 Views
-=======
+At power-up the clocks run first. Both resets are then asserted, in either
+order, for at least their shortest lengths, and released. No port accepts a
+transfer while the logic behind it is in reset: ``in_ready`` is 0, and the
+slave holds its ready signals low for core-domain addresses while ``rst_n``
+is asserted. Software then brings the block up in this order:
 
-The Makefile builds the hand-off views (``make views``) from the routed
-database. Each Liberty view is written in a session with only its own corner
-loaded and from constraints without driving cells, so that its arcs carry
-neither another corner's clock-to-output nor a port driver. The following
-table gives the views and their state.
+1. Fill every way with the table fill command, because after power-up the
+   ways hold words with arbitrary check bits.
+2. Write the way and behavior entries in use, and KEY_BITS where the key is
+   not 64 bits.
+3. Set CONTROL.ADMIT. ``in_ready`` stays 0 until then.
+
+A core reset keeps the tables but sets KEY_BITS to 64 and clears CONTROL, so
+after it software restores KEY_BITS and sets CONTROL.ADMIT again. The
+interface specification (section 9) gives the effect of each reset.
+
+4 Ports and budgets
+===================
+
+Each interface sits on one edge of the block, with its pins on the routing
+layers of that edge. Budgets are the chip's external delays, referred to the
+interface's clock and counted from the block's mean register arrival
+(section 2). Every input is budgeted with a BUFx2_ASAP7_75t_L driver and
+every output with a 4 fF load. The following table gives the interfaces.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Interface
+     - Ports
+     - Clock
+     - Edge
+     - Pin layers
+     - Budget
+   * - Parser stream
+     - ``in_valid``, ``in_last``, ``in_data[511:0]`` in, ``in_ready`` out
+     - ``clk``
+     - west
+     - M4, M6
+     - 380 ps
+   * - Rewrite result
+     - ``rw_valid``, ``rw_data[255:0]`` out, ``rw_ready`` in
+     - ``clk``
+     - east
+     - M4, M6
+     - 380 ps
+   * - Recirculation request
+     - ``rc_valid``, ``rc_data[63:0]`` out, ``rc_ready`` in
+     - ``clk``
+     - east
+     - M4, M6
+     - 470 ps
+   * - AXI4-Lite slave
+     - ``s_axi_*``, 16-bit address, 32-bit data
+     - ``axi_clk``
+     - south, east half
+     - M5
+     - 1,040 ps
+   * - Resets
+     - ``rst_n``, ``axi_rst_n``
+     - ``clk``, ``axi_clk``
+     - north
+     - M5
+     - 470 ps, 1,040 ps
+   * - Clocks
+     - ``clk``, ``axi_clk``
+     -
+     - north
+     - M5
+     -
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - north
+     - M5
+     - 470 ps in ``func``, 3,000 ps in ``shift``
+
+The functional interfaces keep their budgets in shift mode. The abstract
+holds 515 pins on the west edge, 324 on the east, 114 on the south and 37 on
+the north. VDD and VSS are pins on the M7 straps.
+
+5 Power
+=======
+
+The block is fed from package bumps on a 40 µm grid that starts 20 µm from
+the die's lower-left corner, six columns by four rows. A bump is VDD where
+its column and row numbers add up to an even number, and VSS elsewhere, so
+each rail has 12 bumps. Each bump feeds the M7 straps of its rail under a
+pad 20 µm wide, and those feed points (94 on VDD and 80 on VSS) are the
+supply sources of the block's drop sign-off.
+
+The block's static drop is held to 3% of the 0.7 V supply (21 mV) on each
+rail, counted from ideal bumps with 8 mW for every SRAM macro. In the chip
+hierarchy the drop of the package and of the chip's own grid up to the bumps
+adds to the block's, and the chip must budget it from its own share. In run
+S3 the block drops 25.3 mV on VDD and 31.7 mV on VSS at the context-state
+SRAM ``u_context.u_state_ram0``, which is an open item.
+
+The following table gives the power figures of run S3. All of them are
+estimates, because the SRAM models are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Sustained workload, whole block
+     - 150.7 mW
+     - Sign-off, with each SRAM at the specification's 8 mW
+   * - Sustained workload, standard cells at TT
+     - 17.8 mW, of which the clock trees 4.4 mW
+     - The project's power run of the bench's workload window
+   * - Idle with the tables loaded, standard cells at TT
+     - 1.55 mW (8.7% of the workload figure, limit 15%)
+     - The project's power run of the bench's idle window
+   * - SRAM macros, from their Liberty
+     - 35.9 mW busy, 35.8 mW idle
+     - The project's power run
+
+6 Scan
+======
+
+Every flop is a scan flop. There are 16 chains, each in one clock domain:
+15 in the ``clk`` domain with 6,796 flops (at most 454 in a chain) and one
+in the ``axi_clk`` domain with 246. ``scan_en`` = 1 selects shift mode, in
+which every clock gate is open and both clock pins run at 10 ns (100 MHz)
+from the tester clock. The kit's scan flop has only an inverted output, so
+the chains invert. The hand-off set carries the chain table
+(``srp_scan_chains.tsv``: chain, domain, length, first and last flop and
+wire length). The project's shift simulation passes through every chain on
+the final netlist (run S3).
+
+7 Hand-off set
+==============
+
+``make handoff`` builds the hand-off set from the final routed database of
+the sign-off run into ``build/srp/handoff``, with a SHA256SUMS file. The
+following table gives its files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
      - Contents
-     - State
-   * - GDS
-     - Routed layout of ``srp`` with the macros, no shape above M7
-     - Written by the first full pass (run S1); the project's layer check
-       finds no shape above M7. Not signed off
-   * - LEF abstract
-     - Size, pins with their layers and edges, obstructions on M1 to M7, on
-       the seven-layer technology
-     - Written by run S1; every port is a pin on M4 to M7. Not signed off
-   * - Liberty timing model
-     - One file for each corner (SS, TT and FF), with the insertion delays of
-       ``clk`` and ``axi_clk``
-     - Written by run S1, one session a corner; the block misses setup and
-       hold, so the arcs are not final
-   * - Netlist
-     - Final Verilog with scan flops, chains, clock tree and macros
-     - Written by run S1; the scan shift simulation passes on it
-   * - SPEF
-     - Extracted parasitics for each corner
-     - Written by run S1, one extraction for every corner (the kit has one
-       rule set)
-   * - SDC
-     - One file for each mode (``func`` and ``shift``), arranged by clock and
-       interface
-     - Read by every sign-off run; the final stage writes the functional
-       constraints as applied
-   * - Set-up script
-     - Derives the seven-layer platform from a clean install
-     - Not yet checked from a clean install
+     - Written by
+   * - ``srp.gds``
+     - Routed layout with the SRAM macros. The project's layer check finds
+       no shape above M7
+     - ``flow/scripts/gds.py``
+   * - ``srp.lef``
+     - Abstract on the seven-layer technology: size, pins on their edges and
+       layers, obstructions on M1 to M7 over the whole block
+     - ``flow/scripts/views.tcl``
+   * - ``srp_SS.lib``, ``srp_TT.lib``, ``srp_FF.lib``
+     - Timing model of each corner, from the functional constraints
+       (section 8)
+     - ``flow/scripts/timing_model.tcl``
+   * - ``srp.v``, ``srp_pg.v``
+     - Final netlist, without and with supplies
+     - ``flow/scripts/final.tcl``
+   * - ``srp_SS.spef``, ``srp_TT.spef``, ``srp_FF.spef``
+     - Extracted parasitics of each corner. The kit has one extraction rule
+       set, so the three files hold the same extraction
+     - ``flow/scripts/final.tcl``
+   * - ``srp_func.sdc``, ``srp_shift.sdc``
+     - Constraints of each mode as applied to the routed block
+     - ``flow/scripts/mode_constraints.tcl``
+   * - ``srp_scan_chains.tsv``
+     - Scan chains
+     - ``flow/scripts/scan_stitch.tcl``
 
-4 Rebuilding the seven-layer set-up
-===================================
+The constraints of each mode stand alone. The project's constraints
+(``constraints/srp_func.sdc`` and ``constraints/srp_shift.sdc``) refer each
+budget to the mean clock arrival through a script of the sign-off tool,
+and the hand-off files have that reference resolved to a ``-reference_pin``
+on one register's clock pin. They name only ports, clocks, library cells and
+leaf pins, and source no file. ``make handoff`` reads each of them back on
+the hand-off netlist and SPEF alone.
 
-The product's stack has no M8 and M9. The set-up script derives the
-seven-layer platform from the installed ASAP7 platform of
-OpenROAD-flow-scripts (``$FLOW_HOME/platforms/asap7``) by deleting only M8,
-M9, V7, V8 and the vias that use them from the technology LEF, the RC
-settings and the layer lists (routing tracks and the KLayout technology and
-layer properties). Nothing else changes, so the kit's DRC and LVS decks
-apply as they are. M7 becomes the top layer, and the grid shares M6 and M7
-with signals. The result is written outside the repository, under
-``build/platform/asap7_m7``, and is byte-identical from run to run and from a
-clean install.
+The abstract and the three timing models are also committed under
+``views/`` and compared by the sign-off with the ones just built. After a
+full run they are copied there by ``make views-update`` and committed again.
+
+8 Timing model
+==============
+
+Each model is written from the routed netlist and its SPEF in an OpenROAD
+session with only its own corner loaded, because with several corners loaded
+the fast model takes the slow corner's clock-to-output. The constraints are
+the functional ones without any driving cell, so that no arc counts a driver
+that the chip times again. The models cover the functional mode only. In
+shift mode the chip times the block flat, with ``srp.v``, the SPEF and
+``srp_shift.sdc``.
+
+The chip must use the models as follows:
+
+- Read each corner's model in that corner alone.
+- Give the ``srp`` cell a derate of 1.0. The arcs carry the block's own 5%
+  early and late derates, and 10% on the SRAMs, which ``write_timing_model``
+  would otherwise leave out. The model is written from SDF delays derated
+  that way.
+- Each output has two clock-to-output arcs: the latest path, and the
+  earliest, marked ``sdf_cond : "earliest_path"``. A timer takes the later
+  for setup and the earlier for hold. Both are measured against the load on
+  the model's pin, which already holds the block's own output wire.
+- Each input's setup and hold constraints include the budget driver
+  (BUFx2_ASAP7_75t_L) into the block's routed input wire, less that driver's
+  delay into the model's lumped pin, so that the chip's slack with that
+  driver equals flat timing. With another driver the difference between its
+  delay into the lumped and into the routed pin counts as well. It is
+  largest on the longest input wires (``in_data[401]``, 32.7 fF in run S3).
+- Every hold value carries a guard of 4 ps: later on the inputs, earlier on
+  the outputs. The derated SDF gives each conditional arc of a cell the
+  delay of its plain arc, and flat timing can take a faster conditional arc
+  for hold.
+
+The project's model check (``make check-views``, ``tests/views/run.sh``)
+times a top that drives every input with the budget driver and loads every
+output with 4 fF, at the port budgets, once with the abstract and model and
+once with the block's netlist and SPEF flat, at SS and FF. The model may lie
+at most 5 ps from flat timing at any port, and never above it for hold. The
+following table gives how far the S3 models lie from flat timing, as model
+slack less flat slack over all ports of each interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - Parser stream
+     - -0.01 to 0.00
+     - -4.00 to -1.67
+     - 0.00
+     - -4.00 to -3.99
+   * - Rewrite result
+     - 0.00 to +0.01
+     - -4.01 to -4.00
+     - 0.00 to +0.01
+     - -4.01 to -4.00
+   * - Recirculation request
+     - 0.00 to +0.01
+     - -4.01 to -4.00
+     - 0.00
+     - -4.01 to -4.00
+   * - AXI4-Lite
+     - 0.00
+     - -4.01 to -1.03
+     - 0.00 to +0.09
+     - -4.01 to -1.94
+   * - Resets
+     - 0.00
+     - -4.00
+     - 0.00 to +0.20
+     - -4.00
+   * - Scan
+     - -0.01 to 0.00
+     - -4.01 to -4.00
+     - -0.01 to +0.01
+     - -4.01 to -4.00
+
+Without the hold guard the model would lie within 0.2 ps of flat timing for
+setup and hold at every port but three, where a conditional arc leaves it
+above flat timing for hold: ``in_data[511]`` (2.33 ps at SS),
+``s_axi_awvalid`` (2.20 ps at SS, 1.48 ps at FF) and ``s_axi_wvalid``
+(2.97 ps at SS, 2.06 ps at FF).
+
+The check uses the flow's extraction, whereas the sign-off extracts afresh.
+A planted case (``tests/cases/views_planted_arc.sh``) slows the earliest
+clock-to-output arc of ``rw_valid`` by 5% in a copy of the SS model, and the
+check fails on it.
+
+9 Seven-layer set-up
+====================
+
+The product's stack has no M8 and M9. The set-up script
+(``flow/setup/derive_platform.tcl``) derives the seven-layer platform from
+the installed ASAP7 platform of OpenROAD-flow-scripts by deleting only M8,
+M9 and the vias V7, V8 and V9 that reach them. Nothing else changes, so the
+kit's DRC and LVS decks apply as they are, M7 becomes the top routing layer,
+and the grid shares M6 and M7 with signals. The script stops when an edit
+removes other than the expected number of lines, so a different kit is never
+half derived.
 
 The set-up is rebuilt from a clean install in these steps:
 
 1. Install OpenROAD-flow-scripts with its asap7 platform and set
    ``FLOW_HOME``.
-2. From a clean checkout of the block's repository, run ``make setup``. It
-   writes the derived platform.
-3. Run ``make check-setup``. It derives the platform a second time into
-   another folder, compares every file of the two, and fails on any
-   reference to M8, M9, V7 or V8 left in the derived technology files.
-4. The derived files must equal, byte for byte, those on which the block was
-   built.
+2. From a clean checkout of the block's repository, run ``make setup``,
+   which runs ``tclsh flow/setup/derive_platform.tcl
+   $FLOW_HOME/platforms/asap7 build/platform/asap7_m7``. Its inputs are the
+   installed platform folder and the script. It writes a copy of the
+   platform with these files edited: the technology LEF
+   (``lef/asap7_tech_1x_201209.lef``), the layer RC (``setRC.tcl``), the
+   extraction rules (``rcx_patterns.rules``), the routing tracks
+   (``openRoad/make_tracks.tcl``), the KLayout technology and layer
+   properties (``KLayout/asap7.lyt``, ``KLayout/asap7.lyp``) and the layer
+   lists (``openlane/config.tcl``).
+3. Run ``make check-setup``. It runs ``tests/setup/check_rebuild.sh``, which
+   derives the platform twice, from other folders and with another umask,
+   and requires both builds and the flow's own copy to be equal file by
+   file. It also requires every file outside the edited set to equal the
+   kit's, the edited files only to lose lines, no line to name M8, M9, V7,
+   V8 or V9 outside the kit's DRC deck, and OpenROAD to read M1 to M7 and Pad
+   as the routing layers with no via above M7. A planted case
+   (``tests/cases/setup_planted_layer.sh``) shows that the check fails on a
+   derived LEF that keeps an upper layer.
 
-Every later stage of the flow uses the derived platform and never the
-installed one. The derived technology keeps the kit's Pad layer, which now
-lies directly above M7 with no cut layer, since V9 went with M9. The
-detailed router stops on such a stack, so the block's routing stage reads a
-run-time copy without Pad; no wire of the block is on Pad. The final stage
-reads the routed design back as DEF with the derived technology, so the
-final database and its views carry the platform's layers, Pad included.
+The check passed in run S3.
+
+10 Pad layer and the detailed router
+====================================
+
+The derived technology keeps the kit's Pad layer. With M8, M9 and their vias
+gone, Pad lies directly above M7 with no cut layer between them, and the
+detailed router stopped in track assignment every time it was tried on such
+a stack:
+
+.. code-block:: text
+
+   Signal 11 received
+   drt::FlexTAWorker::assignIroute_availTracks
+
+No wire of the block uses Pad. The routing stage therefore writes its input
+as DEF without Pad's tracks and reads it with a run-time copy of the
+technology without Pad (``flow/scripts/route_input.tcl``). The final stage
+reads the routed DEF back with the platform's own technology, so the final
+database, the GDS and the views carry the platform's layers. The same fault
+can be expected wherever the detailed router runs on the derived technology,
+so a chip flow on it needs the same copy without Pad.
+
+11 Open items
+=============
+
+The block is not signed off. The following table gives every open item of
+run S3 with its figure, from the project's pending list and own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run S3)
+   * - Setup and hold
+     - Setup -521.9 ps at SS (1,877 endpoints, worst from ``in_data[488]``
+       over a long routed wire into a context-segment SRAM enable), hold
+       -98.4 ps at FF (158 endpoints, scan inputs and port paths). No timing
+       repair after routing
+   * - Repair after routing
+     - Not in the flow: on routing run R6 the detailed router routed every
+       net again over the existing wires (2,569,650 violations at its first
+       iteration) even with no cell changed
+   * - Port registers and clock slew
+     - Port registers up to 73.1 ps off the mean ``clk`` arrival at SS
+       against 47.15 ps (149 of 1,136). Clock-pin slew 152.5 ps at TT against
+       60 ps on 81 pins
+   * - Clock balance
+     - ``axi_clk`` mean arrival 40.9 ps ahead of ``clk`` at SS against 25 ps
+       (project's clock report)
+   * - Slew and capacitance
+     - 163 pins over the 320 ps slew limit at SS (worst 1.145 ns on a long
+       parser-stream wire), 3 over the capacitance limit
+   * - Static drop
+     - VDD 25.3 mV (3.61%) and VSS 31.7 mV (4.53%) at ``u_context.u_state_ram0``
+       against 21 mV. The early estimate at the grid stage gives 23.2 mV and
+       35.1 mV
+   * - Routing
+     - 19,616 markers of the sign-off router check (the routing stage's own
+       check left 188 after 15 iterations), spacing and shorts at the
+       context-segment SRAM pin edges and beside supply straps
+   * - DRC and LVS
+     - 344 wires, vias or pins of the database missing from the GDS; 25,028
+       rule-deck markers near the SRAM pin edges; 6 shorts at the
+       context-segment SRAM pin edges
+   * - Equivalence with the RTL
+     - 13 outputs differ (``rw_data[163]`` and the reserved bits
+       ``rw_data[223:211]``, constant in the netlist, queue registers in the
+       RTL), and 428 registers and 64 SRAM inputs are undecided through them
+   * - Structure
+     - The allow entry for those ``rw_data`` bits matched no constant output
+       and was removed after S3; not run again
+   * - Placement
+     - 12,756 tracks of overflow at the trial global route of the placed
+       design, whose overflow repair stops with GRT-0229
+   * - Size
+     - 30,002 cells at synthesis against the specification's estimate of
+       about 50,000

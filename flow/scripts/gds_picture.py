@@ -6,7 +6,12 @@ import sys
 
 import klayout.lay as lay
 
+import klayout.db as db
+
+# An optional window in um (x0 y0 x1 y1) gives a close-up instead of the
+# whole block.
 gds_file, png_file = sys.argv[1], sys.argv[2]
+window = [float(value) for value in sys.argv[3:7]] if len(sys.argv) >= 7 else None
 
 # GDS layer numbers of M2 to M5 in the platform's layer map, with colours.
 # M6 and M7 are left out, because the supply straps on them would hide the
@@ -31,6 +36,9 @@ while not layer.at_end():
         node.visible = False
     layer.next()
 
-view.zoom_fit()
+if window:
+    view.zoom_box(db.DBox(*window))
+else:
+    view.zoom_fit()
 view.save_image(png_file, 900, 600)
 print(f"Picture: {png_file}")

@@ -89,3 +89,37 @@ detailed_route \
     -droute_end_iter 10 \
     -or_seed 1 \
     -verbose 1
+
+set drc_count 0
+if {[file isfile $report_dir/6_eco_drc.rpt]} {
+    set channel [open $report_dir/6_eco_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" $line]} { incr drc_count }
+    }
+    close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Fill, supplies and output
+# ------------------------------------------------------------------------------
+
+set fillers {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco_repair.tcl: some nets are not routed"
+}
+
+# Written ahead of any extraction, which drops the router's patches
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
+write_db $build_dir/$output.odb
+write_def $build_dir/$output.def
+puts "ECO: $changed nets routed again, $drc_count router violations left"

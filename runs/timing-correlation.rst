@@ -246,10 +246,48 @@ grid each incremental route took under a minute.
      - 0
      - -26.5
 
-4 Fix
+Hold repair with a 15 ps margin then stalled. From its 170th iteration it
+reported the same worst endpoint and slack on every line
+(``u_context.g_segment[3].u_ram.u_macro/wd_in[112]``, -2.1 ps against its
+margin) while it kept adding buffers, and it was stopped after 15 minutes.
+The path there met hold by 9.7 ps at FF and setup by 252.7 ps at SS: one
+buffer would have served it. A 12 ps margin stalled on the same pin. With
+``-allow_setup_violations`` the repair ended in five minutes at hold
++12.0 ps and setup -57.6 ps, and a setup repair with a 5 ps margin then
+gave setup +6.5 ps and hold +1.8 ps in 11 seconds. The incremental route
+after it, legalized with a displacement limit of 2,000 um, left setup at
+-112.8 ps on a few paths (TNS -0.9 ns).
+
+4 Run with the fix
+==================
+
+Run S4 (commit of this record) is the first full pass with the grid
+without M6 straps over the large macros and with the repair at global
+route, hold margin 12 ps. On its own clock tree database the hold repair
+did not stall: it inserted 53 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of S4's routing stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+   * - global route
+     - -64.3
+     - -26.9
+     - 0
+   * - after repair and incremental routes
+     - +2.8
+     - +11.5
+     - 0
+
+5 Fix
 =====
 
 The grid no longer puts M6 straps over the large macros
 (``flow/scripts/pdn.tcl``), and the routing stage repairs on global-route
 parasitics before detailed routing, which it starts only when setup and
-hold there are within 20 ps of closure (``flow/scripts/route.tcl``).
+hold there are within 20 ps of closure (``flow/scripts/route.tcl``). The
+stall of hold repair is a weakness of the repair command that S4 did not
+meet. It stays listed, since a later netlist can meet it again.

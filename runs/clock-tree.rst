@@ -129,3 +129,42 @@ the context-segment SRAM address, whose pins then stood at the north end of
 the west edge, far from the southern pair. C4 moved them. All figures are
 on placement parasitics; the first full pass showed how far the routed
 clock wires can move them (``runs/first-full-pass.rst``).
+
+5 Runs C8 and C9
+================
+
+Clock tree run C8 built the tree of run S4 with the script of run S3. On
+placement parasitics its port registers spread from 550.0 to 638.2 ps at SS
+around a register mean of 572.8 ps, so the latest sat 65.4 ps after the
+mean against the sign-off limit of 47.15 ps. The late leaves were few, and
+each lies below a chain of the tree builder's own delay buffers
+(``delaybuf_*``) that balances a gated branch: the host counters, the
+context list and the host register file. The following table gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf buffer
+     - Port registers
+     - Arrival at SS (ps)
+   * - ``clkbuf_2_1__f_u_host.u_core_regs.g_counter[7].counter_clk``
+     - 2
+     - 638.2
+   * - ``clkbuf_2_1__f_clk_regs``
+     - 8
+     - 611.3 to 620.5
+   * - ``clkbuf_4_6_0_u_host.u_core_regs.entry_clk``
+     - 2
+     - 615.6
+   * - ``clkbuf_3_0__f_u_context.list_clk`` and ``clkbuf_3_2__f_...``
+     - 31
+     - 612.2 to 613.4
+
+Run C9 (commit of this section) takes delay buffers off the end of each
+such chain while its latest register is more than 25 ps after the mean and
+its earliest stays within 25 ps before it. It removed five buffers, and the
+port registers then spread from 551.4 to 615.7 ps around 570.0 ps: 45.7 ps
+at the latest. The two trees' means ended 3.9 ps apart at SS, 8.7 ps at TT
+and 20.8 ps at FF, all within 25 ps. Setup read -14.1 ps and hold -6.0 ps
+after the stage's own repair, which the routing stage's repair then takes
+up. Run S5 routes C9.

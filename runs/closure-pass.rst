@@ -1,0 +1,148 @@
+==================
+Closure pass S4
+==================
+
+Run S4 took the RTL of commit 3144274 through every stage and ``make
+signoff`` with the two changes of the timing correlation record: no M6
+straps over the large macros, and repair on global-route parasitics before
+detailed routing. It ran at eight threads from synthesis, with the die fixed
+at the 592 rows of the freeze outline. The command ended with SIGNOFF OPEN:
+22 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical
+stayed open.
+
+1 Stages
+========
+
+The following table gives the figures of each stage. Timing before routing
+is on the stage's own parasitics, after routing on extracted ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Synthesis
+     - +196.7
+     - -
+     - 30,219 cells
+   * - Placement, trial global route
+     - -
+     - -
+     - 8,028 tracks of overflow before repair (12,756 in S3)
+   * - Clock tree (C8), placement parasitics
+     - -16.2
+     - +4.4
+     - 2,634 hold buffers
+   * - Global route (R8), before repair
+     - -64.3
+     - -26.9
+     - no overflow
+   * - Global route (R8), after repair
+     - +2.8
+     - +11.5
+     - no overflow, 53 hold buffers
+   * - Detailed route (R8), 15 iterations
+     - -55.8 (extracted, flow's timing)
+     - -25.0
+     - 109 router violations
+   * - Sign-off (S4)
+     - -59.3 (410 endpoints, TNS -2.83 ns)
+     - -28.4 at SS, -17.8 at FF (5 endpoints)
+     - see section 2
+
+Global routing took under two minutes with no overflow, against seven
+minutes and 44 tracks in S3. The routed design read 58.6 ps of setup and
+36.5 ps of hold worse than global route. The worst setup path starts at a
+register of a late gated branch and ends at an early output head, so the
+clocks lose 144 ps against it at SS:
+
+.. code-block:: text
+
+   633.1  633.1   clock network delay (propagated)
+   ...    u_scheduler.decide_tag[1]$_DFF_P_/CLK
+   489.0 1432.0   clock network delay (propagated)
+   ...    u_rw_queue.g_head[1].held[86]$_DFFE_PP_/CLK
+                  -55.8   slack (VIOLATED)
+
+The hold misses are five parser-stream bits into the write data of a
+context-segment SRAM, from ``in_data[465]`` to
+``u_context.g_segment[1].u_ram.u_macro/wd_in[209]``.
+
+2 Sign-off
+==========
+
+The following table compares the open items of S4 with those of S3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S3
+     - S4
+   * - Setup at SS
+     - -521.9 ps, 1,877 endpoints
+     - -59.3 ps, 410 endpoints
+   * - Hold
+     - -95.5 ps at SS, -98.4 ps at FF
+     - -28.4 ps at SS, -17.8 ps at FF, 5 endpoints
+   * - Slew at SS
+     - 163 pins, worst 1.145 ns
+     - 5 pins, worst 338.8 ps (limit 320 ps)
+   * - Port registers against the mean at SS
+     - 73.1 ps, 149 of 1,136
+     - 92.6 ps, 72 of 1,134 (``u_input.pass_tag[2]``)
+   * - Clock-pin slew at TT
+     - 152.5 ps on 81 pins
+     - 88.7 ps on 6 pins (``u_input.pass_tag[2]/CLK``)
+   * - Static drop
+     - VDD 25.3 mV, VSS 31.7 mV
+     - VDD 26.1 mV, VSS 32.8 mV, at ``u_state_ram0``
+   * - Sign-off router markers
+     - 19,616
+     - 95 rule markers and 49 shorts
+   * - Shapes missing from the GDS
+     - 344
+     - 0
+   * - Deck classes beyond a stock block's
+     - 8 classes
+     - 4 classes: M5.AUX.3 (8,908, M5 may not bend), V1.S.3 (122),
+       M5.W.3 (18), M3.S.6 (4)
+   * - LVS
+     - 6 shorts
+     - 2 shorts (VDD to VSS through ``_03773_`` and ``_05420_``,
+       ``_19438_`` to ``u_behavior.u_ram_low.rdata[56]``)
+   * - ``rtl`` and ``structure``
+     - failed on the reserved result bits
+     - pass
+
+The sign-off router check no longer finds the minimum-area markers of S3,
+since the ECO stage writes its database before extraction. The M5.AUX.3
+class was 10,742 markers in S3; the first ones that S4 reports lie at
+(194.6, 34.8) um, and their spread over the die was not classified.
+
+3 Findings
+==========
+
+Port-register skew grew although the tree and its trims were unchanged. The
+late registers are those of the input stage and of a few gated branches
+that the tree builder balanced with chains of delay buffers. On placement
+parasitics (C8) the latest port registers sat 65.4 ps after the mean, and
+routing added the slew of a detoured leaf net of the input stage
+(88.7 ps at TT at ``u_input.pass_tag[2]``). Clock tree run C9 takes buffers
+off the ends of the chains that overshoot (clock tree record, section 5).
+
+The ``axi_clk`` tree ended 26.7 ps after ``clk`` at SS on placement
+parasitics, against 25 ps: the root was set 9 ps late, and the setup repair
+that followed moved the ``clk`` mean by 14.5 ps.
+
+No timing repair ran on the routed database, because the ECO script was
+still under test when S4 reached it.
+
+4 Not run
+=========
+
+The timing of the hand-off model against flat timing was checked by the
+project's own script in ``make signoff``. The drop of the grid changes made
+after S4 (the power grid record) was not part of this run.

@@ -120,8 +120,10 @@ run P1 of the run table.
      - First full sign-off run in both modes, and the insertion-delay
        script. Run S1: ``axi_clk`` within 17.1 ps of ``clk`` at SS and
        8.4 ps at FF (clock tree C2), and the paths between the clocks are
-       timed in both modes. Closed for the clock offset; setup and hold
-       misses of S1 lie within ``clk``
+       timed in both modes. Sign-off run S4 covers it again: on placement
+       parasitics the trees were 26.7 ps apart, and routed, ``axi_clk``
+       reaches its registers 33.5 ps after ``clk`` at SS and 29.5 ps at TT
+       (the project's clock report), so the finding is open again
    * - Static drop of a uniform grid on M6 and M7
      - With 0.38 to 0.40 Ω per square, a strap of each rail every 10 µm and
        8 mW per macro (137 mA for the twelve), the drop reaches 60 to 110 mV
@@ -135,8 +137,9 @@ run P1 of the run table.
      - Early drop estimate at the floorplan, and the sign-off drop check.
        The estimate of run P1 gives 27.9 mV on VDD and 30.7 mV on VSS
        against 21 mV. Sign-off run S1 passes VDD and gives 54.8 mV on VSS,
-       at the delay buffers of the SRAM clock branch, so this finding is
-       still open
+       at the delay buffers of the SRAM clock branch. Sign-off run S4 gives
+       26.1 mV on VDD and 32.8 mV on VSS at the context-state SRAM
+       ``u_state_ram0``, so this finding is still open
    * - Context-segment macros that do not fit
      - Stacked two at each west corner, the context-segment macros need
        2 x 46.8 = 93.6 µm of height a corner before any spacing, so the two

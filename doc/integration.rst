@@ -13,10 +13,10 @@ Simeulue-SRP interface specification and its structure in the Simeulue-SRP
 design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
-The figures in these notes come from sign-off run S3 on the routed database
-of commit b4d4bc9 (RTL of commit 34deb04), and from the project's checks run
-on that database. The block is not signed off, and every figure will be
-refreshed by the next full run.
+The figures in these notes come from sign-off run S4 on the routed database
+of the flow scripts of commit 6e9a14a (RTL of commit 3144274), and from the
+project's checks run on that database. The block is not signed off, and
+every figure will be refreshed by the next full run.
 
 2 Clocks
 ========
@@ -62,7 +62,7 @@ arrival at the block's registers. The budgets therefore hold for chip
 registers on the port paths that are clocked at that mean arrival, and any
 other latency moves them by the difference. The following table gives
 the mean register arrivals of the routed block, midway between early and
-late, from the project's clock report (run S3).
+late, from the project's clock report (run S4).
 
 .. list-table::
    :header-rows: 1
@@ -73,26 +73,28 @@ late, from the project's clock report (run S3).
      - Difference (ps)
      - Limit (ps)
    * - SS
-     - 553.7
-     - 512.8
-     - -40.9
+     - 528.6
+     - 562.1
+     - +33.5
      - 25
    * - TT
-     - 413.6
-     - 384.2
-     - -29.4
+     - 391.5
+     - 420.9
+     - +29.5
      - 25
    * - FF
-     - 336.3
-     - 309.0
-     - -27.3
+     - 316.6
+     - 338.2
+     - +21.6
      - 25
 
-The ``axi_clk`` tree misses its balance at every corner, which is an open
-item (section 11). The timing models give each tree's shortest and longest
+The ``axi_clk`` tree misses its balance at SS and TT, which is an open item
+(section 11). The trees were balanced within 27 ps on placement parasitics,
+and routing made ``clk`` 44 ps and ``axi_clk`` 37 ps faster than the
+estimate. The timing models give each tree's shortest and longest
 insertion delay, with the block's derates, as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on the clock pins. The following table gives
-them for the rising edge (run S3).
+them for the rising edge (run S4).
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +105,20 @@ them for the rising edge (run S3).
      - ``axi_clk`` shortest (ps)
      - ``axi_clk`` longest (ps)
    * - SS
-     - 403.4
-     - 611.1
-     - 451.9
-     - 534.2
+     - 377.1
+     - 597.5
+     - 496.5
+     - 590.1
    * - TT
-     - 304.7
-     - 499.9
-     - 341.0
-     - 402.3
+     - 293.6
+     - 455.1
+     - 374.3
+     - 443.7
    * - FF
-     - 249.3
-     - 439.2
-     - 276.0
-     - 325.0
+     - 246.9
+     - 376.3
+     - 302.5
+     - 357.7
 
 The models' range covers every clock pin that a tree reaches, with early and
 late derates, whereas the first table gives the mean over the registers
@@ -267,10 +269,10 @@ The block's static drop is held to 3% of the 0.7 V supply (21 mV) on each
 rail, counted from ideal bumps with 8 mW for every SRAM macro. In the chip
 hierarchy the drop of the package and of the chip's own grid up to the bumps
 adds to the block's, and the chip must budget it from its own share. In run
-S3 the block drops 25.3 mV on VDD and 31.7 mV on VSS at the context-state
+S4 the block drops 26.1 mV on VDD and 32.8 mV on VSS at the context-state
 SRAM ``u_context.u_state_ram0``, which is an open item.
 
-The following table gives the power figures of run S3. All of them are
+The following table gives the power figures of run S4. All of them are
 estimates, because the SRAM models are typical-only.
 
 .. list-table::
@@ -283,10 +285,10 @@ estimates, because the SRAM models are typical-only.
      - 150.7 mW
      - Sign-off, with each SRAM at the specification's 8 mW
    * - Sustained workload, standard cells at TT
-     - 17.8 mW, of which the clock trees 4.4 mW
+     - 17.9 mW, of which the clock trees 4.3 mW
      - The project's power run of the bench's workload window
    * - Idle with the tables loaded, standard cells at TT
-     - 1.55 mW (8.7% of the workload figure, limit 15%)
+     - 1.53 mW (8.5% of the workload figure, limit 15%)
      - The project's power run of the bench's idle window
    * - SRAM macros, from their Liberty
      - 35.9 mW busy, 35.8 mW idle
@@ -303,7 +305,7 @@ from the tester clock. The kit's scan flop has only an inverted output, so
 the chains invert. The hand-off set carries the chain table
 (``srp_scan_chains.tsv``: chain, domain, length, first and last flop and
 wire length). The project's shift simulation passes through every chain on
-the final netlist (run S3).
+the final netlist (run S4).
 
 7 Hand-off set
 ==============
@@ -394,7 +396,7 @@ times a top that drives every input with the budget driver and loads every
 output with 4 fF, at the port budgets, once with the abstract and model and
 once with the block's netlist and SPEF flat, at SS and FF. The model may lie
 at most 5 ps from flat timing at any port, and never above it for hold. The
-following table gives how far the S3 models lie from flat timing, as model
+following table gives how far the S4 models lie from flat timing, as model
 slack less flat slack over all ports of each interface.
 
 .. list-table::
@@ -407,40 +409,39 @@ slack less flat slack over all ports of each interface.
      - Hold at FF (ps)
    * - Parser stream
      - -0.01 to 0.00
-     - -4.00 to -1.67
+     - -4.00 to -3.35
      - 0.00
-     - -4.00 to -3.99
+     - -4.00 to -3.66
    * - Rewrite result
-     - 0.00 to +0.01
+     - 0.00
      - -4.01 to -4.00
-     - 0.00 to +0.01
+     - 0.00
      - -4.01 to -4.00
    * - Recirculation request
      - 0.00 to +0.01
      - -4.01 to -4.00
-     - 0.00
+     - 0.00 to +0.01
      - -4.01 to -4.00
    * - AXI4-Lite
-     - 0.00
-     - -4.01 to -1.03
-     - 0.00 to +0.09
-     - -4.01 to -1.94
+     - 0.00 to +0.95
+     - -4.01 to -2.37
+     - 0.00 to +0.74
+     - -4.00 to -2.91
    * - Resets
-     - 0.00
+     - 0.00 to +0.16
      - -4.00
-     - 0.00 to +0.20
+     - 0.00 to +0.15
      - -4.00
    * - Scan
-     - -0.01 to 0.00
-     - -4.01 to -4.00
-     - -0.01 to +0.01
-     - -4.01 to -4.00
+     - 0.00
+     - -4.00
+     - 0.00
+     - -4.00
 
-Without the hold guard the model would lie within 0.2 ps of flat timing for
-setup and hold at every port but three, where a conditional arc leaves it
-above flat timing for hold: ``in_data[511]`` (2.33 ps at SS),
-``s_axi_awvalid`` (2.20 ps at SS, 1.48 ps at FF) and ``s_axi_wvalid``
-(2.97 ps at SS, 2.06 ps at FF).
+Without the hold guard the model would lie above flat timing for hold at a
+few ports, where a conditional arc of a cell is faster than its plain arc:
+by up to 1.63 ps in S4 (``s_axi_bready`` at SS) and up to 2.97 ps in S3
+(``s_axi_wvalid`` at SS).
 
 The check uses the flow's extraction, whereas the sign-off extracts afresh.
 A planted case (``tests/cases/views_planted_arc.sh``) slows the earliest
@@ -483,7 +484,7 @@ The set-up is rebuilt from a clean install in these steps:
    (``tests/cases/setup_planted_layer.sh``) shows that the check fails on a
    derived LEF that keeps an upper layer.
 
-The check passed in run S3.
+The check passed in run S4.
 
 10 Pad layer and the detailed router
 ====================================
@@ -539,54 +540,39 @@ routing run R7, pass it with no shape lost.
 =============
 
 The block is not signed off. The following table gives every open item of
-run S3 with its figure, from the project's pending list and own checks.
+run S4 with its figure, from the project's pending list and own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run S3)
+     - Figure (run S4)
    * - Setup and hold
-     - Setup -521.9 ps at SS (1,877 endpoints, worst from ``in_data[488]``
-       over a long routed wire into a context-segment SRAM enable), hold
-       -98.4 ps at FF (158 endpoints, scan inputs and port paths). No timing
-       repair after routing
+     - Setup -59.3 ps at SS (410 endpoints, from a late gated branch into an
+       early output head), hold -28.4 ps at SS and -17.8 ps at FF (5
+       endpoints, parser-stream bits into the write data of a
+       context-segment SRAM)
    * - Repair after routing
-     - Not in the flow: on routing run R6 the detailed router routed every
-       net again over the existing wires (2,569,650 violations at its first
-       iteration) even with no cell changed
+     - The ECO stage repairs on the routed database from run S5 on; in S4 it
+       passed the routed database on
    * - Port registers and clock slew
-     - Port registers up to 73.1 ps off the mean ``clk`` arrival at SS
-       against 47.15 ps (149 of 1,136). Clock-pin slew 152.5 ps at TT against
-       60 ps on 81 pins
+     - Port registers up to 92.6 ps off the mean ``clk`` arrival at SS
+       against 47.15 ps (72 of 1,134). Clock-pin slew 88.7 ps at TT against
+       60 ps on 6 pins
    * - Clock balance
-     - ``axi_clk`` mean arrival 40.9 ps ahead of ``clk`` at SS against 25 ps
-       (project's clock report)
-   * - Slew and capacitance
-     - 163 pins over the 320 ps slew limit at SS (worst 1.145 ns on a long
-       parser-stream wire), 3 over the capacitance limit
+     - ``axi_clk`` mean arrival 33.5 ps after ``clk`` at SS and 29.5 ps at
+       TT against 25 ps (project's clock report)
+   * - Slew
+     - 5 pins over the 320 ps slew limit at SS (worst 338.8 ps)
    * - Static drop
-     - VDD 25.3 mV (3.61%) and VSS 31.7 mV (4.53%) at ``u_context.u_state_ram0``
-       against 21 mV. The early estimate at the grid stage gives 23.2 mV and
-       35.1 mV
+     - VDD 26.1 mV (3.72%) and VSS 32.8 mV (4.68%) at
+       ``u_context.u_state_ram0`` against 21 mV
    * - Routing
-     - 19,616 markers of the sign-off router check (the routing stage's own
-       check left 188 after 15 iterations), spacing and shorts at the
-       context-segment SRAM pin edges and beside supply straps
+     - 95 rule markers and 49 shorts of the sign-off router check, most of
+       them M3 shorts and spacing beside the supply straps
    * - DRC and LVS
-     - 344 wires, vias or pins of the database missing from the GDS; 25,028
-       rule-deck markers near the SRAM pin edges; 6 shorts at the
-       context-segment SRAM pin edges
-   * - Equivalence with the RTL
-     - 13 outputs differ (``rw_data[163]`` and the reserved bits
-       ``rw_data[223:211]``, constant in the netlist, queue registers in the
-       RTL), and 428 registers and 64 SRAM inputs are undecided through them
-   * - Structure
-     - The allow entry for those ``rw_data`` bits matched no constant output
-       and was removed after S3; not run again
+     - Four rule-deck classes that a stock block does not have (M5.AUX.3 with
+       8,908 markers, V1.S.3, M5.W.3, M3.S.6); 2 shorts
    * - Placement
-     - 12,756 tracks of overflow at the trial global route of the placed
+     - 8,028 tracks of overflow at the trial global route of the placed
        design, whose overflow repair stops with GRT-0229
-   * - Size
-     - 30,002 cells at synthesis against the specification's estimate of
-       about 50,000

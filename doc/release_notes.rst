@@ -5,10 +5,10 @@ Simeulue-SRP release notes
 Release 1.0
 ===========
 
-Release 1.0 is the hand-off of the block to chip integration. These notes
-are filled from sign-off run S3, the latest full run, and every entry below
-will be replaced by the figures of the release run. Until then they describe
-a block that is not signed off.
+Release 1.0 hands the block to chip integration from the best routed
+database so far, that of run S4. The block is not signed off: the sign-off
+command ended with SIGNOFF OPEN, and every open item below stands in the
+pending list with its figure.
 
 1 Release
 ---------
@@ -19,29 +19,27 @@ The following table identifies the release.
    :header-rows: 1
 
    * - Item
-     - Value (run S3)
-   * - Commit of the design
-     - b4d4bc9 (flow), with the RTL of commit 34deb04
+     - Value
+   * - RTL
+     - Commit 3144274 (RTL freeze candidate)
+   * - Flow scripts of the sign-off run
+     - Commit 6e9a14a
    * - Sign-off run
-     - S3: ``make signoff`` on that commit, both modes, corners SS, TT and
-       FF
+     - S4: every stage from synthesis to GDS and views, then ``make signoff
+       RECORD=1`` at eight threads, both modes, corners SS, TT and FF. The
+       build folder held only the derived platform of an earlier run, whose
+       key matched; every later stage was built anew
    * - Verdict
-     - SIGNOFF FAIL
+     - SIGNOFF OPEN (not signed off)
    * - Hand-off set
-     - ``make handoff`` on the routed database of run S3, with the views of
+     - ``make handoff`` on the routed database of run S4, with the views of
        ``views/`` rebuilt from it. The Simeulue-SRP integration notes give
        the files (section 7) and the rules for the timing models (section 8)
 
 2 Verdict
 ---------
 
-Run S3 ended with SIGNOFF FAIL. Thirteen checks failed only because the
-pending list still held a row for each of them under which nothing failed
-any more, and those rows were removed after the run (commit 61df0d5). Ten
-checks stayed open on their pending rows. The release run will give the
-verdict on the pending list as it now stands.
-
-The following table gives the checks of run S3 by result.
+The following table gives the checks of run S4 by result.
 
 .. list-table::
    :header-rows: 1
@@ -49,42 +47,60 @@ The following table gives the checks of run S3 by result.
    * - Result
      - Checks
    * - Passed
-     - lock, design, bench, coverage, mutants, size, goals
-   * - Failed on a pending row with nothing under it
-     - gatesim, equiv, crossings, placement, macros, grid, antenna, power,
-       corners, parasitics, sdc, constrained, exceptions
+     - lock, rebuilt, placement, size, structure, grid, design, parasitics,
+       corners, equiv, crossings, bench, coverage, macros, power,
+       exceptions, constrained, sdc, rtl, gatesim, mutants, goals
    * - Open on the pending list
-     - rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical,
-       record
+     - routing, ir, drc, lvs, slack, clocks, electrical
    * - Not applicable
-     - frozen, rebuilt, levels, faults
+     - frozen, antenna (the kit has no antenna rules), levels, faults,
+       record
 
-The project's own checks of run S3 passed for the scan shift simulation,
-the four-state run, the floorplan, the GDS layers, the set-up rebuild, the
-SLVT share, the clock gating, the utilization and the idle power, and for
-their planted cases. Two failed: the clock report (``axi_clk`` 40.9 ps ahead of
-``clk`` at SS against 25 ps), and the supply-source step, which did not
-start (``RESULTS_DIR=...: No such file or directory``), so the drop check
-read the bump sources already in the configuration. The model check and its
-planted case were added after run S3 and have been run on its database only.
+Every own check of ``make signoff`` passed except the verdict and the
+project's clock report (section 3).
 
 3 Open items
 ------------
 
-Every open item stands in ``signoff/pending`` with its figure, and the
-Simeulue-SRP integration notes (section 11) list them with their figures
-from run S3. The main misses are setup (-521.9 ps at SS) and hold (-98.4 ps at FF) after routing,
-with no repair on the routed database yet, the static drop at the
-context-state SRAM (25.3 mV on VDD and 31.7 mV on VSS against 21 mV), the
-routing markers at the SRAM pin edges, and the difference of 13 outputs
-between the netlist and the RTL.
+The following table gives the open items of run S4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup at SS
+     - -59.3 ps, 410 endpoints
+   * - Hold
+     - -28.4 ps at SS, -17.8 ps at FF, 5 endpoints
+   * - Slew at SS
+     - 5 pins, worst 338.8 ps against 320 ps
+   * - Port registers against the mean ``clk`` arrival
+     - 92.6 ps at SS against 47.15 ps, 72 of 1,134
+   * - Clock-pin slew at TT
+     - 88.7 ps against 60 ps on 6 pins
+   * - ``axi_clk`` against ``clk``
+     - 33.5 ps at SS, 29.5 ps at TT, against 25 ps
+   * - Static drop
+     - VDD 26.1 mV, VSS 32.8 mV against 21 mV
+   * - Sign-off router check
+     - 95 rule markers and 49 shorts
+   * - Rule deck
+     - M5.AUX.3 (8,908), V1.S.3 (122), M5.W.3 (18), M3.S.6 (4)
+   * - LVS
+     - 2 shorts
 
 4 Changes since the first full pass
 -----------------------------------
 
-The changes that the first full pass (run S1) called for went into run S3:
-the registered ``rst_n``, alternating output heads, per-pair SRAM address
-selects, an SRAM clock branch with repeaters and per-SRAM targets,
-port-register trims and supply sources at the package bumps. After run S3
-the hand-off set (``make handoff``), the committed views under ``views/``
-and the model check were added.
+- The grid puts no M6 straps over the large macros, so the buses cross the
+  way row on M6 (timing correlation record).
+- The routing stage repairs slew, setup and hold on global-route
+  parasitics before detailed routing.
+- The ECO stage writes its database before extraction, so the router's
+  patches reach the GDS (round-trip record).
+- The reserved result bits and bit 3 of the result code are constants at
+  the ``rw_data`` port.
+- The die is fixed at the freeze outline, 246.24 by 164.16 um.
+- The hand-off set, its timing models with their check against flat
+  timing, and these notes.

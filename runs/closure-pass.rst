@@ -122,6 +122,13 @@ since the ECO stage writes its database before extraction. The M5.AUX.3
 class was 10,742 markers in S3; the first ones that S4 reports lie at
 (194.6, 34.8) um, and their spread over the die was not classified.
 
+The close-up ``runs/segment-pin-edge.png`` shows the east pin edge of
+``u_context.g_segment[1]`` on M2 to M5, 76 to 100 um by 128 to 144 um
+(``flow/scripts/gds_picture.py 7_final.gds runs/segment-pin-edge.png 76 128
+100 144`` on S4's GDS). The macro lies to the left, and its M4 pins leave
+the edge at their full density into the keep-out, where M3 takes them north
+and south.
+
 3 Findings
 ==========
 

@@ -139,3 +139,37 @@ Three attempts at repair on the routed database failed:
 
 The ECO stage therefore passes the routed database on with its extracted
 timing (commit of this record), and timing repair after routing is open.
+
+5 Run R8 and the ECO trial
+==========================
+
+Run R8 routed clock tree run C8 for run S4 at eight threads, with the repair
+on global-route parasitics of the timing correlation record. Global route
+ended with no overflow, and the repair took setup from -64.3 to +2.8 ps and
+hold from -26.9 to +11.5 ps with 53 hold buffers. Detailed routing ended
+with 109 violations after 15 iterations, in about 46 minutes (42,437 after the
+first iteration in R7, 39,672 in R8). On the flow's extraction the routed
+design read -55.8 ps of setup and -25.0 ps of hold.
+
+The stage stopped after it had written the routed database and its
+picture, with an error on a line past the end of the script:
+
+.. code-block:: text
+
+   Error: route.tcl, 171 invalid command name "cap"
+
+The script had been edited and restored while the stage ran, and OpenROAD
+reads a script as it runs it, so the last lines came from the edited file.
+Make then deleted ``6_route.odb``. The stage's last steps (antenna check,
+fill, supply connection, database) were run again on its saved
+``6_route_unfilled.odb``, which placed the same 93,663 fillers. A flow
+script is not to be edited while a stage uses it.
+
+The ECO repair (``flow/scripts/eco_repair.tcl``) was tried on R8's routed
+database with the parasitics of the ECO stage's extraction. Slew repair,
+setup repair, hold repair and a last setup repair changed 407 nets, whose
+wires were destroyed before the incremental global route. The detailed
+router's first iteration had not ended after 31 minutes at four threads,
+when the trial was stopped, where the routing stage's took 10 minutes at
+eight. The router has no incremental mode and works on every net in that
+iteration, so an ECO round costs about one routing stage.

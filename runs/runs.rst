@@ -345,7 +345,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - G2 with repair on global-route parasitics
      - +10.0 (global route)
      - 0
-     - HOLD_G3
+     - -26.5 (hold repair stalled)
      - 0
      - -
      - -
@@ -395,3 +395,47 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - DEF round trip
+   * - C8, clock trees
+     - 3144274
+     - clock tree with repair, grid without M6 over the large macros
+     - -16.2
+     - -16
+     - +4.4
+     - -
+     - -
+     - -
+     - -
+     - Clock tree, section 5
+   * - R8, routing
+     - 3144274
+     - repair on global-route parasitics, detailed route, 15 iterations
+     - +2.8 (global route), -55.8 (extracted)
+     - 0 (global route)
+     - +11.5 (global route), -25.0 (extracted)
+     - 0
+     - 109
+     - -
+     - -
+     - Closure pass S4
+   * - S4, sign-off
+     - 3144274
+     - final, GDS, views, sign-off in both modes
+     - -59.3
+     - -2,828
+     - -28.4 (SS), -17.8 (FF)
+     - -
+     - 95 sign-off router markers and 49 shorts, 4 deck classes
+     - 6,198.4
+     - 48.14 (floorplan)
+     - Closure pass S4
+   * - C9, clock trees
+     - 3144274
+     - C8 with the overshooting delay chains trimmed
+     - -14.1
+     - -17
+     - -6.0
+     - -
+     - -
+     - -
+     - -
+     - Clock tree, section 5

@@ -7,59 +7,63 @@ the packet with its remaining segments held in a 64-entry context store. Tables 
 programmed through an AXI4-Lite slave. The block is one flat level in ASAP7 on a seven-metal stack (M1 to
 M7, with M8 and M9 removed) at 943 ps (1.06 GHz), with 12 SRAM macros.
 
-![Routed layout of run S3, M2 to M5](runs/routed.png)
+![Routed layout of run S4, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
-`doc/plan.rst`, the integration notes with the hand-off set and the chip's obligations in
-`doc/integration.rst`, the release notes in `doc/release_notes.rst` and the review findings in
-`doc/design_review.rst`. Run records are in `runs/`, with the run table in `runs/runs.rst`. The abstract
-and the timing models of run S3 are committed under `views/`; they are rebuilt from each full run and
-must be copied there again (`make views-update`) and committed after the next one.
+`doc/plan.rst`, the chip's obligations in `doc/integration.rst` and the review findings in
+`doc/design_review.rst`. Run records are in `runs/`, with the run table in `runs/runs.rst`.
 
 ## Status
 
-The block is **not signed off**. The first full pass (`runs/first-full-pass.rst`, run S1) took commit
-037b299 through routing, GDS, views and `make signoff` in both modes. The changes that its reports called
-for (registered `rst_n`, alternating output heads, per-pair SRAM address selects, an SRAM clock branch
-with repeaters and per-SRAM targets, port-register trims, bump-fed IR sources) went into the latest full
-run, S3, on the design of commit b4d4bc9, which ends with SIGNOFF FAIL as well. Every failing item stands
-in `signoff/pending` with its figure. The main misses are timing after routing (setup -521.9 ps at SS on a
-long routed wire of the parser stream, hold -98.4 ps, no repair after routing yet), port-register skew
-(73 ps against 47 ps), static drop at the context-state SRAM (25.3 mV on VDD, 31.7 mV on VSS against
-21 mV), and routing markers at the pin edges of the context-segment SRAMs. Commit 3144274 is the RTL
-freeze candidate. Its RTL changes were called for by the clock tree and first full-pass reports
-(`runs/clock-tree.rst`, `runs/first-full-pass.rst`), up to the earlier candidate 34deb04, and by the
-`rtl` report of sign-off run S3. That report found 13 result bits differing from the RTL, because
-synthesis had merged the queue registers of the reserved bits and bit 3 of the result code, which are
-always 0. Commit 3144274 therefore drives these bits as constants at the `rw_data` port. The `rtl` and
-`structure` checks pass on a placed and scan-stitched database of that commit, and have not yet been
-run on a routed one.
+The block is **not signed off**. The latest full run, S4, took the RTL of commit 3144274 with the flow
+scripts of commit 6e9a14a from synthesis through `make signoff`, which ended with SIGNOFF OPEN: 22 checks
+pass, and routing, ir, drc, lvs, slack, clocks and electrical stay open (`runs/closure-pass.rst`,
+`signoff/pending`). `runs/signoff.csv` comes from S4's recording run. Every own check of `make signoff`
+passes except the verdict and the clock report, which finds the mean `axi_clk` arrival 33.5 ps after
+that of `clk` at SS against 25 ps.
+
+S4 closed most of the gap that S3 left after routing. The timing correlation record
+(`runs/timing-correlation.rst`) traced S3's -521.9 ps to wires that global routing sent round the way
+row, where M6 is the only horizontal layer and the grid had taken half of it over the macros. Without
+those straps, and with repair on global-route parasitics, S4 reached global route with no overflow and
++2.8 ps, and sign-off read -59.3 ps. Commit 3144274 is the RTL freeze candidate; its change from 34deb04
+was called for by the `rtl` report of S3, and `rtl` and `structure` pass in S4.
+
+Two changes were made after S4 and are being carried through run S5: clock tree run C9 takes delay
+buffers off the ends of the tree builder's balancing chains that overshoot on a few gated branches
+(port registers 45.7 ps from the mean on placement parasitics, from 65.4 ps), and the ECO stage repairs
+setup, hold and slew on the routed database and routes the changed nets again
+(`flow/scripts/eco_repair.tcl`).
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-sign-off run S3 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
+sign-off run S4 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -521.9 ps (+2.1 ps after the clock tree, placement parasitics) | S3, C7 |
-| Hold at SS and FF | slack at least 0 | -95.5 ps at SS, -98.4 ps at FF (+5.7 ps after the clock tree) | S3, C7 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | inside the setup figure above | S3 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | 73.1 ps at SS | S3 |
-| Clock-pin slew at TT | at most 60 ps | 152.5 ps on 81 pins | S3 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist; shift setup +5.09 ns, shift hold -98.4 ps | S3 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S3 |
-| Pass rate, sustained workload | 100% | 100% | S3 |
-| SLVT share of cells | at most 28% | passes (own check) | S3 |
-| Flops behind clock gates | at least 90% | passes (own check) | S3 |
-| Idle standard-cell power against the workload | at most 15% | passes (own check) | S3 |
-| Floorplan | 3:2, 48% starting utilization | 245 x 164 um die, 48.14% at the floorplan (own check passes) | S3 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S3 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 25.3 mV, VSS 31.7 mV | S3 |
-| Cells | about 50,000 (estimate) | 30,002 at synthesis | S3 |
-| SRAM macros | 12 | 12 | S3 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S3 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S3 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -59.3 ps on 410 endpoints (+2.8 ps at global route) | S4 |
+| Hold at SS and FF | slack at least 0 | -28.4 ps at SS, -17.8 ps at FF, 5 endpoints | S4 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met | S4 |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | 92.6 ps at SS, 72 of 1,134 | S4 |
+| Clock-pin slew at TT | at most 60 ps | 88.7 ps on 6 pins | S4 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist; shift hold -28.4 ps | S4 |
+| Latency, active segments to decision | at most 11 cycles | 11 | S4 |
+| Pass rate, sustained workload | 100% | 100% | S4 |
+| SLVT share of cells | at most 28% | passes (own check) | S4 |
+| Flops behind clock gates | at least 90% | passes (own check) | S4 |
+| Idle standard-cell power against the workload | at most 15% | passes (own check) | S4 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S4 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S4 |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 26.1 mV, VSS 32.8 mV | S4 |
+| SRAM macros | 12 | 12 | S4 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S4 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S4 |
+
+The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
+and 12 macros in 30,219 cells at synthesis (S4). Five or six ways were not taken: trial synthesis gave
+about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
+fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 
 ## Open items
 
@@ -69,14 +73,17 @@ weaknesses are known:
 - One mutant survives the bench: the core reset term of the slot scheduler's tracking clock gate
   inverted. The registers behind that gate that have a reset also keep it open, so the term makes no
   difference at the ports; the prover could not settle it.
-- The cell count, 27,948 at synthesis and about 37,000 after placement repair, is well under the
-  specification's estimate of about 50,000. Six lookup ways would add about 3,200 cells but do not fit
-  the floorplan (`runs/synthesis-ways.rst`), so the block stays at four ways.
 - The detailed router stops in track assignment when the kit's Pad layer lies directly above M7, as it
   does once M8, M9 and their vias are removed. The routing stage therefore reads its design through DEF
   with a run-time technology copy without Pad; the derived platform keeps Pad
-  (`flow/scripts/route_input.tcl`). Repair on global-route parasitics made no progress in 25 minutes and
-  was taken out of the routing stage.
+  (`flow/scripts/route_input.tcl`, `doc/integration.rst` section 10).
+- Hold repair on global-route parasitics stalled on the clock tree database of S3, adding buffers
+  without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
+- The detailed router has no incremental mode: an ECO round routes every net again at its first
+  iteration, so it costs about as long as the routing stage.
+- The clock trees are balanced on placement parasitics with the platform's clock wire estimate. Routed,
+  the `clk` tree of S4 came out 44 ps faster and `axi_clk` 37 ps faster than estimated, so the two
+  trees, 26.7 ps apart on placement parasitics, ended 33.5 ps apart.
 - The SRAM models (fakeram) have typical views only, so every SRAM figure is an estimate and sign-off
   applies a 10% derate to them.
 

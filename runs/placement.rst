@@ -120,3 +120,43 @@ beside the parser stream pins, the four way macros and the behavior table
 in a row across the middle, and the cells above and below them.
 
 .. image:: placement.png
+
+4 Run P6: way channels open to logic
+====================================
+
+In the placement picture of run P5 the channel between two facing ways is
+taken by their two 12 um soft keep-outs, so the correction and compare
+logic of the pair sits beyond the ends of the macros. Run P6 (placement of
+the RTL of commit 3144274, three threads) kept only a hard strip of 2 um at
+each way's pin edge and left the rest of the channel open. A variant that
+gave the rest of the keep-out a density limit of 50% stopped in the drop
+estimate's legalization with DPL-0036 (1,063 cells not placed), because the
+detailed placer takes such a region as blocked.
+
+The following table compares P6 with the placement of run S4, whose way
+keep-outs are the soft 12 um of the script. The slacks are those of the
+paths that start at the four way macros, on placement parasitics after the
+stage's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Worst way path (ps)
+     - 10th (ps)
+     - 50th (ps)
+     - Trial global-route overflow
+   * - S4, soft keep-outs of 12 um
+     - +125.5
+     - +134.9
+     - +147.0
+     - 8,028
+   * - P6, hard strip of 2 um
+     - +95.6
+     - +112.8
+     - +128.5
+     - 17,173
+
+The read paths from the ways are not among the critical ones in either, and
+opening the channels made them slower and doubled the overflow, since the
+logic then crowds the pin escapes. The keep-outs stay as they are.

@@ -439,3 +439,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Clock tree, section 5
+   * - P6, placement
+     - 3144274
+     - placement with the way channels open to logic, trial global route
+     - +4.4
+     - 0
+     - -30.9 (before hold repair)
+     - 17,173
+     - -
+     - 5,790.5
+     - 49.69
+     - Placement, section 4

@@ -139,7 +139,10 @@ run P1 of the run table.
        against 21 mV. Sign-off run S1 passes VDD and gives 54.8 mV on VSS,
        at the delay buffers of the SRAM clock branch. Sign-off run S4 gives
        26.1 mV on VDD and 32.8 mV on VSS at the context-state SRAM
-       ``u_state_ram0``, so this finding is still open
+       ``u_state_ram0``. The power grid record gives twelve estimated
+       grids: the best reaches 19.5 mV and 18.5 mV, but only with M6
+       straps over every macro, which the buses over the way row need
+       (26.7 mV and 23.5 mV without them), so this finding is still open
    * - Context-segment macros that do not fit
      - Stacked two at each west corner, the context-segment macros need
        2 x 46.8 = 93.6 µm of height a corner before any spacing, so the two

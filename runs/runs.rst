@@ -450,3 +450,146 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 5,790.5
      - 49.69
      - Placement, section 4
+   * - E0, grid of run S3 re-estimated
+     - 34deb04
+     - grid, drop estimate 29.9 mV VDD, 37.0 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 2
+   * - E1, grid
+     - 34deb04
+     - grid, drop estimate 32.2 mV VDD, 31.7 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E2, grid
+     - 34deb04
+     - grid, drop estimate 35.5 mV VDD, 30.6 mV VSS; dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E3, grid
+     - 34deb04
+     - grid, drop estimate 28.9 mV VDD, 27.2 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E4, grid
+     - 34deb04
+     - grid, drop estimate 23.4 mV VDD, 25.0 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E5, grid
+     - 34deb04
+     - grid, drop estimate 23.3 mV VDD, 25.0 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E6, floorplan and grid
+     - 34deb04
+     - grid, drop estimate 23.5 mV VDD, 21.2 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E7, grid
+     - 34deb04
+     - grid, drop estimate 21.4 mV VDD, 21.2 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E8, grid
+     - 34deb04
+     - grid, drop estimate 20.0 mV VDD, 18.7 mV VSS; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E9, grid
+     - 34deb04
+     - grid, drop estimate 20.4 mV VDD, 19.8 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E10, grid
+     - 34deb04
+     - grid, drop estimate 19.6 mV VDD, 18.6 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 3
+   * - E11, grid
+     - 34deb04
+     - grid, drop estimate 19.5 mV VDD, 18.5 mV VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Power grid, section 4
+   * - P7, placement
+     - 34deb04
+     - placement, trial global route without repair
+     - +3.3
+     - 0
+     - -35.7 (before hold repair)
+     - 10,793
+     - -
+     - 5,744.8
+     - 49.57
+     - Power grid, section 5

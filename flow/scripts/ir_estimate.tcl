@@ -38,23 +38,50 @@ set macro_power 0.008
 
 # Typical corner, as sign-off takes it for power
 set corner TT
+set scene  [sta::find_scene $corner]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# PSM adds a power set for an instance to the one that STA gives it. Each
+# macro is therefore set to the specification's 8 mW, which comes on top of
+# its Liberty power as in sign-off. The cells' total at the default activity
+# is spread over them by area, so each cell is set to its share less its
+# own. Before buffering, a few drivers of long nets take up to a hundred
+# times the mean, and such a cell would otherwise stand for the grid's
+# worst point.
 set macro_count 0
+set macro_total 0.0
+set cell_total  0.0
+set cell_area   0.0
+set cells       {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master   [$inst getMaster]
+  set sta_inst [sta::find_instance [$inst getName]]
+  if {$sta_inst eq "NULL" || $sta_inst eq ""} { error "ir_estimate.tcl: no timing instance for [$inst getName]" }
+  set power [lindex [sta::instance_power $sta_inst $scene] 3]
+  if {[$master isBlock]} {
     set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner $corner
+    set macro_total [expr {$macro_total + $power + $macro_power}]
     incr macro_count
+  } elseif {[$master getType] eq "CORE"} {
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_total [expr {$cell_total + $power}]
+    set cell_area  [expr {$cell_area + $area}]
+    lappend cells $inst $area $power
   }
+}
+foreach {inst area power} $cells {
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_total * $area / $cell_area - $power}] -corner $corner
 }
 
 set die    [$block getDieArea]
 set width  [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
-# Each bump is taken as a pad of half the pitch, which feeds every M7 strap
-# of its net under it.
-set bump_size 20.0
+
+# A bump feeds the M7 straps of its net under its pad, half the pitch wide.
+# Each strap is fed at one point, at the bump's height or at the strap's
+# nearest end where it stops short, as the sign-off sources are written.
+set pad_half 10.0
 
 # ------------------------------------------------------------------------------
 # Drop per rail
@@ -62,13 +89,34 @@ set bump_size 20.0
 
 set limit [expr {$supply * $limit_pct / 100}]
 set summary {}
+set feed_points [dict create]
 foreach net_name {VDD VSS} {
   set voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} { continue }
+      lappend straps [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] [expr {double([$box getDX]) / $dbu}] \
+                           [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
   set sources [open $report_dir/$net_name.vsrc w]
+  set points 0
   foreach bump [bumps $net_name $width $height] {
-    puts $sources [format "%.3f, %.3f, %.3f, %.3f" {*}$bump $bump_size $voltage]
+    lassign $bump bump_x bump_y
+    set found 0
+    foreach strap $straps {
+      lassign $strap x strap_width y0 y1
+      if {abs($x - $bump_x) > $pad_half} { continue }
+      if {$y1 < $bump_y - $pad_half || $y0 > $bump_y + $pad_half} { continue }
+      puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x [expr {min(max($bump_y, $y0), $y1)}] $strap_width $voltage]
+      incr found
+    }
+    if {$found == 0} { error "ir_estimate.tcl: no $net_name strap under the bump at $bump_x $bump_y" }
+    incr points $found
   }
   close $sources
+  dict set feed_points $net_name $points
 
   analyze_power_grid -net $net_name -corner $corner \
     -vsrc $report_dir/$net_name.vsrc \
@@ -112,6 +160,8 @@ foreach net_name {VDD VSS} {
 # stage stops only when the estimate cannot run.
 puts [format "Static drop estimate at %s against %.1f mV (%.0f %% of %.2f V)" $corner [expr {1000 * $limit}] $limit_pct $supply]
 puts [join $summary "\n"]
-puts [format "  %d VDD and %d VSS bumps on a %.0f um pitch, %.0f um pads, %d macros at %.0f mW" \
-  [llength [bumps VDD $width $height]] [llength [bumps VSS $width $height]] $bump_pitch $bump_size \
-  $macro_count [expr {1000 * $macro_power}]]
+puts [format "  %d VDD and %d VSS bumps on a %.0f um pitch, fed at %d and %d points on the straps" \
+  [llength [bumps VDD $width $height]] [llength [bumps VSS $width $height]] $bump_pitch \
+  [dict get $feed_points VDD] [dict get $feed_points VSS]]
+puts [format "  %d macros at %.1f mW in all, Liberty power plus %.0f mW each; cells %.1f mW spread by area" \
+  $macro_count [expr {1000 * $macro_total}] [expr {1000 * $macro_power}] [expr {1000 * $cell_total}]]

@@ -1,0 +1,387 @@
+==========
+Power grid
+==========
+
+1 Cause
+=======
+
+Sign-off run S3 failed its drop check at the context-state SRAM, where each
+macro draws its 8 mW from 88 µm², with the sources at the package bumps:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.6119 % (at most 3), 25.3 mV at u_context.u_state_ram0.u_macro (23.475, 80.16)
+   fail drop/VSS: 4.5267 % (at most 3), 31.7 mV at u_context.u_state_ram0.u_macro (23.475, 79.776)
+
+Most of the drop at that macro comes from its own current. With its power
+set to zero, the estimate of section 2 leaves 6.8 mV of 29.9 mV on VDD and
+9.5 mV of 37.0 mV on VSS. In sign-off's solution about 12 mA of VSS current
+ran south on nine M7 straps over the 17 µm to the pad of the VSS bump at
+(20, 60) µm, 1.1 to 1.7 mA on each, and the pad fed only 6 of them. Every
+stack into a macro stripe had a single V5 cut (11.8 Ω), and the busiest
+carried 0.52 mA. Over the macro, pdngen had dropped the fine VSS straps that
+collided with coarse straps of the other pitch, which left 4 VSS straps
+against 8 VDD. The grid stage's own estimate read 20.6 mV and 24.8 mV at the
+same macro, because it fed each bump as an ideal 20 µm pad, which took 10 µm
+off every strap's run to the macro.
+
+2 Early estimate
+================
+
+The estimate at the grid stage (``flow/scripts/ir_estimate.tcl``) now feeds
+each bump at the points that sign-off is given: one point on each M7 strap of
+the bump's net under its 20 µm pad, at the bump's height. It spreads the
+cells' total at the default activity over the cells by area, since before
+buffering a few drivers of long nets drew up to a hundred times the mean
+and stood for the worst point (26.1 mV at ``_28221_``, an XNOR2 of 62 µW).
+PSM adds a power set for an instance to the one that STA gives it, so each
+macro draws its Liberty power plus 8 mW, as sign-off takes it, and each cell
+is set to its share less its own.
+
+The following table compares the estimate with sign-off run S3 on the grid
+of that run. The placed database is the one that S3 was routed from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Estimate
+     - VDD (mV)
+     - VSS (mV)
+   * - Grid stage, quick placement
+     - pads, default activity
+     - 20.6 at u_state_ram0 (26.1 at a cell)
+     - 24.8 at u_state_ram0 (28.9 at a cell)
+   * - Grid stage, quick placement
+     - strap points, cells by area
+     - 29.9 at u_state_ram0
+     - 37.0 at u_state_ram0
+   * - Placed (run S3)
+     - strap points, cells by area
+     - 27.6 at u_state_ram0
+     - 34.2 at u_state_ram0
+   * - Routed, sign-off run S3
+     - workload power
+     - 25.3 at u_state_ram0
+     - 31.7 at u_state_ram0
+
+On the placed database the estimate lies 2.3 mV and 2.5 mV above sign-off and
+ranks the macros as sign-off does (u_state_ram0, then the context-segment
+and way macros). At the grid stage it reads another 2 to 3 mV higher, since
+the unbuffered netlist draws 29.7 mW of cells against 19.0 mW placed. These
+figures are estimates, because the SRAM power is the Liberty view's plus the
+specification's 8 mW.
+
+3 Attempts
+==========
+
+Each attempt ran a version of ``flow/scripts/pdn.tcl`` and the estimate of
+section 2 on the floorplan of run S3, from E6 on with the floorplan of
+section 4.3. E1 to E10 ran versions that were not committed, and E11 is the
+grid of commit 4c658a1 with the floorplan of commit 346ec54. The
+following table gives the worst drop of each rail, the instance where it
+lies, and the share of M6 and M7 that the grid takes over the two
+context-state macros, over all twelve macros and over the core. E0 is the
+grid of run S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 14 14 10 10 8
+
+   * - Run
+     - Change
+     - VDD (mV)
+     - VSS (mV)
+     - M6 (%), state / all macros
+     - M7 (%), state / all macros
+     - M7 (%), core
+   * - E0
+     - grid of run S3
+     - 29.9, u_state_ram0
+     - 37.0, u_state_ram0
+     - 77.3 / 50.5
+     - 47.1 / 45.8
+     - 36.4
+   * - E1
+     - all M7 straps on one slot lattice
+     - 32.2, u_state_ram0
+     - 31.7, u_state_ram0
+     - 77.3 / 50.5
+     - 46.5 / 46.9
+     - 38.1
+   * - E2
+     - E1, fine straps of the other net between macro and bump given to the
+       bump's rail (dropped)
+     - 35.5, a flop beside the feeder (31.3 at u_state_ram0)
+     - 30.6, a flop beside the feeder (29.2 at u_state_ram0)
+     - 77.3 / 50.5
+     - 45.8 / 46.9
+     - 38.1
+   * - E3
+     - E1, bar-via stacks into the context-state stripes
+     - 28.9, u_state_ram0
+     - 27.2, u_state_ram0
+     - 77.3 / 50.5
+     - 46.5 / 46.9
+     - 38.1
+   * - E4
+     - E3, gap straps over the context-state macros and toward their bumps
+     - 23.4, g_segment[0] (20.3 at u_state_ram0)
+     - 25.0, u_state_ram1
+     - 77.3 / 50.5
+     - 82.1 / 47.4
+     - 39.2
+   * - E5
+     - E4, fine M7 under every bump pad
+     - 23.3, g_segment[0]
+     - 25.0, u_state_ram1
+     - 77.3 / 50.5
+     - 82.1 / 47.4
+     - 41.8
+   * - E6
+     - E5, u_state_ram1 between the bumps at (60, 60) and (60, 100) µm
+     - 23.5, g_segment[0]
+     - 21.2, g_segment[2] (19.2 at u_state_ram1)
+     - not taken
+     - not taken
+     - not taken
+   * - E7
+     - E6, feeders for every macro within 20 µm of a pad
+     - 21.4, g_segment[0]
+     - 21.2, g_segment[2]
+     - 77.3 / 50.5
+     - 83.4 / 47.4
+     - 46.2
+   * - E8
+     - E7, gap straps over the large macros under the pads (not kept)
+     - 20.0, g_way[2]
+     - 18.7, u_state_ram1
+     - 77.3 / 50.5
+     - 83.4 / 66.4
+     - 52.8
+   * - E9
+     - E7, bar-via stacks into every strapped stripe of the large macros
+     - 20.4, g_segment[0]
+     - 19.8, g_segment[2]
+     - 77.3 / 50.5
+     - 83.4 / 47.4
+     - 46.2
+   * - E10
+     - E9, M6 straps joined across abutting macros
+     - 19.6, u_state_ram0
+     - 18.6, u_state_ram1
+     - 77.3 / 50.7
+     - 83.4 / 47.4
+     - 46.2
+   * - E11
+     - E10 without E5 and E7, feeders across the whole column of a
+       context-state macro
+     - 19.5, u_state_ram0
+     - 18.5, u_state_ram1
+     - 77.3 / 50.7
+     - 83.4 / 47.4
+     - 40.5
+
+E2 doubled the straps of each rail between the macro and its bump, but the
+rows under the given straps lost their own rail's straps, and the flops
+there dropped more than the macro gained. Fine M7 over the 10 µm strip at
+the west core edge, tried on E9, moved no figure by more than 0.3 mV. On
+E10, the feeders of the large macros (E7) no longer moved the worst figure
+and took 3.4 points of M7 over the core, and the fine columns under the pads
+(E5) gave 0.3 mV for 2.7 points, so E11 leaves both out. Feeders across the
+context-state macro's whole column, instead of only under the pad, took
+0.4 mV off u_state_ram0 for 0.4 points. The grid of E11 on the floorplan of
+run S3 gives 19.7 mV on VDD at u_state_ram0 and 24.0 mV on VSS at
+u_state_ram1, whose VSS bump lies 25 µm to its east.
+
+4 Grid and floorplan
+====================
+
+4.1 Straps
+----------
+
+All M7 straps stand on one lattice of 1.152 µm slots, VDD on even slots and
+VSS on odd ones. The macro columns take every slot (0.544 µm at 2.304 µm a
+rail) and the logic between them every eighth slot of each rail (9.216 µm),
+so that no fine strap is dropped for a coarse one. Over each context-state
+macro and in its column, from its edge through the pads of the bumps above
+and below it, every gap between two fine straps takes a 0.416 µm gap strap
+with a V6 array on each M6 strap of its net. Over the macro the gap straps
+alternate between the nets. Beside it they carry the rail of the bump, and
+the bump feeds them as well, so the pads below and above u_state_ram0 feed
+23 points each instead of 6 (VSS) and 9 (VDD). The grid stage reports:
+
+.. code-block:: text
+
+   Fine M6 over the macros: 562 straps, 16436 more stacks under them
+   Straps joined across abutting macros: 192
+   Feeders: 76 gap straps with 1117 V6 arrays, 4 feeder columns
+
+4.2 Vias
+--------
+
+Every stack into a macro stripe under an M6 strap, on every stripe of the
+context-state macros and on every third stripe of the large ones, is a bar
+stack of the kit's wide power rules: a 0.216 µm V4 bar (8 cuts), a 0.216 µm M5
+plate and three 0.288 µm V5 bars (24 cuts). A V6 array of the crossing's size
+replaces the single row of pdngen's stack under each M7 strap. The cuts of
+the V6 arrays keep the pitch of 78 nm of ``add_pdn_connect -cut_pitch``.
+The M6 straps of abutting macros (the context-segment pairs, ways 1 and 2,
+way 3 and the behavior table) are joined where both have a strap of one net
+at one height, so that a bump over one macro also feeds its neighbour.
+
+4.3 Floorplan
+-------------
+
+Each context-state macro now stands halfway between a VDD bump and the VSS
+bump above or below it, where the gap straps reach both pads. u_state_ram0
+stays at (16.16, 77.04) µm, and u_state_ram1 moves from (68.03, 57.02) µm,
+beside its VSS bump, to (52.69, 77.04) µm, between the bumps at (60, 60) and
+(60, 100) µm. The two stand 36.5 µm apart. The macros are found by query, so
+the grid follows a move of the macros by a few µm.
+
+4.4 Result
+----------
+
+The following table gives the figures before and after, at the grid stage
+with the estimate of section 2 and on the placed database of run P7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grid of run S3
+     - E11
+   * - Estimate at the grid stage, VDD
+     - 29.9 mV at u_state_ram0
+     - 19.5 mV at u_state_ram0
+   * - Estimate at the grid stage, VSS
+     - 37.0 mV at u_state_ram0
+     - 18.5 mV at u_state_ram1
+   * - Estimate on the placed database, VDD
+     - 27.6 mV (run S3)
+     - 18.3 mV (run P7)
+   * - Estimate on the placed database, VSS
+     - 34.2 mV (run S3)
+     - 17.5 mV (run P7)
+   * - Bump feed points, VDD / VSS
+     - 94 / 80
+     - 126 / 122
+   * - M6 over the macros, state / all
+     - 77.3 / 50.5 %
+     - 77.3 / 50.7 %
+   * - M7 over the macros, state / all
+     - 47.1 / 45.8 %
+     - 83.4 / 47.4 %
+   * - M7 over the core
+     - 36.4 %
+     - 40.5 %
+
+5 Placement
+===========
+
+Run P7 placed the grid of E11 with ``make place THREADS=3`` (setup +3.3 ps
+at SS, TNS 0, hold -35.7 ps at FF before hold repair, utilization 49.57%).
+``make check-floorplan`` passed its 4,212 checks and its bad case. The
+following table compares the trial global route of P7 with the same step
+run on the placed database of run S3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resource, S3
+     - Overflow, S3
+     - Resource, P7
+     - Overflow, P7
+   * - M2
+     - 900,493
+     - 297
+     - 899,631
+     - 479
+   * - M3
+     - 783,190
+     - 4,910
+     - 767,685
+     - 4,231
+   * - M4
+     - 792,029
+     - 527
+     - 790,390
+     - 385
+   * - M5
+     - 648,003
+     - 3,484
+     - 644,945
+     - 2,783
+   * - M6
+     - 507,905
+     - 2,867
+     - 505,886
+     - 2,501
+   * - M7
+     - 513,973
+     - 671
+     - 477,013
+     - 414
+   * - Total
+     - 4,145,593
+     - 12,756
+     - 4,085,550
+     - 10,793
+
+The grid takes 7% more of the M7 tracks, and the overflow falls on every
+layer but M2. The placements also differ in the position of u_state_ram1,
+so the comparison holds for the sum rather than for one layer.
+
+6 Sign-off
+==========
+
+Sign-off's drop check has not run on this grid. An early run refuses the
+check:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: --early has its own checks, and goes without --only, --record and --release
+
+The early run on the placed database of P7 passed placement (taps),
+exceptions, constrained and sdc, and failed lock, because the limits file of that
+run predated the locked copy:
+
+.. code-block:: text
+
+   FAIL  lock         1 of 2 items passed, 0 s
+           fail files: 1 of 1 locked files are missing or changed: signoff/srp.limits.toml
+
+A run of the grid and drop checks alone stops at the missing routed
+database (``files.odb: there is no file build/srp/7_final.odb``), and the
+drop check needs the workload power of the final netlist. The drop at
+sign-off therefore rests on the estimate until the next full pass.
+
+7 Open points
+=============
+
+- The rule deck has not been run on the bar stacks, the gap straps or the
+  joined M6 straps. They use the kit's cut classes and wide power rules and
+  the via pitch of pdngen's own arrays.
+- Commit a4badb5 takes the M6 straps off the large macros, because the
+  buses over the way row need M6. With that change on E11 the estimate
+  gives 26.7 mV on VDD at g_segment[0] and 23.5 mV on VSS at g_segment[2].
+  With M6 straps kept over the context-segment macros only, it gives
+  24.9 mV on VDD at g_way[2] and 22.6 mV on VSS at u_behavior.u_ram_low.
+  The way row then needs feed of its own, for example the feeders and pad
+  columns of E5 and E7 (20.4 mV on VDD at g_way[2], with 50.2% of M7 over
+  the core).
+- Timing after the move of u_state_ram1 was judged at placement only.
+
+8 State of the flow
+===================
+
+The flow keeps the grid of run S4: the grid of S3 without M6 straps over
+the large macros (timing correlation record). The grid and floorplan of E11
+are not in the flow scripts, because they rest on M6 straps over every
+macro, which the way-row buses need, and without those straps the estimate
+misses on both rails (section 7). The estimate of section 2 is the grid
+stage's estimate in the flow. On the grid of run S4 it gives 30.8 mV on VDD
+and 38.2 mV on VSS at u_state_ram0, where sign-off run S4 read 26.1 mV and
+32.8 mV.

@@ -153,3 +153,50 @@ still under test when S4 reached it.
 The timing of the hand-off model against flat timing was checked by the
 project's own script in ``make signoff``. The drop of the grid changes made
 after S4 (the power grid record) was not part of this run.
+
+5 Run S5
+========
+
+Run S5 routes clock tree run C9 (clock tree record, section 5) at six
+threads with the scripts of S4, and its ECO stage repairs on the routed
+database (``flow/scripts/eco_repair.tcl``). The following table gives its
+figures so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Global route, before repair
+     - -79.0
+     - -22.7
+     - no overflow
+   * - Global route, after repair
+     - -2.9
+     - +10.4
+     - no overflow
+   * - Detailed route, 15 iterations
+     - -46.4 (extracted, flow's timing)
+     - -14.3
+     - 70 router violations
+   * - ECO repair on extracted parasitics
+     - -
+     - -
+     - 284 hold buffers, 678 nets to route again
+
+The ECO's detailed routing kept the existing wires: its first iteration
+ended with 3,584 violations in about four minutes, against 39,672 in ten
+minutes for the routing stage's. Its second iteration then stopped with
+DRT-1231 on a pin of a net that repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_context.g_segment\[3\].u_ram.u_macro/rd_out[6] does not have access point
+
+The stage now destroys that net's wires too and runs the router again, up to
+six times. In S5 the second run of the router started again from the
+destroyed wires of 679 nets and reported 41,707 violations at its first
+iteration, which is a full routing. The sign-off of S5 had not ended when
+this record was written.

@@ -170,6 +170,7 @@ database with the parasitics of the ECO stage's extraction. Slew repair,
 setup repair, hold repair and a last setup repair changed 407 nets, whose
 wires were destroyed before the incremental global route. The detailed
 router's first iteration had not ended after 31 minutes at four threads,
-when the trial was stopped, where the routing stage's took 10 minutes at
-eight. The router has no incremental mode and works on every net in that
-iteration, so an ECO round costs about one routing stage.
+when the trial was stopped, with the machine shared by two other runs. On
+the routed database of run S5 the same stage ended its first iteration in
+about four minutes at six threads, with 3,584 violations, so the router
+kept the existing wires there (closure pass record, section 5).

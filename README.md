@@ -29,11 +29,13 @@ those straps, and with repair on global-route parasitics, S4 reached global rout
 +2.8 ps, and sign-off read -59.3 ps. Commit 3144274 is the RTL freeze candidate; its change from 34deb04
 was called for by the `rtl` report of S3, and `rtl` and `structure` pass in S4.
 
-Two changes were made after S4 and are being carried through run S5: clock tree run C9 takes delay
-buffers off the ends of the tree builder's balancing chains that overshoot on a few gated branches
-(port registers 45.7 ps from the mean on placement parasitics, from 65.4 ps), and the ECO stage repairs
-setup, hold and slew on the routed database and routes the changed nets again
-(`flow/scripts/eco_repair.tcl`).
+Two changes were made after S4 and go into run S5, whose sign-off had not ended when these files
+were written (`runs/closure-pass.rst`, section 5): clock tree run C9 takes delay buffers off the ends of
+the tree builder's balancing chains that overshoot on a few gated branches (port registers 45.7 ps from
+the mean on placement parasitics, from 65.4 ps), and the ECO stage repairs setup, hold and slew on the
+routed database and routes the changed nets again (`flow/scripts/eco_repair.tcl`). The power grid
+record (`runs/power-grid.rst`) gives twelve grids judged by the early estimate; the best one needs M6
+over every macro, which the way row cannot give up, so the grid of S4 stays.
 
 ## Targets
 
@@ -79,8 +81,8 @@ weaknesses are known:
   (`flow/scripts/route_input.tcl`, `doc/integration.rst` section 10).
 - Hold repair on global-route parasitics stalled on the clock tree database of S3, adding buffers
   without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
-- The detailed router has no incremental mode: an ECO round routes every net again at its first
-  iteration, so it costs about as long as the routing stage.
+- An ECO's detailed routing keeps the existing wires, but it can stop with DRT-1231 on a macro pin of
+  a net that repair did not touch; routing that net again starts a full routing (run S5).
 - The clock trees are balanced on placement parasitics with the platform's clock wire estimate. Routed,
   the `clk` tree of S4 came out 44 ps faster and `axi_clk` 37 ps faster than estimated, so the two
   trees, 26.7 ps apart on placement parasitics, ended 33.5 ps apart.

@@ -54,11 +54,11 @@ remove_fillers
 set before [net_pins $block]
 
 # Only the cells that repair adds or resizes may move in legalization.
-set locked {}
+set locked [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        dict set locked [$inst getName] [[$inst getMaster] getName]
     }
 }
 
@@ -71,9 +71,18 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 3 -repair_tns 100
 repair_timing -hold -hold_margin 3 -allow_setup_violations -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# A cell that repair resized keeps its place but may now overlap its
+# neighbours, so it is legalized with the new cells. Run S5 stopped at the
+# placement check with two such overlaps when the resized cells stayed
+# locked.
+dict for {name master} $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+dict for {name master} $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
 # Every net whose pins, cells or places changed loses its wires and is

@@ -198,5 +198,16 @@ DRT-1231 on a pin of a net that repair had not touched:
 The stage now destroys that net's wires too and runs the router again, up to
 six times. In S5 the second run of the router started again from the
 destroyed wires of 679 nets and reported 41,707 violations at its first
-iteration, which is a full routing. The sign-off of S5 had not ended when
-this record was written.
+iteration, which is a full routing, and 4,127 at its third. After its
+tenth iteration the stage stopped at the placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (2).
+    place13579 (BUFx3_ASAP7_75t_SL) overlaps _29585_ (AO21x1_ASAP7_75t_SL)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The cells that repair had resized stayed locked in legalization, so a
+larger cell overlapped its neighbour. The stage now legalizes resized cells
+with the new ones, and S5's ECO stage was started again with that script.
+Its sign-off had not ended when this record was written.

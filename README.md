@@ -82,7 +82,8 @@ weaknesses are known:
 - Hold repair on global-route parasitics stalled on the clock tree database of S3, adding buffers
   without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
 - An ECO's detailed routing keeps the existing wires, but it can stop with DRT-1231 on a macro pin of
-  a net that repair did not touch; routing that net again starts a full routing (run S5).
+  a net that repair did not touch; routing that net again starts a full routing (run S5). The ECO
+  stage has not yet completed on a routed database.
 - The clock trees are balanced on placement parasitics with the platform's clock wire estimate. Routed,
   the `clk` tree of S4 came out 44 ps faster and `axi_clk` 37 ps faster than estimated, so the two
   trees, 26.7 ps apart on placement parasitics, ended 33.5 ps apart.

@@ -541,8 +541,11 @@ strap every 2.2 µm keeps one macro within the limit, but over the whole core
 it would take half of M6 and M7, which the west-to-east buses need. The grid
 is therefore not uniform:
 
-- Over each macro and its halo, 0.544 µm straps at about 2.2 µm for each
-  rail.
+- Over each macro and its halo, 0.544 µm M7 straps at about 2.2 µm for
+  each rail. M6 straps of its own go over the two context-state macros
+  only. Over the other ten, M6 is the only horizontal signal layer of the
+  way row and of the context-segment pairs, and straps there sent the
+  west-to-east buses round the row (timing correlation record).
 - Over logic, 0.544 µm straps at about 10 µm for each rail. The cells' 40 mA
   spread over the core put about 3 mA on each VDD bump, which drops about
   8 mV on that grid (estimate). A 20 µm pitch would drop about 16 mV.

@@ -593,3 +593,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 5,744.8
      - 49.57
      - Power grid, section 5
+   * - R9, routing
+     - 3144274
+     - C9 routed as R8, six threads; ECO stage stopped twice (DRT-1231, overlaps)
+     - -2.9 (global route), -46.4 (extracted)
+     - -5 (global route)
+     - +10.4 (global route), -14.3 (extracted)
+     - 0
+     - 70
+     - -
+     - -
+     - Closure pass S4, section 5

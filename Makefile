@@ -170,7 +170,7 @@ route: $(SRP)/6_route.odb
 eco:   $(SRP)/6_eco.odb
 
 SCAN_FILES  := $(SRP)/4_place.odb flow/scripts/scan_stitch.tcl $(STAGE_FILES)
-CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/port_registers.tcl $(STAGE_FILES)
+CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/clock_arrival.tcl flow/scripts/port_registers.tcl $(STAGE_FILES)
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
 ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \

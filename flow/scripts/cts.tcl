@@ -195,48 +195,12 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Rising-edge arrival at a pin in ps, midway between the early and the late
-# arrival at one corner, as the port budgets count it
-proc rise_arrival {pin corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
-                lappend times [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    if {[llength $times] == 0} {
-        error "cts.tcl: no propagated clock arrival at [get_full_name $pin]"
-    }
-    expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
-}
+# rise_arrival, mean_arrival and register_clock_pins are shared with the
+# clock report and the ECO stage.
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc iterm_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc mean_arrival {pins corner} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [rise_arrival $pin $corner]}] }
-    expr {$sum / [llength $pins]}
-}
-
-# Clock pins of the flops of one clock, without clock gates and macros
-proc register_clock_pins {clock} {
-    set pins {}
-    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
-        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} { continue }
-        lappend pins $pin
-    }
-    if {[llength $pins] == 0} { error "cts.tcl: clock $clock reaches no register" }
-    return $pins
 }
 
 # Latest rising-edge arrival among pins at one corner
@@ -273,6 +237,99 @@ proc lengthen {name head_pin pins target {measure mean}} {
     }
     return [list $added $arrival]
 }
+
+# ------------------------------------------------------------------------------
+# Long leaves
+# ------------------------------------------------------------------------------
+
+# Sign-off holds every clock pin within 60 ps of slew at TT. The tree
+# builder leaves some leaf nets long: in run S8 clkbuf_2_1__f_clk_regs
+# drove nine input-stage registers in two groups 30 and 66 um away, 55.7 ps
+# at TT on the M4 estimate and 65.4 ps once routed, its four far pins the
+# only ones over the limit before the ECO. A leaf net whose slowest pin
+# exceeds leaf_slew_limit on the estimate therefore gets a buffer at the
+# centre of each group of its loads that lie more than leaf_reach from its
+# driver, a group being the loads within leaf_reach of its farthest one.
+# Routed transitions ran up to 1.17 times the estimate in S8, so 40 ps
+# leaves room under 60. The balancing steps below measure the tree with
+# these buffers in place.
+set leaf_slew_limit 40.0
+set leaf_reach      25.0
+if {[info exists ::env(CTS_LEAF_SLEW)]} { set leaf_slew_limit $::env(CTS_LEAF_SLEW) }
+if {[info exists ::env(CTS_LEAF_REACH)]} { set leaf_reach $::env(CTS_LEAF_REACH) }
+
+# Latest transition at a pin at TT, rise or fall, in ps
+proc tt_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set scenes [list [sta::find_scene TT]]
+    expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+}
+
+set leaf_nets [dict create]
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} { continue }
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set leaf_nets [$net getName] $net }
+}
+sta::worst_slack_cmd max
+set split_count 0
+set split_nets 0
+dict for {name net} $leaf_nets {
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "NULL"} { continue }
+    set worst [tcl::mathfunc::max {*}[lmap iterm $loads { tt_slew [iterm_pin $iterm] }]]
+    if {$worst <= $leaf_slew_limit} { continue }
+    lassign [iterm_xy $driver] dx dy
+    set far {}
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $leaf_reach} { lappend far [list $distance $x $y $iterm] }
+    }
+    set far [lsort -real -decreasing -index 0 $far]
+    incr split_nets
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] distance sx sy
+        set group {}
+        set rest {}
+        foreach entry $far {
+            lassign $entry distance x y iterm
+            if {abs($x - $sx) + abs($y - $sy) <= $leaf_reach} { lappend group $entry } else { lappend rest $entry }
+        }
+        set far $rest
+        set cx 0.0
+        set cy 0.0
+        foreach entry $group {
+            set cx [expr {$cx + [lindex $entry 1] / [llength $group]}]
+            set cy [expr {$cy + [lindex $entry 2] / [llength $group]}]
+        }
+        set cell [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $cell \
+            -load_pins [lmap entry $group { iterm_pin [lindex $entry 3] }] \
+            -buffer_name clock_leaf_split_$split_count \
+            -net_name clock_leaf_split_net_$split_count \
+            -location [list $cx $cy]
+        puts [format "Leaf %s: %.1f ps at TT, %d loads from %.1f um, buffer %s at (%.1f, %.1f)" \
+            $name $worst [llength $group] [lindex $group 0 0] $cell $cx $cy]
+        incr split_count
+    }
+}
+if {$split_count > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Long leaves: $split_nets nets over $leaf_slew_limit ps at TT, $split_count leaf buffers"
 
 set register_target [mean_arrival [register_clock_pins clk] SS]
 puts [format "Mean register arrival of clk at SS: %.1f ps" $register_target]

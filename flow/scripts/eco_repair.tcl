@@ -128,9 +128,19 @@ puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f
 repair_design -slew_margin 5 -cap_margin 5
 # Sign-off read setup 3.5 ps and hold 3.4 ps worse than the flow's own
 # extracted timing in run S4, so both margins cover that with some room.
-repair_timing -setup -setup_margin 8 -repair_tns 100
+#
+# The session times with the extracted parasitics and estimates none, so a
+# net that repair adds or splits has no wire until the final stage extracts
+# it. Runs S6 and S7 repaired setup with every move, buffers and clones
+# among them, and sign-off then read setup 46.6 and 39.1 ps worse than
+# before the ECO, with 20 pins over the slew limit in S7. Setup repair here therefore only
+# sizes cells, swaps pins and swaps threshold voltage: each keeps the nets
+# whose extracted parasitics the timing reads. Hold repair still adds delay
+# buffers, whose own wires are short and make hold only later once routed.
+set setup_moves "sizeup,swap,vt_swap"
+repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
 repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
 # A cell that repair resized keeps its place but may now overlap its
 # neighbours, so it is legalized with the new cells. Run S5 stopped at the
 # placement check with two such overlaps when the resized cells stayed

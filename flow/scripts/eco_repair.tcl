@@ -33,14 +33,10 @@ proc clock_difference {} {
 set difference_before [clock_difference]
 puts [format "Routed: mean axi_clk arrival %.1f ps from that of clk at SS" $difference_before]
 
-# A database that meets timing is passed on as eco.tcl wrote it.
+# A database that meets timing in both modes is passed on as eco.tcl wrote
+# it (shift mode below).
 set clock_tolerance 10.0
-if {$setup_before >= 0.0 && $hold_before >= 0.0 && abs($difference_before) <= $clock_tolerance} {
-    file copy -force $build_dir/6_eco_start.odb $build_dir/6_eco.odb
-    file copy -force $build_dir/6_eco_start.def $build_dir/6_eco.def
-    puts "ECO: no timing miss, nothing repaired"
-    exit
-}
+set functional_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0 && abs($difference_before) <= $clock_tolerance}]
 
 # ------------------------------------------------------------------------------
 # Connections before repair
@@ -125,22 +121,60 @@ while {abs($difference) > $clock_tolerance && $clock_steps < 4} {
 puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f ps from that of clk at SS" \
     $clock_steps $difference]
 
-repair_design -slew_margin 5 -cap_margin 5
 # Sign-off read setup 3.5 ps and hold 3.4 ps worse than the flow's own
 # extracted timing in run S4, so both margins cover that with some room.
 #
 # The session times with the extracted parasitics and estimates none, so a
 # net that repair adds or splits has no wire until the final stage extracts
-# it. Runs S6 and S7 repaired setup with every move, buffers and clones
-# among them, and sign-off then read setup 46.6 and 39.1 ps worse than
-# before the ECO, with 20 pins over the slew limit in S7. Setup repair here therefore only
-# sizes cells, swaps pins and swaps threshold voltage: each keeps the nets
-# whose extracted parasitics the timing reads. Hold repair still adds delay
-# buffers, whose own wires are short and make hold only later once routed.
-set setup_moves "sizeup,swap,vt_swap"
-repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
-repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
+# it. Runs S6, S7 and S8 repaired setup with every move, buffers and clones
+# among them, and sign-off then read setup 46.6, 39.1 and 2.1 ps worse than
+# before the ECO where the repair had reported every endpoint met; in S8
+# the worst path ran through clone873, a clone that repair had timed
+# without its wires (154.4 ps to its output once routed). Setup repair here
+# therefore only sizes cells, swaps pins and swaps threshold voltage: each
+# keeps the nets whose extracted parasitics the timing reads. Hold repair
+# still adds delay buffers, whose own wires are short and make hold only
+# later once routed.
+if {!$functional_met} {
+    repair_design -slew_margin 5 -cap_margin 5
+    set setup_moves "sizeup,swap,vt_swap"
+    repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
+    repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------------------
+
+# The flow's constraints hold scan_en at 0, so no earlier stage times the
+# enable. Sign-off's shift mode read hold into the scan flops' SE pins at
+# -15.1 ps at SS in run S8 (24 endpoints, capture flops clocked up to 42 ps
+# after the mean), and this session reads -15.0 ps on S8's final database.
+# The shift constraints are therefore read over the functional ones, with
+# scan_en free, for a hold pass of their own. Functional timing does not
+# move: scan_en is constant in that mode, and a buffer in front of an SI
+# pin only loads its flop's output by the difference of two pin
+# capacitances.
+unset_case_analysis [get_ports scan_en]
+tee -variable sdc_messages [list read_sdc $project_dir/constraints/srp_shift.sdc]
+if {[string match "*not found*" $sdc_messages]} {
+    error "eco_repair.tcl: the shift constraints name an object that is not in the design"
+}
+set_propagated_clock [all_clocks]
+proc shift_hold {} {
+    tcl::mathfunc::min {*}[lmap corner {SS TT FF} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]} }]
+}
+set shift_hold_before [shift_hold]
+puts [format "Routed: shift-mode hold %.1f ps" $shift_hold_before]
+if {$functional_met && $shift_hold_before >= 0.0} {
+    file copy -force $build_dir/6_eco_start.odb $build_dir/6_eco.odb
+    file copy -force $build_dir/6_eco_start.def $build_dir/6_eco.def
+    puts "ECO: no timing miss, nothing repaired"
+    exit
+}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+puts [format "ECO: shift-mode hold %.1f ps" [shift_hold]]
 # A cell that repair resized keeps its place but may now overlap its
 # neighbours, so it is legalized with the new cells. Run S5 stopped at the
 # placement check with two such overlaps when the resized cells stayed

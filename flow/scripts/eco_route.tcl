@@ -49,10 +49,24 @@ if {[catch {tee -variable route_log $command} message]} {
     if {$iterm eq "NULL"} { error "eco_route.tcl: no pin $pin_name to route again" }
     set name [[$iterm getNet] getName]
     if {$name in $rerouted} { error "eco_route.tcl: pin $pin_name has no access point with its net routed again" }
+    # On an SRAM the neighbouring pins of the bus lose theirs too: in run S8
+    # five rd_out pins of one macro stopped the router one after the other.
+    # Every net of the pin's bus on that macro is therefore routed again.
+    set names [list $name]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set bus [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]
+        foreach other [$inst getITerms] {
+            set net [$other getNet]
+            if {$net eq "NULL" || [$net isSpecial]} { continue }
+            if {[regsub {\[[0-9]+\]$} [[$other getMTerm] getName] {}] ne $bus} { continue }
+            if {[$net getName] ni $names && [$net getName] ni $rerouted} { lappend names [$net getName] }
+        }
+    }
     set channel [open $reroute_file a]
-    puts $channel $name
+    foreach net_name $names { puts $channel $net_name }
     close $channel
-    puts "ECO: pin $pin_name has no access point, net $name is to be routed again"
+    puts "ECO: pin $pin_name has no access point, [llength $names] nets of its bus are to be routed again"
     exit 3
 }
 
@@ -87,4 +101,4 @@ if {![design_is_routed]} {
 # Written ahead of any extraction, which drops the router's patches
 write_db $build_dir/6_eco.odb
 write_def $build_dir/6_eco.def
-puts "ECO: [llength $rerouted] nets routed again for lost pin access ($rerouted), $drc_count router violations left"
+puts "ECO: [llength $rerouted] nets routed again for lost pin access, $drc_count router violations left"

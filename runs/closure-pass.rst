@@ -373,15 +373,136 @@ timing: new and changed nets are timed without wires until the final
 stage extracts them. The drop and the deck classes are those of S6, since
 the grid is the same.
 
-8 Open points
-=============
+8 Release run S8
+================
 
-- The ECO's repair must time its changed nets with wires. Global-route
-  parasitics of the changed nets (``estimate_parasitics -global_routing``
-  after the incremental global route) or a second extraction and repair
-  round after the ECO's routing are the candidates; neither has run.
+Run S8 is ``make signoff RECORD=1`` at eight threads from a clean clone of
+commit a4e3c1c, with an empty build folder, from 14:47 to 17:22 (2 h 35
+min). It is the first full run of the grid without M6 over the way row
+(power grid record, section 9), of the grid's fixes of the via stacks (deck
+classes record), of clock tree run C10's M4 estimate and of the ECO of S7.
+It ended with SIGNOFF FAIL: 22 checks passed; ir, drc and lvs failed only
+because nothing failed under their pending rows any more; ``rebuilt``
+failed because ``views/`` held the models of S6; routing, slack and clocks
+stayed open. Every own check passed. The following table gives the figures
+of each stage, from the stage logs and sign-off's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Clock tree
+     - +6.4
+     - +8.6
+     - 54 port register leaves lengthened, 6 delay buffers removed from late chains
+   * - Global route, before and after repair
+     - -57.4, +3.6
+     - -14.3, +3.8
+     - no overflow
+   * - Detailed route, extracted (ECO stage's reading)
+     - -36.1
+     - -7.8
+     - 3 router violations; axi_clk 1.9 ps from clk at SS, no step
+   * - ECO repair, as the repair reported it
+     - +7.8
+     - +8.1
+     - 142 cells resized (127 threshold swaps), 4 clones, 5 slew buffers, 32 hold buffers, 426 nets routed again
+   * - ECO routing
+     - -
+     - -
+     - five restarts on DRT-1231, each a rd_out pin of u_context.g_segment[3]; 3 router violations
+   * - Final stage, extracted
+     - -48.5
+     - +6.2
+     -
+   * - Sign-off
+     - -38.2 (82 endpoints, TNS -711)
+     - functional +9.1 at FF; shift -15.1 at SS (24 endpoints)
+     - see below
+
+Sign-off's other figures:
+
+- Static drop 19.0 mV on VDD (2.72%, at ``u_behavior.u_ram_high``) and
+  19.3 mV on VSS (2.76%) against 21 mV: the grid of E24 closes review
+  finding R8. The grid stage's estimate had given 20.6 and 19.0 mV.
+- The rule deck finds no class beyond a stock block's, and LVS passes: the
+  M5.AUX.3, V1.S.3 and M5.W.3 classes of S6 and its VDD to VSS short are
+  gone with the grid's via-stack fixes.
+- The router check finds 3 spacing markers and no short, at SRAM pin
+  edges (M3 at ``u_context.g_segment[1]``, M4 at ``u_behavior.u_ram_low``,
+  M6 between VSS and a read-data net of ``u_context.g_segment[1]``).
+- Port registers up to 49.7 ps off the mean ``clk`` arrival at SS against
+  47.15 ps (57 of 1,134, ``u_context.pending_data[105]``); met at TT (34.0
+  ps) and FF (25.1 ps). Clock-pin slew 67.2 ps at TT on 4 pins, the far
+  input-stage registers of the leaf ``clknet_2_1__leaf_clk_regs``.
+- The own clock report puts the two trees' means 4.1 ps apart at SS.
+
+The worst setup path runs from ``u_scheduler.decide_tag[0]`` to
+``u_rw_queue.g_head[0].held[31]``. Its launch clock arrives at 614.5 ps at
+SS, 120 ps after the register mean, through six delay buffers that the tree
+builder put below a fork of the pass-gated branch (``delaybuf_11_clk`` to
+``delaybuf_6_clk``), and its capture clock at 453.5 ps. Its data path has
+three long routed wires: 96.0 ps into ``place13953``, 98.0 ps into
+``place12549`` and 154.4 ps through ``clone873``, a clone that the ECO's
+repair added and timed without its wires. The same path read -36.1 ps
+before the ECO with the ECO's own clone ``clone57`` of the routing stage's
+repair (138.1 ps).
+
+The shift-mode hold misses are ``scan_en`` into the SE pins of
+``u_rw_queue`` entry registers whose clock arrives up to 42 ps after the
+mean. The flow holds ``scan_en`` at 0 in every stage, so nothing repaired
+them.
+
+9 Trials on S8's databases
+==========================
+
+Each trial ran the committed script of the next step on a copy of S8's
+stage input, in a scratch folder, at three or four threads.
+
+- T2, clock tree with the shared clock-arrival procedures: ``cts.tcl``
+  sourcing ``flow/scripts/clock_arrival.tcl`` in place of its own copy, with
+  the leaf split off, from S8's scan-stitched database. Every figure that
+  the stage prints equals S8's (mean register arrival 513.9 ps, macro
+  arrivals 487.9 to 514.0 ps, 54 port leaves with 52 delay buffers, setup
+  +6.4 ps, hold +8.6 ps).
+- T3, clock tree with the split of long leaves (40 ps at TT on the M4
+  estimate, 25 um reach): 8 leaf buffers on 5 nets, two of them on
+  ``clknet_2_1__leaf_clk_regs``; setup -3.0 ps and hold +8.6 ps after the
+  stage's repair (S8: +6.4 and +8.6). On S8's routed database that leaf was
+  55.7 ps at TT on the estimate and 65.4 ps routed, and no other clock pin
+  was over 60 ps.
+- T4, ECO with setup repair by sizing, pin swaps and threshold swaps only,
+  on S8's routed database: the repair reported +8.1 ps (81 cells resized,
+  29 threshold swaps, 23 pin swaps, 32 hold buffers, 222 nets to route
+  again). The routing restarted three times on DRT-1231 at rd_out pins of
+  ``u_context.g_segment[3]``; the third restart took the script's new bus
+  rule and routed all 256 nets of that read bus again, after which the
+  router finished with 3 violations. The final stage read -41.2 ps of setup
+  and +6.2 ps of hold, against -48.5 and +6.2 ps with S8's repair. The
+  worst path is S8's, from ``u_scheduler.decide_tag[1]``, launched 159 ps
+  after its capture clock. The smaller repair holds better, but the gap
+  between the repair's figure and the extracted one stays at about 49 ps.
+- T5, shift-mode hold on S8's final database and parasitics: with
+  ``scan_en`` free and the shift constraints read over the functional ones,
+  the session read -15.0, -5.6 and -3.4 ps at SS, TT and FF (sign-off
+  -15.1, -6.0 and -3.7), and ``repair_timing -hold`` with an 8 ps margin
+  added 10 buffers and read +10.3 ps. Functional hold read +12.6 ps at SS
+  before the switch.
+
+10 Open points
+==============
+
+- The ECO's repair times its changed nets without wires, and T4 shows a
+  gap of about 49 ps between its reading and the extraction even with
+  sizing and threshold swaps alone, so the changed nets' new routes are
+  also part of it. Global-route parasitics of the changed nets or a second
+  extraction and repair round after the ECO's routing remain the
+  candidates; neither has run.
 - Hold repair in the ECO may break setup (``-allow_setup_violations``), and
   its buffers' nets are among those timed without wires.
-- The worst setup paths of S4 and S7 start at a late gated branch and end at
-  an early output head, and those of S6 at an input port, so the clock
-  tree's skew between branches is part of the setup miss.
+- The worst setup paths of S4, S7 and S8 start at a late gated branch and
+  end at an early register, so the clock tree's skew between branches is
+  part of the setup miss (S8: 159 ps between launch and capture).

@@ -868,3 +868,58 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Power grid, section 9.6
+   * - S8, release run
+     - 3144274
+     - ``make signoff RECORD=1`` from a clean clone of a4e3c1c at eight threads, every stage anew; SIGNOFF FAIL (ir, drc and lvs rows no longer needed, rebuilt models of S6), routing, slack and clocks open
+     - +6.4 (clock tree), +3.6 (global route), -36.1 (routed), -38.2 (sign-off)
+     - -711 (sign-off)
+     - +8.6 (clock tree), +3.8 (global route), -7.8 (routed), functional +9.1 and shift -15.1 (sign-off)
+     - 0
+     - 3 router-check markers, no short; no deck class beyond a stock block's
+     - 6,077.1
+     - 50.81
+     - Closure pass S4, section 8
+   * - T2, clock tree trial
+     - 3144274
+     - ``cts.tcl`` with the shared clock-arrival procedures and the leaf split off, from S8's scan-stitched database, three threads
+     - +6.4, as S8
+     - -
+     - +8.6, as S8
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 9
+   * - T3, clock tree trial
+     - 3144274
+     - ``cts.tcl`` with the split of long leaves (40 ps, 25 um), from S8's scan-stitched database, three threads; 8 leaf buffers on 5 nets
+     - -3.0
+     - -
+     - +8.6
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 9
+   * - T4, ECO trial
+     - 3144274
+     - ECO with setup repair by sizing and swaps only, on S8's routed database, four threads; bus rule for lost pin access taken at the third restart
+     - +8.1 (repair's reading), -41.2 (final stage, extracted)
+     - -2,135 (final stage)
+     - +6.2 (final stage)
+     - -
+     - 3 router violations
+     - -
+     - -
+     - Closure pass S4, section 9
+   * - T5, shift-mode hold trial
+     - 3144274
+     - shift constraints with ``scan_en`` free over S8's final database and parasitics, hold repair only, not routed
+     - -
+     - -
+     - shift -15.0 at SS before, +10.3 after 10 buffers
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 9

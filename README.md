@@ -7,7 +7,7 @@ the packet with its remaining segments held in a 64-entry context store. Tables 
 programmed through an AXI4-Lite slave. The block is one flat level in ASAP7 on a seven-metal stack (M1 to
 M7, with M8 and M9 removed) at 943 ps (1.06 GHz), with 12 SRAM macros.
 
-![Routed layout of release run S6, M2 to M5](runs/routed.png)
+![Routed layout of release run S8, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
 `doc/plan.rst`, the chip's obligations in `doc/integration.rst` and the review findings in
@@ -15,62 +15,60 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest full run, release run S6, was `make signoff RECORD=1`
-from a clean clone of commit b994741 with an empty build folder, at eight threads, on the RTL of commit
-3144274. It ended with SIGNOFF FAIL: 21 checks pass, routing, ir, drc, lvs, slack and clocks stay open,
-`rebuilt` failed because `views/` still held the models of S4 (they now come from S6), and `electrical`
-failed only because its pending row was no longer needed (slew and capacitance are met, and the row is
-gone). `runs/signoff.csv` and `views/` come from S6 (`runs/closure-pass.rst`, section 6). Every own
-check of `make signoff` passed except the verdict, the clock report (the mean `axi_clk` arrival 36.2 ps
-after that of `clk` at SS against 25 ps) and the planted round-trip case, which compared the wrong
-database once the ECO changed nets and has been corrected (it passes on S6's build).
+The block is **not signed off**. The latest full run, release run S8, was `make signoff RECORD=1`
+from a clean clone of commit a4e3c1c with an empty build folder, at eight threads, on the RTL of commit
+3144274. It ended with SIGNOFF FAIL: 22 checks pass, routing, slack and clocks stay open, and ir, drc,
+lvs and rebuilt failed only on their records: the drop, the rule deck and LVS all pass in S8, so their
+pending rows were no longer needed and are gone, and `views/` still held the models of S6 (they now
+come from S8). Every own check of `make signoff` passed. `runs/signoff.csv` and `views/` come from S8
+(`runs/closure-pass.rst`, section 8).
 
-S6 reached detailed routing at -20.2 ps of setup and -10.7 ps of hold on the flow's extracted timing.
-Its ECO stage then repaired every endpoint on its own timing, but sign-off read -66.8 ps: the repair
-times new and changed nets without wires, and the ECO's router ran a second time in one session and
-routed every net anew. Both are now addressed in part: the ECO's routing restarts from the repaired
-database in a fresh session (run S7 kept the wires and ended with 39 router violations), and the
-repair's timing of changed nets is the next open cause (pending row `eco_repair`).
+S8 is the first full run of the power grid without M6 over the way row and of the grid's via-stack
+fixes: the drop is 19.0 mV on VDD and 19.3 mV on VSS against 21 mV, the rule deck finds no class
+beyond a stock block's, LVS passes, and the router check finds 3 spacing markers and no short. What
+stays open:
 
-Run S7 took clock tree run C10, balanced on the M4 wire estimate, through routing, the ECO and
-sign-off. The `axi_clk` tree is now realigned on extracted parasitics (3.4 ps from `clk` at SS, own
-clock report passes) and the port registers came to 56.8 ps from the mean (70.3 ps in S6), with setup
-at -86.7 ps for the reason above (`runs/clock-tree.rst`, section 6).
+- setup -38.2 ps at SS on 82 endpoints, through a clone that the ECO's repair added and timed without
+  its wires (-36.1 ps on the routed database before the ECO);
+- shift-mode hold -15.1 ps at SS on 24 scan-enable pins, which no stage repaired because the flow
+  holds `scan_en` at 0;
+- port registers up to 49.7 ps from the mean clock arrival at SS against 47.15 ps (57 of 1,134), and
+  clock-pin slew 67.2 ps at TT against 60 ps on the four far registers of one input-stage leaf;
+- 3 router spacing markers at SRAM pin edges.
 
-Two grid changes went into the flow after S6 and S7 and have been judged at the grid stage, on deck
-windows and at placement, but not yet routed: a grid without M6 over the way row whose early drop
-estimate is 20.6 and 19.0 mV against 21 mV (`runs/power-grid.rst`, section 9), and fixes of the via
-stacks that cause the deck classes M5.AUX.3, V1.S.3 and M5.W.3 and, with rail stacks two cuts wide,
-most of the router's shorts (`runs/deck-classes.rst`). The next full run is the first to route them.
+The flow has changed since S8 at each of the first three causes: the ECO repairs setup only by sizing
+and threshold swaps and has a shift-mode hold pass, and the clock tree buffers the far groups of long
+leaves. These changes have been judged on S8's databases in trial runs (`runs/runs.rst`, T2 to T5) and
+have not been through a full sign-off run.
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-release run S6 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
+release run S8 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -66.8 ps on 115 endpoints (-20.2 ps before the ECO) | S6 |
-| Hold at SS and FF | slack at least 0 | functional mode met; shift mode -7.5 ps at SS on 8 endpoints | S6 |
-| Slew and capacitance at every corner | at most 320 ps | met | S6 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; trees 36.2 ps apart at SS (3.4 ps in S7) against 25 ps | S6 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | 70.3 ps at SS, 103 of 1,134 (56.8 ps, 6 of 1,134 in S7) | S6 |
-| Clock-pin slew at TT | at most 60 ps | 115.2 ps on 14 pins (93.4 ps on 15 in S7) | S6 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S6 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S6 |
-| Pass rate, sustained workload | 100% | 100% | S6 |
-| SLVT share of cells | at most 28% | 5.6% (own check) | S6 |
-| Flops behind clock gates | at least 90% | 99.3% (own check) | S6 |
-| Idle standard-cell power against the workload | at most 15% | 8.3% (own check) | S6 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S6 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S6 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 26.1 mV, VSS 32.8 mV | S6 |
-| SRAM macros | 12 | 12 | S6 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S6 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S6 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -38.2 ps on 82 endpoints (-36.1 ps before the ECO) | S8 |
+| Hold at SS and FF | slack at least 0 | functional mode met (+9.1 ps at FF); shift mode -15.1 ps at SS on 24 endpoints | S8 |
+| Slew and capacitance at every corner | at most 320 ps | met (301.4 ps, 18.1 fF against 23.0 fF) | S8 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.1 ps apart at SS against 25 ps (own clock report) | S8 |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | 49.7 ps at SS, 57 of 1,134 (met at TT and FF) | S8 |
+| Clock-pin slew at TT | at most 60 ps | 67.2 ps on 4 pins | S8 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S8 |
+| Latency, active segments to decision | at most 11 cycles | 11 | S8 |
+| Pass rate, sustained workload | 100% | 100% | S8 |
+| SLVT share of cells | at most 28% | 5.7% (own check) | S8 |
+| Flops behind clock gates | at least 90% | 99.3% (own check) | S8 |
+| Idle standard-cell power against the workload | at most 15% | 8.2% (own check) | S8 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S8 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S8 |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 19.3 mV (2.76%) | S8 |
+| SRAM macros | 12 | 12 | S8 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S8 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S8 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,219 cells at synthesis (S6). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,219 cells at synthesis (S8). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 
@@ -89,16 +87,22 @@ weaknesses are known:
 - Hold repair on global-route parasitics stalled on the clock tree database of S3, adding buffers
   without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
 - The ECO's detailed routing can stop with DRT-1231 on a pin of a net that repair did not touch. The
-  stage then destroys that net's wires and starts the router again from the repaired database in a new
-  session (runs T1 and S7); started again in the same session, it routed every net anew (S6).
+  stage then destroys that net's wires, and on an SRAM those of the pin's whole bus, and starts the
+  router again from the repaired database in a new session, up to six times (S8 needed five single
+  nets on one SRAM's read bus; the bus rule is from trial T4); started again in the same session, it
+  routed every net anew (S6).
 - The ECO's repair times its new and changed nets without wires, since the extracted parasitics name
-  only the nets that existed. Its fixes did not hold after the final extraction in S6 and S7 (pending
-  row `eco_repair`), and its hold repair may break setup.
+  only the nets that existed (pending row `eco_repair`). Its setup repair is therefore limited to
+  sizing, pin swaps and threshold swaps since S8; the hold buffers it adds are still timed without
+  their wires, and its functional hold repair may break setup.
+- The flow's constraints hold `scan_en` at 0, so shift-mode hold is repaired only in the ECO stage,
+  on extracted parasitics, and not at the clock tree or global route.
 - The clock trees are balanced on placement parasitics. Since run C10 they use the M4 wire estimate,
   which put every register of S4's routed tree within 17 ps of its routed offset from the mean (44 ps
   with the platform's estimate); the `axi_clk` root is realigned after routing.
-- Run S7's scripts (C10 and the ECO changes) have been through one sign-off run, S7, but not through a
-  clean-checkout release run.
+- The flow's changes after S8 (ECO repair moves, shift-mode hold pass, the bus rule for lost pin
+  access and the split of long clock leaves) have been tried on S8's databases but not through a full
+  sign-off run.
 - The SRAM models (fakeram) have typical views only, so every SRAM figure is an estimate and sign-off
   applies a 10% derate to them.
 

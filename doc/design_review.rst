@@ -125,8 +125,11 @@ run P1 of the run table.
        reaches its registers 33.5 ps after ``clk`` at SS and 29.5 ps at TT
        (the project's clock report). Release run S6 gives 36.2 ps and
        30.8 ps. Run S7 realigns the ``axi_clk`` root on extracted parasitics
-       in the ECO stage and gives 3.4 ps at SS and 7.4 ps at TT, so the
-       finding stays open until a release run with that stage
+       in the ECO stage and gives 3.4 ps at SS and 7.4 ps at TT. Release
+       run S8, the first release run with that stage, covers it: the trees
+       end 4.1 ps apart at SS, 0.5 ps at TT and 3.5 ps at FF (the project's
+       clock report), and sign-off's ``axi_clk`` port registers lie within
+       7.7 ps of their mean
    * - Static drop of a uniform grid on M6 and M7
      - With 0.38 to 0.40 Ω per square, a strap of each rail every 10 µm and
        8 mW per macro (137 mA for the twelve), the drop reaches 60 to 110 mV
@@ -148,8 +151,9 @@ run P1 of the run table.
        (26.7 mV and 23.5 mV without them). Release run S6 gives 26.1 mV and
        32.8 mV on the grid of S4. The flow's grid since then, without M6
        over the way row, estimates 20.6 mV and 19.0 mV at the grid stage
-       (power grid record, section 9, run E24) and has not been routed,
-       so this finding is still open
+       (power grid record, section 9, run E24). Release run S8 routes it
+       and covers the finding: 19.0 mV on VDD and 19.3 mV on VSS in the
+       sign-off drop check
    * - Context-segment macros that do not fit
      - Stacked two at each west corner, the context-segment macros need
        2 x 46.8 = 93.6 µm of height a corner before any spacing, so the two

@@ -14,12 +14,12 @@ design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
 The hand-off set, the views in ``views/`` and the open items of section 11
-come from release run S6, a ``make signoff`` from a clean checkout of the
-flow scripts of commit b994741 (RTL of commit 3144274). Figures that name
-run S4 come from the sign-off run of the flow scripts of commit 6e9a14a on
-the same RTL, and have not been refreshed. On S6's models the model check
-of section 8 passed with the same bounds: within 5 ps of flat timing, and
-hold 2.9 to 4.0 ps on the side of caution. The block is not signed off.
+come from release run S8, a ``make signoff`` from a clean checkout of the
+flow scripts of commit a4e3c1c (RTL of commit 3144274). Figures that name
+run S4 or S6 come from earlier sign-off runs on the same RTL, and have not
+been refreshed. On S8's models the model check of section 8 passed with
+the same bounds: within 5 ps of flat timing at SS and FF, and hold 1.6 to
+4.0 ps on the side of caution. The block is not signed off.
 
 2 Clocks
 ========
@@ -543,39 +543,29 @@ routing run R7, pass it with no shape lost.
 =============
 
 The block is not signed off. The following table gives every open item of
-release run S6 with its figure, from the project's pending list and own
+release run S8 with its figure, from the project's pending list and own
 checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run S6)
+     - Figure (run S8)
    * - Setup and hold
-     - Setup -66.8 ps at SS (115 endpoints, ``in_data[511]`` into
-       ``u_context.contexts_used[1]``). Functional hold met; shift hold
-       -7.5 ps at SS (8 endpoints from ``scan_en``)
+     - Setup -38.2 ps at SS (82 endpoints, ``u_scheduler.decide_tag[0]``
+       into ``u_rw_queue.g_head[0].held[31]``). Functional hold met; shift
+       hold -15.1 ps at SS (24 endpoints from ``scan_en`` into SE pins)
    * - Repair after routing
-     - The ECO stage repaired every endpoint on its own timing, but it times
-       new and changed nets without wires: setup read -20.2 ps before it and
-       -66.8 ps at sign-off
+     - The ECO stage times new and changed nets without wires: its repair
+       reported every endpoint met, setup read -36.1 ps before it and
+       -38.2 ps at sign-off
    * - Port registers and clock slew
-     - Port registers up to 70.3 ps off the mean ``clk`` arrival at SS
-       against 47.15 ps (103 of 1,134). Clock-pin slew 115.2 ps at TT
-       against 60 ps on 14 pins
-   * - Clock balance
-     - ``axi_clk`` mean arrival 36.2 ps after ``clk`` at SS and 30.8 ps at
-       TT against 25 ps (project's clock report); run S7 realigns it after
-       routing (3.4 ps)
-   * - Static drop
-     - VDD 26.1 mV (3.73%) and VSS 32.8 mV (4.68%) at
-       ``u_context.u_state_ram0`` against 21 mV
+     - Port registers up to 49.7 ps off the mean ``clk`` arrival at SS
+       against 47.15 ps (57 of 1,134), met at TT and FF. Clock-pin slew
+       67.2 ps at TT against 60 ps on 4 pins of one input-stage leaf
    * - Routing
-     - 102 markers and 59 shorts of the sign-off router check, most of them
-       M3 wires across the M3 pads of the grid's rail stacks
-   * - DRC and LVS
-     - Four rule-deck classes that a stock block does not have (M5.AUX.3 with
-       8,908 markers, V1.S.3, M5.W.3, M2.S.6); 1 short
+     - 3 spacing markers of the sign-off router check at SRAM pin edges, no
+       short
    * - Placement
      - 8,028 tracks of overflow at the trial global route of the placed
        design of run S4, whose overflow repair stops with GRT-0229

@@ -2,6 +2,50 @@
 Simeulue-SRP release notes
 ==============================
 
+Release 1.1
+===========
+
+Release 1.1 hands the block to chip integration from release run S8, a
+``make signoff RECORD=1`` at eight threads from a clean clone of commit
+a4e3c1c with an empty build folder (RTL of commit 3144274). The block is
+not signed off: the sign-off command ended with SIGNOFF FAIL, and every
+open item stands in the pending list with its figure. ``views/`` and
+``runs/signoff.csv`` come from S8.
+
+The following table gives the checks of run S8 by result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Passed
+     - 22 checks, among them bench, coverage, mutants, gatesim, equiv, rtl,
+       crossings, power, electrical, sdc, macros, grid and placement
+   * - Failed on their records only
+     - ir, drc and lvs (each passed, so its pending row had to go; the rows
+       are gone), rebuilt (``views/`` held the models of S6; they now hold
+       those of S8)
+   * - Open on the pending list
+     - routing, slack, clocks
+   * - Not applicable
+     - frozen, antenna, levels, faults, record
+
+Changes since release 1.0, each first routed in S8:
+
+- The power grid has no M6 over the way row; the drop is 19.0 mV on VDD
+  and 19.3 mV on VSS against 21 mV (26.1 and 32.8 mV in S6).
+- The grid's copied via stacks keep the power grid generator's M5 patch,
+  the rail stacks are two cuts wide and the macro stacks are cut at a
+  0.080 um pitch: the rule deck finds no class beyond a stock block's, LVS
+  passes, and the router check finds 3 spacing markers and no short (102
+  markers and 59 shorts in S6).
+- The clock tree is balanced on the M4 wire estimate and the ``axi_clk``
+  root is realigned on extracted parasitics: port registers 49.7 ps from
+  the mean at SS (70.3 ps in S6), clock-pin slew 67.2 ps at TT on 4 pins
+  (115.2 ps on 14), the two trees 4.1 ps apart (36.2 ps).
+- Setup -38.2 ps at SS (-66.8 ps in S6); shift-mode hold -15.1 ps.
+
 Release 1.0
 ===========
 

@@ -491,6 +491,12 @@ stage input, in a scratch folder, at three or four threads.
   -15.1, -6.0 and -3.7), and ``repair_timing -hold`` with an 8 ps margin
   added 10 buffers and read +10.3 ps. Functional hold read +12.6 ps at SS
   before the switch.
+- T7, T5 again with every functional endpoint (8,868 register data pins
+  other than SE and SI, and the outputs) taken out of the hold repair by
+  ``set_false_path -hold`` in the session: 35 endpoints under the margin,
+  3 buffers, +10.3, +12.8 and +8.6 ps at SS, TT and FF. Run S9's pass had
+  repaired every endpoint of the shift mode and added 74 buffers, some into
+  SRAM data pins; the stage now takes the scan pins only.
 
 10 Open points
 ==============

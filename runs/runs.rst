@@ -923,3 +923,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Closure pass S4, section 9
+   * - T7, shift-mode hold trial
+     - 3144274
+     - as T5 with the functional endpoints taken out of the hold repair, not routed
+     - -
+     - -
+     - shift -15.0 at SS before, +10.3 after 3 buffers
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 9

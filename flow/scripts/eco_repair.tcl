@@ -152,16 +152,26 @@ if {!$functional_met} {
 # -15.1 ps at SS in run S8 (24 endpoints, capture flops clocked up to 42 ps
 # after the mean), and this session reads -15.0 ps on S8's final database.
 # The shift constraints are therefore read over the functional ones, with
-# scan_en free, for a hold pass of their own. Functional timing does not
-# move: scan_en is constant in that mode, and a buffer in front of an SI
-# pin only loads its flop's output by the difference of two pin
-# capacitances.
+# scan_en free, for a hold pass of their own on the scan pins. Functional
+# timing does not move: scan_en is constant in that mode, and a buffer in
+# front of an SI pin only loads its flop's output by the difference of two
+# pin capacitances.
 unset_case_analysis [get_ports scan_en]
 tee -variable sdc_messages [list read_sdc $project_dir/constraints/srp_shift.sdc]
 if {[string match "*not found*" $sdc_messages]} {
     error "eco_repair.tcl: the shift constraints name an object that is not in the design"
 }
 set_propagated_clock [all_clocks]
+# Only the scan pins are repaired here. The functional endpoints keep the
+# functional pass's repair: with them in, run S9's pass added 74 buffers,
+# among them buffers into SRAM data pins, on paths whose functional setup
+# this pass does not see.
+set functional_ends {}
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ni {SE SI}} { lappend functional_ends $pin }
+}
+set_false_path -hold -to $functional_ends
+set_false_path -hold -to [all_outputs]
 proc shift_hold {} {
     tcl::mathfunc::min {*}[lmap corner {SS TT FF} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]} }]
 }

@@ -474,6 +474,17 @@ stage input, in a scratch folder, at three or four threads.
   stage's repair (S8: +6.4 and +8.6). On S8's routed database that leaf was
   55.7 ps at TT on the estimate and 65.4 ps routed, and no other clock pin
   was over 60 ps.
+- T6, clock tree with T3's leaf split and the delay buffers below forks
+  of late branches taken out (five of them: ``delaybuf_23``, ``_7``,
+  ``_6``, ``_8`` and ``_0``; the registers of the scheduler's tracking
+  gate came from 62 ps after the mean on the estimate to within 25 ps),
+  then the routing stage's global route and repair, four threads, stopped
+  before detailed routing. The stage's repair read setup -5.1 ps and hold
+  +7.7 ps (T3: -3.0 and +8.6). Global route read setup -31.7 ps before and
+  +9.6 ps after repair, hold -7.7 and +5.3 ps, against -52.4, +6.5, -5.0
+  and +11.7 ps for run S9's tree (T3's script) and -57.4, +3.6, -14.3 and
+  +3.8 ps for S8's. The trim is in the flow since T6; it has not been
+  routed in detail.
 - T4, ECO with setup repair by sizing, pin swaps and threshold swaps only,
   on S8's routed database: the repair reported +8.1 ps (81 cells resized,
   29 threshold swaps, 23 pin swaps, 32 hold buffers, 222 nets to route

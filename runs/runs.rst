@@ -934,3 +934,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Closure pass S4, section 9
+   * - T6, clock tree and global route trial
+     - 3144274
+     - ``cts.tcl`` with the leaf split and the trim of delay buffers below forks, from S8's scan-stitched database, then global route and repair, four threads
+     - -5.1 (clock tree), -31.7 before and +9.6 after repair (global route)
+     - -
+     - +7.7 (clock tree), -7.7 and +5.3 (global route)
+     - 0
+     - -
+     - -
+     - -
+     - Closure pass S4, section 9

@@ -427,8 +427,60 @@ foreach chain $chains {
     }
 }
 estimate_parasitics -placement
+
+# A chain above ends at the first delay buffer with more than one load, so
+# the buffers below such a fork stay. In run S8 the registers of the
+# scheduler's tracking gate hung below a fork of six delay buffers
+# (delaybuf_11_clk to delaybuf_6_clk) and were clocked 120 ps after the
+# mean at sign-off; the worst setup path of S8 starts at one of them. Each
+# delay buffer below a fork, deepest first, is therefore taken out on the
+# same terms: while the latest register below it is later than the mean by
+# more than branch_late and the earliest stays within branch_late of it on
+# the early side.
+proc delay_depth {inst} {
+    set depth 0
+    while {1} {
+        set driver [single_driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} { return $depth }
+        set inst $driver
+        incr depth
+    }
+}
+set nested {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} { continue }
+    set depth [delay_depth $inst]
+    if {$depth > 0} { lappend nested [list $depth [$inst getName]] }
+}
+set nested_removed 0
+foreach entry [lsort -integer -decreasing -index 0 $nested] {
+    set buffer [$block findInst [lindex $entry 1]]
+    if {$buffer eq "NULL"} { continue }
+    set sinks {}
+    foreach pin [clock_sinks [[$buffer findITerm Y] getNet]] {
+        if {[dict exists $clk_register_pins [get_full_name $pin]]} { lappend sinks $pin }
+    }
+    if {[llength $sinks] == 0} { continue }
+    set arrivals [lmap pin $sinks { rise_arrival $pin SS }]
+    set late  [expr {[tcl::mathfunc::max {*}$arrivals] - $register_target}]
+    set early [expr {[tcl::mathfunc::min {*}$arrivals] - $register_target}]
+    set step [expr {[rise_arrival [iterm_pin [$buffer findITerm Y]] SS] - [rise_arrival [iterm_pin [$buffer findITerm A]] SS]}]
+    if {$late <= $branch_late || $early - $step < -$branch_late} { continue }
+    set input_net  [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    puts [format "Nested delay buffer %s: registers below it %.1f to %.1f ps from the mean, step %.1f ps" \
+        [$buffer getName] $early $late $step]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads { $iterm connect $input_net }
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    incr nested_removed
+}
+
 set register_target [mean_arrival [register_clock_pins clk] SS]
-puts [format "Late gated branches: %d delay buffers removed, mean register arrival of clk at SS now %.1f ps" $branch_removed $register_target]
+puts [format "Late gated branches: %d delay buffers removed, %d of them below forks, mean register arrival of clk at SS now %.1f ps" \
+    [expr {$branch_removed + $nested_removed}] $nested_removed $register_target]
 
 # ------------------------------------------------------------------------------
 # Macro branch ahead of the register mean

@@ -216,7 +216,8 @@ $(SRP)/6_route.odb: $(STAMPS)/route.key
 # changed nets. The output is removed first, so that a run that is stopped
 # before the routing has ended leaves no database under the stage's name.
 # eco_route.tcl exits with 3 when a pin has lost its access point, and is
-# then run again with that pin's net listed to be routed anew.
+# then run again with that pin's net listed to be routed anew, up to ten
+# times (run S8 needed five restarts on one SRAM's read bus).
 $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
 	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def
@@ -224,13 +225,13 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
 	if [ -f $(SRP)/6_eco_repaired.odb ]; then \
-	    for attempt in 1 2 3 4 5 6; do \
+	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	        status=0; \
 	        $(STAGE) flow/scripts/eco_route.tcl > $(LOGS)/6_eco_route_$$attempt.log 2>&1 || status=$$?; \
 	        tail -1 $(LOGS)/6_eco_route_$$attempt.log; \
 	        [ $$status -eq 3 ] || exit $$status; \
 	    done; \
-	    echo "ECO: pin access lost on six nets"; exit 1; \
+	    echo "ECO: pin access lost on ten nets"; exit 1; \
 	fi
 
 check-scan: $(SRP)/4_1_scan.odb

@@ -49,24 +49,13 @@ if {[catch {tee -variable route_log $command} message]} {
     if {$iterm eq "NULL"} { error "eco_route.tcl: no pin $pin_name to route again" }
     set name [[$iterm getNet] getName]
     if {$name in $rerouted} { error "eco_route.tcl: pin $pin_name has no access point with its net routed again" }
-    # On an SRAM the neighbouring pins of the bus lose theirs too: in run S8
-    # five rd_out pins of one macro stopped the router one after the other.
-    # Every net of the pin's bus on that macro is therefore routed again.
-    set names [list $name]
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        set bus [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {}]
-        foreach other [$inst getITerms] {
-            set net [$other getNet]
-            if {$net eq "NULL" || [$net isSpecial]} { continue }
-            if {[regsub {\[[0-9]+\]$} [[$other getMTerm] getName] {}] ne $bus} { continue }
-            if {[$net getName] ni $names && [$net getName] ni $rerouted} { lappend names [$net getName] }
-        }
-    }
+    # Routing a whole SRAM bus again at once (trial T4, run S9) left three
+    # M6 shorts between VSS and the read data of u_context.g_segment[1] in
+    # S9, so each restart takes the one net whose pin lost its access.
     set channel [open $reroute_file a]
-    foreach net_name $names { puts $channel $net_name }
+    puts $channel $name
     close $channel
-    puts "ECO: pin $pin_name has no access point, [llength $names] nets of its bus are to be routed again"
+    puts "ECO: pin $pin_name has no access point, net $name is to be routed again"
     exit 3
 }
 

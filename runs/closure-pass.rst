@@ -509,7 +509,64 @@ stage input, in a scratch folder, at three or four threads.
   repaired every endpoint of the shift mode and added 74 buffers, some into
   SRAM data pins; the stage now takes the scan pins only.
 
-10 Open points
+10 Run S9
+=========
+
+Run S9 took S8's build up to the scan-stitched database, the clock tree of
+trial T3 (the leaf split; its database, with the committed script of
+8d8c72e), and ran routing, the ECO of 24b1e7d (sizing and swaps only,
+shift-mode hold pass over every endpoint, bus rule for lost pin access),
+the final stage and ``make signoff`` at six threads. It ended with SIGNOFF
+FAIL: 24 checks passed; lvs and rebuilt (``views/`` held S8's models)
+failed; routing, slack and clocks stayed open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Global route, before and after repair
+     - -52.4, +6.5
+     - -5.0, +11.7
+     - no overflow
+   * - Detailed route, extracted
+     - -31.7
+     - -4.0; shift mode -5.9
+     - 3 router violations
+   * - ECO repair, as the repair reported it
+     - +8.1
+     - +8.0; shift mode +8.0
+     - 184 cells resized (109 threshold swaps), 86 functional and 74 shift-mode hold buffers, 699 nets routed again; restarts on ``event_seen[4]/SE`` and on the whole rd_out bus of ``u_context.g_segment[1]`` (256 nets)
+   * - Final stage, extracted
+     - -131.0
+     - +5.1
+     -
+   * - Sign-off
+     - -103.8 (435 endpoints)
+     - functional and shift met (+2.7 at FF, +11.2 at SS)
+     - see below
+
+- The leaf split holds: clock-pin slew 44.4 ps at TT, no pin over 60 ps
+  (67.2 ps on 4 pins in S8). Static drop 19.0 and 19.4 mV, no deck class
+  beyond a stock block's.
+- The shift-mode hold pass holds: shift hold met at every corner (-15.1 ps
+  in S8). But it repaired every endpoint of the shift mode, and its buffers
+  on functional paths broke functional setup, which that mode does not
+  see: the worst path runs from ``in_valid`` through ``hold665`` and
+  ``hold666`` (123.8 ps into a 15.2 fF load) into ``we_in`` of
+  ``u_context.u_state_ram0``. The pass takes the scan pins only since
+  (trial T7).
+- The bus rule routed 256 read-data nets of ``u_context.g_segment[1]``
+  again at once, and the router check found 12 markers with 3 M6 shorts
+  between VSS and those nets, which LVS reports as 1 short. The rule is
+  gone: each restart takes the one net again, up to ten times.
+- Port registers up to 50.2 ps off the mean at SS (98 of 1,134), against
+  49.7 ps (57) in S8. Which of these registers sit below the split leaves
+  has not been read.
+
+11 Open points
 ==============
 
 - The ECO's repair times its changed nets without wires, and T4 shows a

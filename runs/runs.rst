@@ -945,3 +945,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Closure pass S4, section 9
+   * - S9, sign-off
+     - 3144274
+     - S8's build to scan stitching, T3's tree, routing, the ECO of 24b1e7d and ``make signoff`` at six threads; SIGNOFF FAIL (lvs, rebuilt), routing, slack and clocks open
+     - +6.5 (global route), -31.7 (routed), -131.0 (final stage), -103.8 (sign-off)
+     - -14,610 (sign-off)
+     - +11.7 (global route), -4.0 (routed), functional and shift met (sign-off)
+     - 0
+     - 12 router-check markers with 3 shorts, 1 LVS short; no deck class beyond a stock block's
+     - -
+     - 50.73
+     - Closure pass S4, section 10

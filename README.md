@@ -15,7 +15,7 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest full run, release run S8, was `make signoff RECORD=1`
+The block is **not signed off**. The latest release run, S8, was `make signoff RECORD=1`
 from a clean clone of commit a4e3c1c with an empty build folder, at eight threads, on the RTL of commit
 3144274. It ended with SIGNOFF FAIL: 22 checks pass, routing, slack and clocks stay open, and ir, drc,
 lvs and rebuilt failed only on their records: the drop, the rule deck and LVS all pass in S8, so their
@@ -36,10 +36,18 @@ stays open:
   clock-pin slew 67.2 ps at TT against 60 ps on the four far registers of one input-stage leaf;
 - 3 router spacing markers at SRAM pin edges.
 
-The flow has changed since S8 at each of the first three causes: the ECO repairs setup only by sizing
-and threshold swaps and has a shift-mode hold pass, and the clock tree buffers the far groups of long
-leaves. These changes have been judged on S8's databases in trial runs (`runs/runs.rst`, T2 to T5) and
-have not been through a full sign-off run.
+The flow has changed since S8 at each of the first three causes, each change judged on S8's
+databases in trial runs (`runs/runs.rst`, T2 to T7): the ECO repairs setup only by sizing and
+threshold swaps and has a hold pass of its own for the scan pins in shift mode, and the clock tree
+buffers the far groups of long leaves and takes out the delay buffers below forks of late gated
+branches (global route -31.7 ps before repair against -52.4 ps).
+
+Run S9 routed part of these from S8's scan-stitched database: the leaf split brought clock-pin slew
+to 44.4 ps (met) and its shift-mode hold pass met shift hold, but that pass then repaired every
+shift-mode endpoint, and its buffers on functional paths broke functional setup (-103.8 ps), and a
+rule that routed a whole SRAM bus again after lost pin access left 3 shorts (1 LVS short). Both have
+been corrected since and not rerun (`runs/closure-pass.rst`, section 10). No full run has taken the
+flow as it now stands.
 
 ## Targets
 
@@ -48,12 +56,12 @@ release run S8 unless another run is named (`runs/runs.rst`). Timing is on extra
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -38.2 ps on 82 endpoints (-36.1 ps before the ECO) | S8 |
-| Hold at SS and FF | slack at least 0 | functional mode met (+9.1 ps at FF); shift mode -15.1 ps at SS on 24 endpoints | S8 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -38.2 ps on 82 endpoints (-36.1 ps before the ECO; S9 -103.8 ps, section 10 of the closure pass record) | S8 |
+| Hold at SS and FF | slack at least 0 | functional mode met (+9.1 ps at FF); shift mode -15.1 ps at SS on 24 endpoints (met in S9) | S8 |
 | Slew and capacitance at every corner | at most 320 ps | met (301.4 ps, 18.1 fF against 23.0 fF) | S8 |
 | AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.1 ps apart at SS against 25 ps (own clock report) | S8 |
 | Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | 49.7 ps at SS, 57 of 1,134 (met at TT and FF) | S8 |
-| Clock-pin slew at TT | at most 60 ps | 67.2 ps on 4 pins | S8 |
+| Clock-pin slew at TT | at most 60 ps | 67.2 ps on 4 pins (44.4 ps, met, in S9) | S8 |
 | Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S8 |
 | Latency, active segments to decision | at most 11 cycles | 11 | S8 |
 | Pass rate, sustained workload | 100% | 100% | S8 |
@@ -87,22 +95,22 @@ weaknesses are known:
 - Hold repair on global-route parasitics stalled on the clock tree database of S3, adding buffers
   without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
 - The ECO's detailed routing can stop with DRT-1231 on a pin of a net that repair did not touch. The
-  stage then destroys that net's wires, and on an SRAM those of the pin's whole bus, and starts the
-  router again from the repaired database in a new session, up to six times (S8 needed five single
-  nets on one SRAM's read bus; the bus rule is from trial T4); started again in the same session, it
-  routed every net anew (S6).
+  stage then destroys that net's wires and starts the router again from the repaired database in a new
+  session, up to ten times (S8 needed five, all on one SRAM's read bus); started again in the same
+  session, it routed every net anew (S6), and routing the whole bus again at once left shorts (S9).
 - The ECO's repair times its new and changed nets without wires, since the extracted parasitics name
   only the nets that existed (pending row `eco_repair`). Its setup repair is therefore limited to
-  sizing, pin swaps and threshold swaps since S8; the hold buffers it adds are still timed without
+  sizing, pin swaps and threshold swaps since S8, which still left a gap of about 49 ps between its
+  reading and the extraction in trial T4; the hold buffers it adds are still timed without
   their wires, and its functional hold repair may break setup.
 - The flow's constraints hold `scan_en` at 0, so shift-mode hold is repaired only in the ECO stage,
   on extracted parasitics, and not at the clock tree or global route.
 - The clock trees are balanced on placement parasitics. Since run C10 they use the M4 wire estimate,
   which put every register of S4's routed tree within 17 ps of its routed offset from the mean (44 ps
   with the platform's estimate); the `axi_clk` root is realigned after routing.
-- The flow's changes after S8 (ECO repair moves, shift-mode hold pass, the bus rule for lost pin
-  access and the split of long clock leaves) have been tried on S8's databases but not through a full
-  sign-off run.
+- The flow's changes after S8 (ECO repair moves, the shift-mode hold pass on scan pins, ten restarts
+  for lost pin access, the split of long clock leaves and the trim of delay buffers below forks) have
+  not been through a full sign-off run together; the trim is judged at global route only.
 - The SRAM models (fakeram) have typical views only, so every SRAM figure is an estimate and sign-off
   applies a 10% derate to them.
 

@@ -174,7 +174,7 @@ CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/clock_arriv
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
 ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-               flow/scripts/clock_arrival.tcl \
+               flow/scripts/eco_threshold.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
                $(STAGE_FILES)
 
 $(STAMPS)/scan.key: $(SCAN_FILES) FORCE
@@ -217,10 +217,12 @@ $(SRP)/6_route.odb: $(STAMPS)/route.key
 # before the routing has ended leaves no database under the stage's name.
 # eco_route.tcl exits with 3 when a pin has lost its access point, and is
 # then run again with that pin's net listed to be routed anew, up to ten
-# times (run S8 needed five restarts on one SRAM's read bus).
+# times (run S8 needed five restarts on one SRAM's read bus). The threshold
+# pass then times the routed result on its own extraction and repairs setup
+# by threshold swaps, which change no wire (eco_threshold.tcl).
 $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
-	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def
+	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def $(SRP)/6_eco_routed.odb $(SRP)/6_eco_routed.def
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
@@ -229,10 +231,15 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	        status=0; \
 	        $(STAGE) flow/scripts/eco_route.tcl > $(LOGS)/6_eco_route_$$attempt.log 2>&1 || status=$$?; \
 	        tail -1 $(LOGS)/6_eco_route_$$attempt.log; \
-	        [ $$status -eq 3 ] || exit $$status; \
+	        [ $$status -eq 3 ] || break; \
 	    done; \
-	    echo "ECO: pin access lost on ten nets"; exit 1; \
+	    [ $$status -ne 3 ] || { echo "ECO: pin access lost on ten nets"; exit 1; }; \
+	    [ $$status -eq 0 ] || exit $$status; \
 	fi
+	test -f $(SRP)/6_eco_routed.odb
+	ECO_STEP=extract $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_threshold_extract.log
+	ECO_STEP=repair $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_threshold.log
+	test -f $(SRP)/6_eco.odb
 
 check-scan: $(SRP)/4_1_scan.odb
 	tests/scan/run.sh $(SRP) $(BUILD)/scan

@@ -34,7 +34,7 @@ set difference_before [clock_difference]
 puts [format "Routed: mean axi_clk arrival %.1f ps from that of clk at SS" $difference_before]
 
 # A database that meets timing in both modes is passed on as eco.tcl wrote
-# it (shift mode below).
+# it (shift mode below), to the threshold pass.
 set clock_tolerance 10.0
 set functional_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0 && abs($difference_before) <= $clock_tolerance}]
 
@@ -135,12 +135,24 @@ puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f
 # keeps the nets whose extracted parasitics the timing reads. Hold repair
 # still adds delay buffers, whose own wires are short and make hold only
 # later once routed.
+#
+# A threshold swap changes no pin shape and keeps every net's wires, so its
+# timing here is exact; trial T9 closed setup on run S10's routed database
+# (-27.0 ps to +10.4 ps) with 18 swaps. Setup is therefore repaired by
+# threshold swaps first, and sizing and pin swaps take only what is left.
+proc setup_wns_ss {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]} }
 if {!$functional_met} {
     repair_design -slew_margin 5 -cap_margin 5
     set setup_moves "sizeup,swap,vt_swap"
-    repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
+    repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence vt_swap
+    if {[setup_wns_ss] < 0.0} {
+        repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
+    }
     repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+    if {[setup_wns_ss] < 0.0} {
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -178,8 +190,8 @@ proc shift_hold {} {
 set shift_hold_before [shift_hold]
 puts [format "Routed: shift-mode hold %.1f ps" $shift_hold_before]
 if {$functional_met && $shift_hold_before >= 0.0} {
-    file copy -force $build_dir/6_eco_start.odb $build_dir/6_eco.odb
-    file copy -force $build_dir/6_eco_start.def $build_dir/6_eco.def
+    file copy -force $build_dir/6_eco_start.odb $build_dir/6_eco_routed.odb
+    file copy -force $build_dir/6_eco_start.def $build_dir/6_eco_routed.def
     puts "ECO: no timing miss, nothing repaired"
     exit
 }

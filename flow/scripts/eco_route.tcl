@@ -87,7 +87,8 @@ if {![design_is_routed]} {
     error "eco_route.tcl: some nets are not routed"
 }
 
-# Written ahead of any extraction, which drops the router's patches
-write_db $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
+# Written ahead of any extraction, which drops the router's patches. The
+# threshold pass (eco_threshold.tcl) writes 6_eco.odb from it.
+write_db $build_dir/6_eco_routed.odb
+write_def $build_dir/6_eco_routed.def
 puts "ECO: [llength $rerouted] nets routed again for lost pin access, $drc_count router violations left"

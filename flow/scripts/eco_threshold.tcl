@@ -1,0 +1,195 @@
+# ------------------------------------------------------------------------------
+# eco_threshold.tcl : threshold-voltage pass on the routed ECO database
+# ------------------------------------------------------------------------------
+
+# The ECO's repair (eco_repair.tcl) times the nets that it changes without
+# their new wires, and the final stage's extraction read setup 56 ps below
+# the repair's own figure in run S8 and 49 ps below it in trial T4. This pass
+# times the routed ECO database on its own extraction and repairs setup by
+# threshold-voltage swaps alone. In the kit's libraries a cell and its SLVT
+# twin differ only in their threshold layers (same size, same pin shapes),
+# so a swap changes no wire and the extracted parasitics stay exact: the
+# figure that the pass prints is the figure of the routed database.
+#
+# Two sessions, set by ECO_STEP:
+#   extract  reads 6_eco_routed.odb, extracts and writes 6_eco_routed.spef.
+#   repair   reads 6_eco_routed.odb and that SPEF, swaps, checks hold in the
+#            functional and the shift mode, and writes 6_eco.odb and .def.
+# Extraction orders every wire again and drops the router's patches, so the
+# database that is written never went through an extraction in its session.
+
+set ::clock_tree_built 1
+set input 6_eco_routed.odb
+source [file join [file dirname [info script]] common.tcl]
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set spef $build_dir/6_eco_routed.spef
+
+if {![info exists ::env(ECO_STEP)] || $::env(ECO_STEP) ni {extract repair}} {
+    error "eco_threshold.tcl: set ECO_STEP to extract or repair"
+}
+
+if {![design_is_routed]} {
+    error "eco_threshold.tcl: some nets are not routed"
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+    file delete $spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    if {![file isfile $spef]} { error "eco_threshold.tcl: extraction wrote no SPEF" }
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing on the routed ECO database
+# ------------------------------------------------------------------------------
+
+if {![file isfile $spef]} { error "eco_threshold.tcl: no $spef (run the extract step first)" }
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+
+proc setup_wns {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]} }
+proc hold_wns {} {
+    tcl::mathfunc::min {*}[lmap corner {SS TT FF} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]} }]
+}
+
+set setup_before [setup_wns]
+set hold_before  [hold_wns]
+puts [format "Routed ECO: setup %.1f ps at SS, functional hold %.1f ps" $setup_before $hold_before]
+
+# ------------------------------------------------------------------------------
+# Threshold swaps
+# ------------------------------------------------------------------------------
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# A swap is kept only if it leaves the cell's footprint as it was.
+proc swapped_cells {block masters} {
+    set swapped {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} { error "eco_threshold.tcl: the pass added $name" }
+        set old [dict get $masters $name]
+        set new [[$inst getMaster] getName]
+        if {$old eq $new} { continue }
+        regsub {_ASAP7_75t_(L|SL)$} $old {} old_base
+        regsub {_ASAP7_75t_(L|SL)$} $new {} new_base
+        if {$old_base ne $new_base} {
+            error "eco_threshold.tcl: $name went from $old to $new, which is not a threshold swap"
+        }
+        lappend swapped $inst
+    }
+    if {[llength [$block getInsts]] != [dict size $masters]} {
+        error "eco_threshold.tcl: the pass removed cells"
+    }
+    return $swapped
+}
+
+# The worst hold slack of a cell's pins at any corner, in ps (the property
+# is in the constraints' unit)
+proc cell_hold_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} { continue }
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+# Swaps that took a hold path below the floor go back to their old cell.
+proc revert_hold {block masters floor label} {
+    set reverted 0
+    for {set round 0} {$round < 5} {incr round} {
+        if {[hold_wns] >= $floor} { break }
+        set back 0
+        foreach inst [swapped_cells $block $masters] {
+            if {[cell_hold_slack $inst] < $floor} {
+                replace_cell [get_cells [$inst getName]] [dict get $masters [$inst getName]]
+                incr back
+            }
+        }
+        if {$back == 0} { break }
+        incr reverted $back
+    }
+    puts [format "Threshold pass: %d swaps reverted for %s hold, hold %.1f ps" $reverted $label [hold_wns]]
+}
+
+# A swap marks its nets for the global router, which stops with signal 11
+# in addDirtyNet unless an incremental global route is open (trial T9).
+# The incremental route is never ended: no net is routed again.
+global_route -start_incremental
+set setup_margin 5
+if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+}
+set swaps [llength [swapped_cells $block $masters]]
+puts [format "Threshold pass: %d cells swapped, setup %.1f ps at SS, functional hold %.1f ps" \
+    $swaps [setup_wns] [hold_wns]]
+
+# Hold may not fall below its level before the pass, nor below 2 ps.
+set hold_floor [expr {min($hold_before, 2.0)}]
+revert_hold $block $masters $hold_floor functional
+
+# ------------------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------------------
+
+# A swapped register clocks out earlier, also into the next scan input, so
+# the scan pins' hold is read with scan_en free and the shift constraints
+# over the functional ones, as in the ECO's repair. The functional
+# endpoints are taken out of this reading.
+proc shift_mode {} {
+    global project_dir
+    unset_case_analysis [get_ports scan_en]
+    tee -variable sdc_messages [list read_sdc $project_dir/constraints/srp_shift.sdc]
+    if {[string match "*not found*" $sdc_messages]} {
+        error "eco_threshold.tcl: the shift constraints name an object that is not in the design"
+    }
+    set_propagated_clock [all_clocks]
+    set functional_ends {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] ni {SE SI}} { lappend functional_ends $pin }
+    }
+    set_false_path -hold -to $functional_ends
+    set_false_path -hold -to [all_outputs]
+}
+set setup_after [setup_wns]
+set hold_after  [hold_wns]
+shift_mode
+set shift_hold [hold_wns]
+puts [format "Threshold pass: shift-mode hold %.1f ps" $shift_hold]
+if {$swaps > 0 && $shift_hold < 0.0} {
+    revert_hold $block $masters [expr {min(0.0, $shift_hold)}] shift-mode
+}
+
+set swaps [llength [swapped_cells $block $masters]]
+set slvt 0
+foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+write_db  $build_dir/6_eco.odb
+write_def $build_dir/6_eco.def
+
+puts "ECO threshold pass"
+puts [format "  setup WNS at SS before   %8.1f ps" $setup_before]
+puts [format "  hold WNS before          %8.1f ps" $hold_before]
+puts [format "  cells swapped            %8d" $swaps]
+puts [format "  SLVT cells               %8d" $slvt]
+puts [format "  setup WNS at SS after    %8.1f ps (functional mode, before the shift-mode reverts)" $setup_after]
+puts [format "  hold WNS after           %8.1f ps (functional mode)" $hold_after]
+puts [format "  shift-mode hold          %8.1f ps" [hold_wns]]

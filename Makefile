@@ -107,7 +107,7 @@ $(SRP)/1_synth.v $(SRP)/1_synth.sdc &: $(STAMPS)/synth.key $(PLATFORM_LEF)
 
 # Each stage reads and writes the results folder $(SRP), which reaches the
 # scripts as RESULTS_DIR.
-STAGE        := RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD)
+STAGE        := RESULTS_DIR=$(abspath $(SRP)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
 STAGE_FILES  := flow/scripts/common.tcl $(SYNTH_SDC) $(STAMPS)/setup.key
 
 floorplan: $(SRP)/2_floorplan.odb
@@ -174,7 +174,7 @@ CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/clock_arriv
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
 ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-               flow/scripts/eco_threshold.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
+               flow/scripts/eco_threshold.tcl flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
                $(STAGE_FILES)
 
 $(STAMPS)/scan.key: $(SCAN_FILES) FORCE
@@ -224,7 +224,7 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
 	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def $(SRP)/6_eco_routed.odb $(SRP)/6_eco_routed.def
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
-	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt
+	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt $(SRP)/6_eco_violation_rounds.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
 	if [ -f $(SRP)/6_eco_repaired.odb ]; then \
 	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \
@@ -255,7 +255,7 @@ final: $(SRP)/7_final.odb
 gds:   $(SRP)/7_final.gds
 views: $(SRP)/views/srp.lef
 
-FINAL_FILES := $(SRP)/6_eco.odb flow/scripts/final.tcl $(STAGE_FILES)
+FINAL_FILES := $(SRP)/6_eco.odb flow/scripts/final.tcl flow/scripts/extraction.tcl $(STAGE_FILES)
 GDS_FILES   := $(SRP)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(STAMPS)/setup.key
 VIEW_FILES  := $(SRP)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl \
                flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(STAGE_FILES)

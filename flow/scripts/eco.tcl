@@ -38,12 +38,10 @@ write_def $build_dir/6_eco_start.def
 # ------------------------------------------------------------------------------
 
 # The kit has one rule set, so one extraction serves every corner.
+# The kit's rules, as sign-off reads them (extraction.tcl)
+source [file join [file dirname [info script]] extraction.tcl]
 set spef $build_dir/6_eco_before.spef
-file delete $spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-if {![file isfile $spef]} { error "eco.tcl: extraction wrote no SPEF" }
+extract_to_spef $spef
 foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
 }

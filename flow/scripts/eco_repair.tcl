@@ -138,7 +138,8 @@ puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f
 #
 # A threshold swap changes no pin shape and keeps every net's wires, so its
 # timing here is exact; trial T9 closed setup on run S10's routed database
-# (-27.0 ps to +10.4 ps) with 18 swaps. Setup is therefore repaired by
+# (-27.0 ps to +10.4 ps, on the derived platform's extraction rules) with
+# 18 swaps. Setup is therefore repaired by
 # threshold swaps first, and sizing and pin swaps take only what is left.
 proc setup_wns_ss {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]} }
 if {!$functional_met} {

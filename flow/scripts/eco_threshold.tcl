@@ -3,10 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # The ECO's repair (eco_repair.tcl) times the nets that it changes without
-# their new wires, and the final stage's extraction read setup 56 ps below
-# the repair's own figure in run S8 and 49 ps below it in trial T4. This pass
-# times the routed ECO database on its own extraction and repairs setup by
-# threshold-voltage swaps alone. In the kit's libraries a cell and its SLVT
+# their new wires, and its routing changes the wires of those nets. This
+# pass times the routed ECO database on its own extraction and repairs
+# setup by threshold-voltage swaps alone. In the kit's libraries a cell and its SLVT
 # twin differ only in their threshold layers (same size, same pin shapes),
 # so a swap changes no wire and the extracted parasitics stay exact: the
 # figure that the pass prints is the figure of the routed database.
@@ -36,11 +35,8 @@ if {![design_is_routed]} {
 }
 
 if {$::env(ECO_STEP) eq "extract"} {
-    file delete $spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    if {![file isfile $spef]} { error "eco_threshold.tcl: extraction wrote no SPEF" }
+    source [file join [file dirname [info script]] extraction.tcl]
+    extract_to_spef $spef
     exit
 }
 

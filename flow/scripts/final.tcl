@@ -67,16 +67,11 @@ write_sdc -no_timestamp $build_dir/7_final.sdc
 
 # The kit has one rule set, so one extraction serves every corner. With
 # nothing to extract, write_spef only prints a note, so an old SPEF is
-# removed first and a missing one stops the stage.
+# removed first and a missing one stops the stage (extraction.tcl, which
+# reads the kit's rules as sign-off does).
+source [file join [file dirname [info script]] extraction.tcl]
 set spef $build_dir/7_final.spef
-file delete $spef
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-if {![file isfile $spef]} {
-    error "final.tcl: extraction wrote no SPEF (is 6_eco.def routed?)"
-}
+extract_to_spef $spef
 
 foreach corner {SS TT FF} {
     read_spef -corner $corner $spef

@@ -224,7 +224,7 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
 	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def $(SRP)/6_eco_routed.odb $(SRP)/6_eco_routed.def
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
-	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt $(SRP)/6_eco_violation_rounds.txt
+	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
 	if [ -f $(SRP)/6_eco_repaired.odb ]; then \
 	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \

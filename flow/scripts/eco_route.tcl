@@ -59,52 +59,17 @@ if {[catch {tee -variable route_log $command} message]} {
     exit 3
 }
 
+# Violations that the router leaves stand. Routing the nets that its report
+# names again from the repaired database left the same 3 violations in
+# trial T10, and in run S12 two such rounds turned 1 spacing violation into
+# a spacing violation and a short to VSS.
 set drc_count 0
-set violation_nets {}
 if {[file isfile $report_dir/6_eco_drc.rpt]} {
     set channel [open $report_dir/6_eco_drc.rpt]
     foreach line [split [read $channel] "\n"] {
         if {[string match "violation type:*" $line]} { incr drc_count }
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [regexp -all -inline {\S+} $sources] {
-                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $violation_nets} {
-                    lappend violation_nets $name
-                }
-            }
-        }
     }
     close $channel
-}
-
-# ------------------------------------------------------------------------------
-# Violations left
-# ------------------------------------------------------------------------------
-
-# The router left 3 spacing violations at SRAM pin edges in runs S8 and S10,
-# between a read-data or input net and VSS or the macro, and the same ones
-# stood in the routing stage before the ECO. The signal nets that the
-# router's report names are routed anew from the repaired database, in up to
-# two more rounds, each taking the nets that are not yet listed.
-set rounds_file $build_dir/6_eco_violation_rounds.txt
-set rounds 0
-if {[file isfile $rounds_file]} {
-    set channel [open $rounds_file]
-    set rounds [llength [split [string trim [read $channel]] "\n"]]
-    close $channel
-}
-set new_nets [lmap name $violation_nets { expr {$name in $rerouted ? [continue] : $name} }]
-if {$drc_count > 0 && [llength $new_nets] > 0 && $rounds < 2} {
-    foreach name $new_nets {
-        if {[$block findNet $name] eq "NULL"} { error "eco_route.tcl: the router's report names net $name, which is not in the design" }
-    }
-    set channel [open $reroute_file a]
-    foreach name $new_nets { puts $channel $name }
-    close $channel
-    set channel [open $rounds_file a]
-    puts $channel "$drc_count violations, [llength $new_nets] nets"
-    close $channel
-    puts "ECO: $drc_count router violations, nets [join $new_nets {, }] are to be routed again"
-    exit 3
 }
 
 # ------------------------------------------------------------------------------
@@ -130,4 +95,4 @@ if {![design_is_routed]} {
 # threshold pass (eco_threshold.tcl) writes 6_eco.odb from it.
 write_db $build_dir/6_eco_routed.odb
 write_def $build_dir/6_eco_routed.def
-puts "ECO: [llength $rerouted] nets routed again (lost pin access or router violations), $drc_count router violations left"
+puts "ECO: [llength $rerouted] nets routed again for lost pin access, $drc_count router violations left"

@@ -174,7 +174,7 @@ CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/clock_arriv
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
 ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-               flow/scripts/eco_threshold.tcl flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
+               flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
                $(STAGE_FILES)
 
 $(STAMPS)/scan.key: $(SCAN_FILES) FORCE
@@ -222,7 +222,7 @@ $(SRP)/6_route.odb: $(STAMPS)/route.key
 # by threshold swaps, which change no wire (eco_threshold.tcl).
 $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
-	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def $(SRP)/6_eco_routed.odb $(SRP)/6_eco_routed.def
+	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def $(SRP)/6_eco_routed.odb $(SRP)/6_eco_routed.def $(SRP)/6_eco_threshold_swaps.txt
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
@@ -239,6 +239,7 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	test -f $(SRP)/6_eco_routed.odb
 	ECO_STEP=extract $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_threshold_extract.log
 	ECO_STEP=repair $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_threshold.log
+	$(STAGE) flow/scripts/eco_threshold_apply.tcl 2>&1 | tee $(LOGS)/6_eco_threshold_apply.log
 	test -f $(SRP)/6_eco.odb
 
 check-scan: $(SRP)/4_1_scan.odb

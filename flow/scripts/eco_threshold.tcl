@@ -10,12 +10,18 @@
 # so a swap changes no wire and the extracted parasitics stay exact: the
 # figure that the pass prints is the figure of the routed database.
 #
-# Two sessions, set by ECO_STEP:
+# Two sessions, set by ECO_STEP, and a third script:
 #   extract  reads 6_eco_routed.odb, extracts and writes 6_eco_routed.spef.
 #   repair   reads 6_eco_routed.odb and that SPEF, swaps, checks hold in the
-#            functional and the shift mode, and writes 6_eco.odb and .def.
+#            functional and the shift mode, and writes the swaps to
+#            6_eco_threshold_swaps.txt.
+#   eco_threshold_apply.tcl makes the swaps on 6_eco_routed.odb in a plain
+#            database session and writes 6_eco.odb and .def.
 # Extraction orders every wire again and drops the router's patches, so the
 # database that is written never went through an extraction in its session.
+# The swaps made by repair_timing here took the wires of the swapped cells'
+# nets with them (17 nets open in runs S12 and S13), so this session writes
+# no database.
 
 set ::clock_tree_built 1
 set input 6_eco_routed.odb
@@ -178,8 +184,12 @@ foreach inst [$block getInsts] {
 # Output
 # ------------------------------------------------------------------------------
 
-write_db  $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
+set swaps_file $build_dir/6_eco_threshold_swaps.txt
+set channel [open $swaps_file w]
+foreach inst [swapped_cells $block $masters] {
+    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
+}
+close $channel
 
 puts "ECO threshold pass"
 puts [format "  setup WNS at SS before   %8.1f ps" $setup_before]

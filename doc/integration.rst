@@ -14,12 +14,15 @@ design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
 The hand-off set, the views in ``views/`` and the open items of section 11
-come from release run S8, a ``make signoff`` from a clean checkout of the
-flow scripts of commit a4e3c1c (RTL of commit 3144274). Figures that name
-run S4 or S6 come from earlier sign-off runs on the same RTL, and have not
-been refreshed. On S8's models the model check of section 8 passed with
-the same bounds: within 5 ps of flat timing at SS and FF, and hold 1.6 to
-4.0 ps on the side of caution. The block is not signed off.
+come from run S13, a ``make signoff`` from a clean checkout of the flow
+scripts of commit 2952c05 (RTL of commit 3144274), with the stages up to
+routing taken from release run S10. Figures that name run S4, S6 or S8
+come from earlier sign-off runs on the same RTL, and have not been
+refreshed. The model check of section 8 passed on S13's models. In S13, 17
+nets around four cells that the ECO's threshold pass swapped have no
+wires, so its GDS, netlists with their SPEF and models describe a layout
+with those nets open; the cause is fixed in the flow and has not been
+through a full run. The block is not signed off.
 
 2 Clocks
 ========
@@ -489,6 +492,16 @@ The set-up is rebuilt from a clean install in these steps:
 
 The check passed in run S4.
 
+The derived extraction rules lose their M8 and M9 sections. Sign-off
+extracts with the kit's rules as installed, and on run S11's databases the
+derived copy read 3.7% less signal wire capacitance than sign-off with the
+routing stage's technology (no Pad) and 4.3% more with the platform's
+(closure pass record, section 12, trial T11). Every extraction of the flow
+(ECO, threshold pass, final stage) therefore reads the kit's rules
+(``flow/scripts/extraction.tcl``). The derived copy is still written, and
+only the idle-power check's fallback, which extracts when the final stage's
+SPEF is missing, still reads it.
+
 10 Pad layer and the detailed router
 ====================================
 
@@ -543,29 +556,23 @@ routing run R7, pass it with no shape lost.
 =============
 
 The block is not signed off. The following table gives every open item of
-release run S8 with its figure, from the project's pending list and own
-checks.
+run S13 with its figure, from the project's pending list and own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run S8)
-   * - Setup and hold
-     - Setup -38.2 ps at SS (82 endpoints, ``u_scheduler.decide_tag[0]``
-       into ``u_rw_queue.g_head[0].held[31]``). Functional hold met; shift
-       hold -15.1 ps at SS (24 endpoints from ``scan_en`` into SE pins)
-   * - Repair after routing
-     - The ECO stage times new and changed nets without wires: its repair
-       reported every endpoint met, setup read -36.1 ps before it and
-       -38.2 ps at sign-off
-   * - Port registers and clock slew
-     - Port registers up to 49.7 ps off the mean ``clk`` arrival at SS
-       against 47.15 ps (57 of 1,134), met at TT and FF. Clock-pin slew
-       67.2 ps at TT against 60 ps on 4 pins of one input-stage leaf
+     - Figure (run S13)
+   * - Open nets
+     - 17 signal nets without wires on M1 around four cells that the ECO's
+       threshold pass swapped to SLVT (router check, LVS and the parasitic
+       check); the swaps are made in a database session of their own
+       since, which kept every wire on S13's database (trial T14)
    * - Routing
-     - 3 spacing markers of the sign-off router check at SRAM pin edges, no
-       short
+     - 1 spacing marker of the sign-off router check on M4, at the corner
+       where ``u_behavior.u_ram_low`` and ``u_ram_high`` abut
+   * - Setup margin
+     - Setup met by 1.8 ps at SS, with no wire counted on the 17 open nets
    * - Placement
      - 8,028 tracks of overflow at the trial global route of the placed
        design of run S4, whose overflow repair stops with GRT-0229

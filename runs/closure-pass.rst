@@ -566,17 +566,280 @@ failed; routing, slack and clocks stayed open.
   49.7 ps (57) in S8. Which of these registers sit below the split leaves
   has not been read.
 
-11 Open points
+11 Run S10
+==========
+
+Run S10 is ``make signoff RECORD=1`` at eight threads from a clean clone of
+commit 2c0d94d, with an empty build folder, from 20:31 to 22:37 (2 h 6
+min). It is the first full run of every change after S8: the shared
+clock-arrival procedures, the split of long leaves, the trim of delay
+buffers below forks (T6), the ECO's setup repair by sizing and swaps only,
+its shift-mode hold pass on the scan pins, and ECO routing restarts that
+take one net at a time. It ended with SIGNOFF FAIL: 24 checks passed; clocks
+and lvs failed only because nothing failed under their pending rows any
+more; ``rebuilt`` failed because ``views/`` held S8's models; routing and
+slack stayed open. Every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Clock tree
+     - -5.1
+     - +7.7
+     - 11 delay buffers removed from late chains, 5 of them below forks; 53 port register leaves lengthened with 52 delay buffers
+   * - Global route, before and after repair
+     - -31.7, +9.6
+     - -7.7, +5.3
+     - no overflow; T6's figures repeated
+   * - Detailed route, extracted (ECO stage's reading, derived rules)
+     - -27.0
+     - -8.9
+     - 5 router violations in the routing stage
+   * - ECO repair, as the repair reported it
+     - +9.5
+     - +8.1; shift mode +8.3
+     - 27 cells sized up, 2 threshold swaps, 11 pin swaps, 4 slew buffers, 87 functional and 4 shift-mode hold buffers, 235 nets routed again
+   * - ECO routing
+     - -
+     - -
+     - restarts on DRT-1231 at ``u_record.g_entry[5].stored_record[148]``/SE and ``u_context.g_segment[3]`` rd_out[22]; 3 router violations
+   * - Final stage, extracted (derived rules)
+     - -28.9
+     - +3.6
+     - -
+   * - Sign-off
+     - -19.7 (53 endpoints, TNS -295.4)
+     - functional and shift met (+4.9 at FF)
+     - see below
+
+Sign-off's other figures:
+
+- Clocks met. Port registers within 30.8 ps of the mean ``clk`` arrival at
+  SS (``u_host.u_core_regs.g_counter[7].count[23]``; 49.7 ps in S8 and
+  50.2 ps in S9), 21.4 ps at TT and 15.7 ps at FF; ``axi_clk`` port
+  registers within 7.9 ps; clock-pin slew 46.9 ps at TT. The clocks
+  pending row is removed.
+- Shift-mode hold met at every corner (+8.1 ps at SS): the pass on the scan
+  pins added 4 buffers.
+- LVS clean, the rule deck finds no class beyond a stock block's, static
+  drop 19.0 mV on VDD (2.71%) and 19.9 mV on VSS (2.84%).
+- The router check finds 3 spacing markers, at the places of S8's: M3
+  between ``u_context.g_segment[1]`` and ``net646``, M4 between
+  ``u_behavior.u_ram_low`` and ``u_behavior.u_ram_high.rdata[0]``, M6
+  between VSS and ``u_context.g_segment[1].u_ram.rdata[55]``. The routing
+  stage's own check had the M4 marker before the ECO.
+- The worst setup path runs from ``u_scheduler.decide_tag[2]`` to
+  ``u_rw_queue.g_head[0].held[69]``, from the same scheduler registers as
+  S8's worst path (38.2 ps short in S8).
+
+12 Trials on S10's and S11's databases
+======================================
+
+- T9, the threshold pass (``eco_threshold.tcl`` of 96c2e89) on S10's routed
+  database before the ECO, four threads: on its own extraction (derived
+  rules) setup read -27.0 ps, and ``repair_timing -sequence vt_swap``
+  swapped 18 cells to SLVT and read +10.4 ps. A threshold swap keeps the
+  cell's size and pin shapes (the kit's LVT and SLVT views differ only in
+  their threshold layers), so no net was changed. The first attempt
+  stopped with signal 11 in the global router's ``addDirtyNet``, called
+  from ``swapMaster``; the pass opens an incremental global route since.
+- T11, extraction correlation on run S11's final and routed databases, one
+  thread each, comparing total signal wire capacitance: the flow's final
+  stage 105.5 pF, the threshold pass 97.5 pF, sign-off 101.2 pF. A plain
+  session that reads either database and extracts with the kit's rules
+  (``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``, as sign-off's
+  extraction script names them) reads 101.2 pF; the same session with the
+  platform's layer RC sourced reads the same. With the flow's session
+  (``common.tcl``) and the derived platform's rules it reads 105.5 pF on the
+  final database. The derived rules, whose M8 and M9 sections
+  ``derive_platform.tcl`` takes out, are therefore the cause: with the
+  routing stage's technology (no Pad) they read 3.7% under sign-off, with
+  the platform's (Pad above M7) 4.3% over. Since commit ddc3126 every
+  extraction of the flow (ECO, threshold pass, final stage) reads the kit's
+  rules (``flow/scripts/extraction.tcl``).
+- T10, ECO routing with the rule of ddc3126 that routes the nets named in
+  the router's last violations again, on S10's repaired ECO database, six
+  threads: after the two restarts for lost pin access the router left
+  S10's 3 violations; the restart that routed ``net646``,
+  ``u_behavior.u_ram_high.rdata[0]`` and
+  ``u_context.g_segment[1].u_ram.rdata[55]`` anew left the same 3
+  violations at the same places. Routed afresh, these nets meet the same
+  obstacles: a macro obstruction at the south-east corner of
+  ``u_context.g_segment[1]`` (M3), the corner where ``u_behavior.u_ram_low``
+  and ``u_ram_high`` abut (M4), and the M6 pad of a VSS stack 0.13 to 0.26
+  um inside the pin edge of ``u_context.g_segment[1]`` (M6). The rule stays
+  in the flow (it costs one restart) but does not clear them.
+- T12, the grid stage with the M4 to M7 supply stacks and the M5 and M6
+  shapes within 0.8 um of each context-segment macro's pin edge taken out
+  (a scratch copy of ``pdn.tcl``, on S10's floorplan, four threads): the
+  rule took out 976 shapes and ended 326 straps short, and the stage's grid
+  check stopped with PSM-0069 (VDD not connected). The rule as written cuts
+  more than the stacks at the edge; it is not in the flow.
+- T13, T12 with a band of 0.4 um and no strap shortened (only the stacks'
+  vias and their M5 and M6 pads inside the band): 610 shapes taken out,
+  the grid check passed, but the grid stage's drop estimate rose to 23.6
+  mV on VSS at ``u_context.g_segment[1]`` (19.7 mV worst with the flow's
+  grid in S10; limit 21 mV). The stacks at the pin edge carry much of that
+  macro's VSS current, so they would have to move inward rather than go.
+  Not in the flow.
+
+13 Run S11
+==========
+
+Run S11 took S10's build up to the routed database (the same inputs; the
+stage keys matched) and ran the ECO of 96c2e89 (setup repair by threshold
+swaps before sizing, the threshold pass after the ECO's routing), the
+final stage and ``make signoff RECORD=1`` at eight threads, from a clean
+clone of 96c2e89. It ended with SIGNOFF FAIL: 23 checks passed; drc,
+clocks (row no longer needed) and rebuilt failed; routing, lvs and slack
+stayed open.
+
+- The ECO's repair swapped 14 cells and needed no sizing (+10.4 ps as it
+  read it), then added 4 slew buffers and 87 + 4 hold buffers.
+- The threshold pass read +8.0 ps on its own extraction and swapped
+  nothing; the final stage read -26.5 ps on the same layout and sign-off
+  -16.2 ps (7 endpoints, TNS -52.5 ps), worst path
+  ``u_scheduler.decide_tag[1]`` to ``u_rw_queue.g_head[0].held[46]``. This
+  gap led to trial T11.
+- The ECO's routing left 5 violations, and the router check found 2 shorts
+  between VSS and ``net13061`` (M3) and ``net663`` (M6) at the east pin
+  edge of ``u_context.g_segment[1]``, which LVS reports as 1 short, and an
+  M6 spacing marker at ``u_context.g_segment[3]`` that the rule deck also
+  finds (M6.S.1, 2 markers). The routing was that of S10 up to the ECO, so
+  these come from the ECO's routing of its changed nets.
+- Clocks, ir and the own checks as in S10.
+
+14 Run S12
+==========
+
+Run S12 took S10's build up to the routed database and ran the ECO of
+ddc3126 (extraction with the kit's rules, threshold swaps first, the
+threshold pass, and rounds on the router's last violations), the final
+stage and ``make signoff RECORD=1`` at eight threads, from a clean clone of
+ddc3126. It ended with SIGNOFF FAIL: 23 checks passed; parasitics (17 nets
+without full parasitics), slack and clocks (rows no longer needed) and
+rebuilt failed; routing and lvs stayed open.
+
+- Setup is met at sign-off for the first time: +1.7 ps at SS, hold +7.3 ps.
+  On the kit's rules the routed database read -36.2 ps before the ECO
+  (-27.0 ps on the derived rules), the ECO's repair swapped 29 cells to
+  SLVT and needed no sizing (+9.0 ps as it read it), the threshold pass
+  read +1.9 ps after the ECO's routing and swapped 4 more (+7.6 ps), and
+  the final stage read +1.7 ps, equal to sign-off.
+- The ECO's routing left 1 violation after its two restarts for lost pin
+  access (the M4 marker at the corner where ``u_behavior.u_ram_low`` and
+  ``u_ram_high`` abut). The rounds on the router's violations then routed
+  ``u_behavior.u_ram_high.rdata[0]`` and
+  ``u_context.g_segment[3].u_ram.rdata[158]`` again and ended with that
+  marker and a short between VSS and ``net13689`` on M3 (1 LVS short), and
+  the router check found 17 signal nets open on M1 at x 210 to 213 um, y
+  140 to 152 um, nets that had their wires before the ECO and that the
+  ECO did not touch. The rounds are out of the flow since 2952c05.
+
+15 Run S13
+==========
+
+Run S13 took S10's build up to the routed database and ran the ECO of
+2952c05 (S12's without the rounds on the router's violations), the final
+stage and ``make signoff RECORD=1`` at eight threads, from a clean clone of
+2952c05, from 23:51 to 00:53. ``runs/signoff.csv``, ``views/`` and the
+routed picture come from it. It ended with SIGNOFF FAIL: 23 checks passed;
+parasitics (17 nets), slack and clocks (rows no longer needed) and rebuilt
+(``views/`` then held S8's models) failed; routing and lvs stayed open.
+Every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Detailed route, extracted with the kit's rules
+     - -36.2
+     - -8.9
+     - S10's routing
+   * - ECO repair, as the repair reported it
+     - +9.0
+     - +8.0; shift mode +8.7
+     - 29 threshold swaps and no sizing, 4 slew buffers, 96 functional and 5 shift-mode hold buffers, 288 nets routed again
+   * - ECO routing
+     - -
+     - -
+     - restarts on DRT-1231 at S10's two pins; 1 router violation
+   * - Threshold pass, extracted
+     - +1.5 before, +6.9 after 4 swaps
+     - +7.7; shift mode +8.7
+     - -
+   * - Final stage, extracted
+     - +1.8
+     - +7.8
+     - SPEF equal to sign-off's (101.09 pF of wire capacitance in both)
+   * - Sign-off
+     - +1.8 (met)
+     - functional and shift met (+7.4 at FF)
+     - see below
+
+- Setup and hold are met at every corner and in both modes. The worst
+  setup path is ``u_scheduler.decide_tag[1]`` to
+  ``u_rw_queue.g_head[0].held[46]`` (+1.8 ps at SS).
+- Clocks met as in S10 (port registers within 30.7 ps at SS, clock-pin
+  slew 46.8 ps at TT); static drop 19.0 mV on VDD and 19.9 mV on VSS; no
+  deck class beyond a stock block's; SLVT 5.47% of cells.
+- The router check finds 17 signal nets open on M1, at x 210 to 213 um and
+  y 140 to 152 um, and LVS the same 17 opens; sign-off's parasitic check
+  counts them as nets without parasitics. They are the nets of the 4 cells
+  that the threshold pass swapped (``_35887_``, ``_35932_``, ``_39423_``,
+  ``place12780``): they have wires in ``6_eco_routed.odb`` and none in
+  ``6_eco.odb``, which the pass wrote after ``repair_timing`` had swapped
+  the cells with an incremental global route open. S12 has the same 17.
+  Their setup figure therefore counts no wire on those nets.
+- The router check's one marker is the M4 marker at the corner where
+  ``u_behavior.u_ram_low`` and ``u_ram_high`` abut.
+
+16 Trial T14
+============
+
+T14 made S13's 4 threshold swaps on S13's ``6_eco_routed.odb`` with
+``eco_threshold_apply.tcl`` of a981cc0, a session that reads only the
+database and calls ``swapMaster``: no net lost its wires (0 before and
+after). The final stage read setup +1.8 ps and hold +7.8 ps at FF on the
+result. The script's check, which stops the stage when a net has lost its
+wires, stopped as it should on a copy that destroys the wires of
+``net12779`` after the swaps ("1 nets without wires after the swaps, 0
+before").
+
+Sign-off, run on that final database and its GDS with ``--only
+routing,lvs,parasitics,slack`` (six threads): no open net (0 of 39,815),
+LVS clean (its check failed only on the pending row that S13 needed),
+every loaded net with full parasitics, setup +1.8 ps and hold +7.3 ps
+(all slack items met), and the router check's one M4 marker at the
+abutting behaviour-table SRAMs. The other checks were not run on it.
+
+17 Open points
 ==============
 
-- The ECO's repair times its changed nets without wires, and T4 shows a
-  gap of about 49 ps between its reading and the extraction even with
-  sizing and threshold swaps alone, so the changed nets' new routes are
-  also part of it. Global-route parasitics of the changed nets or a second
-  extraction and repair round after the ECO's routing remain the
-  candidates; neither has run.
-- Hold repair in the ECO may break setup (``-allow_setup_violations``), and
-  its buffers' nets are among those timed without wires.
-- The worst setup paths of S4, S7 and S8 start at a late gated branch and
-  end at an early register, so the clock tree's skew between branches is
-  part of the setup miss (S8: 159 ps between launch and capture).
+- The 17 open nets of S12 and S13 come from the threshold pass's swaps.
+  The swaps are made in a database session of their own since a981cc0
+  (trial T14 kept every wire); no full run has taken that stage yet.
+- The router check's M4 marker at the corner where ``u_behavior.u_ram_low``
+  and ``u_ram_high`` abut stands in every run since S8, in the routing
+  stage before the ECO as well, and routing the net again does not move it
+  (T10). A gap between the two macros or a routing blockage at that corner
+  is a floorplan change, to be judged in a full run.
+- The markers at the pin edges of ``u_context.g_segment[1]`` and ``[3]``
+  (S8, S10, S11: M3 and M6 spacing, S11 two VSS shorts) sit at M5 and M6
+  pads of the supply stacks 0.13 to 0.26 um inside the pin edge. S13 has
+  none there, but they come and go with the ECO's routing. Taking those
+  stacks out raised the drop estimate to 23.6 mV (T13); moving them inward
+  is the next candidate.
+- Setup is met by 1.8 ps. The ECO's repair still times its hold buffers
+  without wires (EST-0027), and the ECO's routing cost 7.5 ps that the
+  threshold pass took back with 4 swaps (S13).
+- The ECO's routing restarts twice in each run on DRT-1231, at
+  ``u_record.g_entry[5].stored_record[148]``/SE and rd_out[22] of
+  ``u_context.g_segment[3]``.

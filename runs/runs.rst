@@ -956,3 +956,113 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - 50.73
      - Closure pass S4, section 10
+   * - S10, release run
+     - 3144274
+     - ``make signoff RECORD=1`` at eight threads from a clean clone of 2c0d94d with an empty build folder (2 h 6 min); SIGNOFF FAIL (clocks and lvs rows no longer needed, rebuilt), routing and slack open
+     - -5.1 (clock tree), +9.6 (global route), -27.0 (routed, derived rules), +9.5 (ECO repair's reading), -28.9 (final stage, derived rules), -19.7 (sign-off)
+     - -295.4 (sign-off)
+     - +7.7 (clock tree), +5.3 (global route), -8.9 (routed), functional and shift met (sign-off, +4.9 at FF)
+     - 0
+     - 3 router-check markers, no short; no deck class beyond a stock block's; LVS clean
+     - 6,036.7
+     - 50.71
+     - Closure pass S4, section 11
+   * - T9, threshold pass trial
+     - 3144274
+     - ``eco_threshold.tcl`` on S10's routed database before the ECO, four threads, derived rules
+     - -27.0 before, +10.4 after 18 threshold swaps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 12
+   * - T11, extraction trial
+     - 3144274
+     - extraction of S11's routed and final databases with the kit's and the derived rules, one thread
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 12
+   * - S11, sign-off
+     - 3144274
+     - S10's build to routing, the ECO of 96c2e89 (threshold swaps first, threshold pass after routing) and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (drc, clocks row, rebuilt), routing, lvs and slack open
+     - +10.4 (ECO repair's reading), +8.0 (threshold pass, derived rules), -26.5 (final stage, derived rules), -16.2 (sign-off)
+     - -52.5 (sign-off)
+     - functional and shift met (sign-off, +5.5 at FF)
+     - 0
+     - 5 router-check markers with 2 shorts, 1 LVS short, M6.S.1 (2 markers)
+     - 6,035.7
+     - 50.71
+     - Closure pass S4, section 13
+   * - T10, ECO routing trial
+     - 3144274
+     - ``eco_route.tcl`` of ddc3126 (nets of the router's last violations routed again) on S10's repaired ECO database, six threads
+     - -
+     - -
+     - -
+     - -
+     - 3 router violations before and after the violation round, at the same places
+     - -
+     - -
+     - Closure pass S4, section 12
+   * - T12, grid trial
+     - 3144274
+     - ``pdn.tcl`` with the stacks within 0.8 um of the context-segment pin edges taken out, on S10's floorplan, four threads; stopped by PSM-0069
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 12
+   * - T13, grid trial
+     - 3144274
+     - as T12 with a 0.4 um band and only the stacks' vias and pads taken out; grid check passes, drop estimate 23.6 mV on VSS at ``u_context.g_segment[1]``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 12
+   * - S12, sign-off
+     - 3144274
+     - S10's build to routing, the ECO of ddc3126 (kit's extraction rules, violation rounds) and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (parasitics, slack and clocks rows, rebuilt), routing and lvs open
+     - -36.2 (routed, kit's rules), +9.0 (ECO repair's reading), +7.6 (threshold pass), +1.7 (final stage), +1.7 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.3)
+     - 0
+     - 2 router-check markers with 1 short, 17 open nets; 1 LVS short
+     - 6,036.4
+     - 50.71
+     - Closure pass S4, section 14
+   * - S13, sign-off
+     - 3144274
+     - S10's build to routing, the ECO of 2952c05 and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (parasitics, slack and clocks rows, rebuilt), routing and lvs open; ``runs/signoff.csv`` and ``views/`` from it
+     - -36.2 (routed, kit's rules), +9.0 (ECO repair's reading), +1.5 and +6.9 (threshold pass), +1.8 (final stage), +1.8 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.4 at FF)
+     - 0
+     - 1 router-check marker, 17 open nets (LVS 17 opens, no short); no deck class beyond a stock block's
+     - 6,036.4
+     - 50.71
+     - Closure pass S4, section 15
+   * - T14, threshold swap trial
+     - 3144274
+     - ``eco_threshold_apply.tcl`` of a981cc0 on S13's routed ECO database with S13's 4 swaps, then the final stage, the GDS and sign-off's routing, lvs, parasitics and slack checks, eight and six threads
+     - +1.8 (final stage and sign-off)
+     - 0
+     - +7.8 (final stage)
+     - -
+     - 1 router-check marker, no open net, LVS clean (sign-off's routing and lvs checks only)
+     - -
+     - -
+     - Closure pass S4, section 16

@@ -15,68 +15,64 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest release run, S8, was `make signoff RECORD=1`
-from a clean clone of commit a4e3c1c with an empty build folder, at eight threads, on the RTL of commit
-3144274. It ended with SIGNOFF FAIL: 22 checks pass, routing, slack and clocks stay open, and ir, drc,
-lvs and rebuilt failed only on their records: the drop, the rule deck and LVS all pass in S8, so their
-pending rows were no longer needed and are gone, and `views/` still held the models of S6 (they now
-come from S8). Every own check of `make signoff` passed. `runs/signoff.csv` and `views/` come from S8
-(`runs/closure-pass.rst`, section 8).
+The block is **not signed off**. The latest full run whose records are committed, S13, was
+`make signoff RECORD=1` at eight threads from a clean clone of commit 2952c05, on the RTL of commit
+3144274, with the build folder taken up to the routed database from release run S10 (the same inputs:
+every stage key up to routing matched, so only the ECO and later stages ran). It ended with SIGNOFF
+FAIL: 23 checks pass, routing and lvs stay open, parasitics failed on 17 open nets, slack and clocks
+failed only because their pending rows were no longer needed (they are gone), and rebuilt failed
+because `views/` held S8's models (they now come from S13). Every own check of `make signoff` passed.
+`runs/signoff.csv`, `views/` and the routed picture come from S13 (`runs/closure-pass.rst`, section 15).
 
-S8 is the first full run of the power grid without M6 over the way row and of the grid's via-stack
-fixes: the drop is 19.0 mV on VDD and 19.3 mV on VSS against 21 mV, the rule deck finds no class
-beyond a stock block's, LVS passes, and the router check finds 3 spacing markers and no short. What
-stays open:
+Release run S10 (`make signoff RECORD=1` from a clean clone of 2c0d94d with an empty build folder,
+2 h 6 min) closed the clocks (port registers within 30.8 ps of the mean against 47.15 ps, clock-pin
+slew 46.9 ps) and shift-mode hold, and left setup at -19.7 ps. Runs S11 to S13 then found and fixed
+the gap between the flow's timing and sign-off's: the derived platform's extraction rules, without
+their M8 and M9 sections, read 3.7% less wire capacitance than sign-off's on the routing technology
+and 4.3% more on the platform's (trial T11). With the kit's rules the final stage's SPEF equals
+sign-off's, the ECO repairs setup by threshold swaps, which keep every wire, and a threshold pass on
+the extraction of the routed ECO takes back what the ECO's routing cost. In S13 setup is met (+1.8 ps
+at SS) and hold is met in both modes.
 
-- setup -38.2 ps at SS on 82 endpoints, through a clone that the ECO's repair added and timed without
-  its wires (-36.1 ps on the routed database before the ECO);
-- shift-mode hold -15.1 ps at SS on 24 scan-enable pins, which no stage repaired because the flow
-  holds `scan_en` at 0;
-- port registers up to 49.7 ps from the mean clock arrival at SS against 47.15 ps (57 of 1,134), and
-  clock-pin slew 67.2 ps at TT against 60 ps on the four far registers of one input-stage leaf;
-- 3 router spacing markers at SRAM pin edges.
+What stays open in S13:
 
-The flow has changed since S8 at each of the first three causes, each change judged on S8's
-databases in trial runs (`runs/runs.rst`, T2 to T7): the ECO repairs setup only by sizing and
-threshold swaps and has a hold pass of its own for the scan pins in shift mode, and the clock tree
-buffers the far groups of long leaves and takes out the delay buffers below forks of late gated
-branches (global route -31.7 ps before repair against -52.4 ps).
-
-Run S9 routed part of these from S8's scan-stitched database: the leaf split brought clock-pin slew
-to 44.4 ps (met) and its shift-mode hold pass met shift hold, but that pass then repaired every
-shift-mode endpoint, and its buffers on functional paths broke functional setup (-103.8 ps), and a
-rule that routed a whole SRAM bus again after lost pin access left 3 shorts (1 LVS short). Both have
-been corrected since and not rerun (`runs/closure-pass.rst`, section 10). No full run has taken the
-flow as it now stands.
+- 17 signal nets open (routing, lvs, parasitics): the nets of the 4 cells that the threshold pass
+  swapped lost their wires with `repair_timing`'s swaps. The swaps are made in a database session of
+  their own since commit a981cc0. On S13's database that kept every wire, and sign-off's routing, lvs,
+  parasitics and slack checks then found no open net, LVS clean, setup +1.8 ps and hold +7.3 ps
+  (trial T14); no full run has taken that stage yet.
+- 1 router spacing marker on M4 at the corner where the two behaviour-table SRAMs abut, present in
+  every run since S8.
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-release run S8 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
+run S13 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics; S13's
+counts no wire on its 17 open nets (Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | -38.2 ps on 82 endpoints (-36.1 ps before the ECO; S9 -103.8 ps, section 10 of the closure pass record) | S8 |
-| Hold at SS and FF | slack at least 0 | functional mode met (+9.1 ps at FF); shift mode -15.1 ps at SS on 24 endpoints (met in S9) | S8 |
-| Slew and capacitance at every corner | at most 320 ps | met (301.4 ps, 18.1 fF against 23.0 fF) | S8 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.1 ps apart at SS against 25 ps (own clock report) | S8 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | 49.7 ps at SS, 57 of 1,134 (met at TT and FF) | S8 |
-| Clock-pin slew at TT | at most 60 ps | 67.2 ps on 4 pins (44.4 ps, met, in S9) | S8 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S8 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S8 |
-| Pass rate, sustained workload | 100% | 100% | S8 |
-| SLVT share of cells | at most 28% | 5.7% (own check) | S8 |
-| Flops behind clock gates | at least 90% | 99.3% (own check) | S8 |
-| Idle standard-cell power against the workload | at most 15% | 8.2% (own check) | S8 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S8 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S8 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 19.3 mV (2.76%) | S8 |
-| SRAM macros | 12 | 12 | S8 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S8 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S8 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +1.8 ps (-36.2 ps on the routed database before the ECO; release run S10 -19.7 ps on 53 endpoints) | S13 |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.4 ps at FF, +7.6 ps at SS) | S13 |
+| Slew and capacitance at every corner | at most 320 ps | met (293.3 ps, 17.8 fF against 23.0 fF) | S13 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 0.8 ps apart at SS against 25 ps (own clock report) | S13 |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 30.7 ps at SS (21.3 ps at TT) | S13 |
+| Clock-pin slew at TT | at most 60 ps | met, 46.8 ps | S13 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S13 |
+| Latency, active segments to decision | at most 11 cycles | 11 | S13 |
+| Pass rate, sustained workload | 100% | 100% | S13 |
+| SLVT share of cells | at most 28% | 5.47% (own check) | S13 |
+| Flops behind clock gates | at least 90% | 99.3% (own check) | S13 |
+| Idle standard-cell power against the workload | at most 15% | 8.2% (own check) | S13 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S13 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S13 |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.71%), VSS 19.9 mV (2.84%) | S13 |
+| SRAM macros | 12 | 12 | S13 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S13 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S13 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,219 cells at synthesis (S8). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,219 cells at synthesis (S13). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 
@@ -96,21 +92,27 @@ weaknesses are known:
   without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
 - The ECO's detailed routing can stop with DRT-1231 on a pin of a net that repair did not touch. The
   stage then destroys that net's wires and starts the router again from the repaired database in a new
-  session, up to ten times (S8 needed five, all on one SRAM's read bus); started again in the same
-  session, it routed every net anew (S6), and routing the whole bus again at once left shorts (S9).
+  session, up to ten times (S8 needed five, all on one SRAM's read bus, S10 to S13 two each); started
+  again in the same session, it routed every net anew (S6), and routing the whole bus again at once
+  left shorts (S9). Routing the nets of the router's last violations again did not clear them (trial
+  T10) and added a short in S12, so the stage does not do it.
 - The ECO's repair times its new and changed nets without wires, since the extracted parasitics name
-  only the nets that existed (pending row `eco_repair`). Its setup repair is therefore limited to
-  sizing, pin swaps and threshold swaps since S8, which still left a gap of about 49 ps between its
-  reading and the extraction in trial T4; the hold buffers it adds are still timed without
-  their wires, and its functional hold repair may break setup.
+  only the nets that existed (pending row `eco_repair`). It repairs setup by threshold swaps first,
+  which change no wire, and its hold buffers are still timed without their wires: in S13 its routing
+  cost 7.5 ps of setup, which the threshold pass took back with 4 swaps. Setup is met by 1.8 ps only.
+- Every extraction of the flow reads the kit's extraction rules, as sign-off does; the derived
+  platform's copy, without M8 and M9, read 3.7% too little or 4.3% too much wire capacitance
+  (`doc/integration.rst` section 9). In S13 the final stage's SPEF equals sign-off's.
+- The router markers of S8, S10 and S11 at the pin edges of two context-segment SRAMs sit at M5 and M6
+  pads of supply stacks 0.13 to 0.26 um inside the edge. S13 has none there, but they come and go with
+  the ECO's routing; taking the stacks out raised the drop estimate to 23.6 mV (trial T13).
 - The flow's constraints hold `scan_en` at 0, so shift-mode hold is repaired only in the ECO stage,
   on extracted parasitics, and not at the clock tree or global route.
 - The clock trees are balanced on placement parasitics. Since run C10 they use the M4 wire estimate,
   which put every register of S4's routed tree within 17 ps of its routed offset from the mean (44 ps
   with the platform's estimate); the `axi_clk` root is realigned after routing.
-- The flow's changes after S8 (ECO repair moves, the shift-mode hold pass on scan pins, ten restarts
-  for lost pin access, the split of long clock leaves and the trim of delay buffers below forks) have
-  not been through a full sign-off run together; the trim is judged at global route only.
+- The threshold swaps made in a database session of their own (commit a981cc0) have been tried on
+  S13's database only (trial T14), not in a full run.
 - The SRAM models (fakeram) have typical views only, so every SRAM figure is an estimate and sign-off
   applies a 10% derate to them.
 

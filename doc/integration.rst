@@ -14,15 +14,11 @@ design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
 The hand-off set, the views in ``views/`` and the open items of section 11
-come from run S13, a ``make signoff`` from a clean checkout of the flow
-scripts of commit 2952c05 (RTL of commit 3144274), with the stages up to
-routing taken from release run S10. Figures that name run S4, S6 or S8
-come from earlier sign-off runs on the same RTL, and have not been
-refreshed. The model check of section 8 passed on S13's models. In S13, 17
-nets around four cells that the ECO's threshold pass swapped have no
-wires, so its GDS, netlists with their SPEF and models describe a layout
-with those nets open; the cause is fixed in the flow and has not been
-through a full run. The block is not signed off.
+come from run S14, a ``make signoff`` from a clean checkout of the flow
+scripts of commit a981cc0 (RTL of commit 3144274), with the stages up to
+routing taken from release run S10. Figures that name run S4, S6, S8 or
+S13 come from earlier sign-off runs on the same RTL, and have not been
+refreshed. The block is not signed off.
 
 2 Clocks
 ========
@@ -556,23 +552,18 @@ routing run R7, pass it with no shape lost.
 =============
 
 The block is not signed off. The following table gives every open item of
-run S13 with its figure, from the project's pending list and own checks.
+run S14 with its figure, from the project's pending list and own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run S13)
-   * - Open nets
-     - 17 signal nets without wires on M1 around four cells that the ECO's
-       threshold pass swapped to SLVT (router check, LVS and the parasitic
-       check); the swaps are made in a database session of their own
-       since, which kept every wire on S13's database (trial T14)
+     - Figure (run S14)
    * - Routing
      - 1 spacing marker of the sign-off router check on M4, at the corner
        where ``u_behavior.u_ram_low`` and ``u_ram_high`` abut
    * - Setup margin
-     - Setup met by 1.8 ps at SS, with no wire counted on the 17 open nets
+     - Setup met by 1.8 ps at SS
    * - Placement
      - 8,028 tracks of overflow at the trial global route of the placed
        design of run S4, whose overflow repair stops with GRT-0229

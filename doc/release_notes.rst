@@ -5,13 +5,13 @@ Simeulue-SRP release notes
 Release 1.2
 ===========
 
-Release 1.2 hands the block to chip integration from run S13, a ``make
-signoff RECORD=1`` at eight threads from a clean clone of commit 2952c05
+Release 1.2 hands the block to chip integration from run S14, a ``make
+signoff RECORD=1`` at eight threads from a clean clone of commit a981cc0
 (RTL of commit 3144274), whose build folder held release run S10's stages
 up to the routed database (the same inputs; only the ECO and later stages
 ran). The block is not signed off: the sign-off command ended with SIGNOFF
 FAIL. ``views/``, ``runs/signoff.csv`` and the routed picture come from
-S13.
+S14.
 
 .. list-table::
    :header-rows: 1
@@ -19,34 +19,30 @@ S13.
    * - Result
      - Checks
    * - Passed
-     - 23 checks, among them bench, coverage, mutants, gatesim, equiv, rtl,
-       crossings, power, electrical, sdc, ir, drc, macros, grid and
-       placement
+     - 24 checks, among them bench, coverage, mutants, gatesim, equiv, rtl,
+       crossings, power, electrical, parasitics, sdc, ir, drc, macros, grid
+       and placement
    * - Failed on their records only
-     - slack and clocks (each passed, so its pending row had to go; the
-       rows are gone), rebuilt (``views/`` held the models of S8; they now
-       hold those of S13)
-   * - Failed
-     - parasitics: 17 nets open (the routing row's cause)
+     - lvs, slack and clocks (each passed, so its pending row had to go;
+       the rows are gone), rebuilt (``views/`` held the models of S8; they
+       now hold those of S14)
    * - Open on the pending list
-     - routing (17 open nets, 1 spacing marker), lvs (the same 17 opens)
+     - routing (1 spacing marker on M4 where the two behaviour-table SRAMs
+       abut)
    * - Not applicable
      - frozen, antenna, levels, faults, record
 
 Changes since release 1.1:
 
-- Setup and hold are met: +1.8 ps at SS (-38.2 ps in S8), and shift-mode
-  hold is met (-15.1 ps in S8).
+- Setup and hold are met: +1.8 ps at SS (-38.2 ps in S8) and +7.3 ps, and
+  shift-mode hold is met (-15.1 ps in S8).
 - Port registers within 30.7 ps of the mean clock arrival (49.7 ps in S8)
   and clock-pin slew 46.8 ps (67.2 ps in S8), from the split of long clock
-  leaves and the trim of delay buffers below forks of late gated branches.
+  leaves and the trim of delay buffers below forks of late gated branches
+  (figures of run S13, whose clock tree S14 shares).
 - The flow extracts with the kit's rules, as sign-off does, and the ECO
   repairs setup by threshold swaps and checks the routed result in a
   threshold pass of its own.
-- Known miss of this release: 17 nets around four cells swapped by the
-  threshold pass have no wires in the final layout, so the views and the
-  GDS of S13 are not fit for the chip; the cause is fixed in the flow and
-  has not been through a full run.
 
 Release 1.1
 ===========

@@ -801,8 +801,8 @@ Every own check passed.
 - The router check's one marker is the M4 marker at the corner where
   ``u_behavior.u_ram_low`` and ``u_ram_high`` abut.
 
-16 Trial T14
-============
+16 Trial T14 and run S14
+========================
 
 T14 made S13's 4 threshold swaps on S13's ``6_eco_routed.odb`` with
 ``eco_threshold_apply.tcl`` of a981cc0, a session that reads only the
@@ -820,12 +820,23 @@ every loaded net with full parasitics, setup +1.8 ps and hold +7.3 ps
 (all slack items met), and the router check's one M4 marker at the
 abutting behaviour-table SRAMs. The other checks were not run on it.
 
+Run S14 then took S10's build up to the routed database and ran the ECO
+of a981cc0, the final stage and ``make signoff RECORD=1`` at eight
+threads, from a clean clone of a981cc0, from 01:00 to 01:58. The threshold
+pass swapped the same 4 cells in its own session with no net left without
+wires, and the final stage read setup +1.8 ps and hold +7.8 ps at FF. It
+ended with SIGNOFF FAIL: 24 checks passed; lvs, slack and clocks failed
+only because their pending rows were no longer needed, rebuilt because
+``views/`` held S8's models; routing stayed open on its one M4 marker at
+the abutting behaviour-table SRAMs. Setup +1.8 ps, hold +7.3 ps, no open
+net, LVS clean. Every own check passed. ``runs/signoff.csv``, ``views/``
+and the routed picture come from S14.
+
 17 Open points
 ==============
 
-- The 17 open nets of S12 and S13 come from the threshold pass's swaps.
-  The swaps are made in a database session of their own since a981cc0
-  (trial T14 kept every wire); no full run has taken that stage yet.
+- The 17 open nets of S12 and S13 came from the threshold pass's swaps;
+  with the swaps in a session of their own, S14 has none.
 - The router check's M4 marker at the corner where ``u_behavior.u_ram_low``
   and ``u_ram_high`` abut stands in every run since S8, in the routing
   stage before the ECO as well, and routing the net again does not move it

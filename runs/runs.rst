@@ -1066,3 +1066,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Closure pass S4, section 16
+   * - S14, sign-off
+     - 3144274
+     - S10's build to routing, the ECO of a981cc0 and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (lvs, slack and clocks rows, rebuilt), routing open; ``runs/signoff.csv`` and ``views/`` from it
+     - +1.8 (final stage), +1.8 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.3)
+     - 0
+     - 1 router-check marker (M4, abutting behaviour-table SRAMs), no open net, LVS clean
+     - -
+     - -
+     - Closure pass S4, section 16

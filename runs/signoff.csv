@@ -11,10 +11,10 @@ srp,core_area_um2,38668.5
 srp,die_area_um2,40422.8
 srp,excepted_endpoints,0
 srp,exceptions,1
-srp,hold_slack_ns,0.007398
+srp,hold_slack_ns,0.007275
 srp,period_ns,0.943
-srp,power_mw,149.823
-srp,setup_slack_ns,0.001815
+srp,power_mw,149.838
+srp,setup_slack_ns,0.001842
 srp,synth_cells,30219
 srp,timed_endpoints,39788
-srp,wire_length_um,600969
+srp,wire_length_um,601593

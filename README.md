@@ -15,40 +15,34 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest full run whose records are committed, S13, was
-`make signoff RECORD=1` at eight threads from a clean clone of commit 2952c05, on the RTL of commit
-3144274, with the build folder taken up to the routed database from release run S10 (the same inputs:
-every stage key up to routing matched, so only the ECO and later stages ran). It ended with SIGNOFF
-FAIL: 23 checks pass, routing and lvs stay open, parasitics failed on 17 open nets, slack and clocks
-failed only because their pending rows were no longer needed (they are gone), and rebuilt failed
-because `views/` held S8's models (they now come from S13). Every own check of `make signoff` passed.
-`runs/signoff.csv`, `views/` and the routed picture come from S13 (`runs/closure-pass.rst`, section 15).
+The block is **not signed off**. The latest full run, S14, was `make signoff RECORD=1` at eight threads
+from a clean clone of commit a981cc0 (the flow as it now stands), on the RTL of commit 3144274, with the
+build folder taken up to the routed database from release run S10 (the same inputs: every stage key up
+to routing matched, so only the ECO and later stages ran). It ended with SIGNOFF FAIL: 24 checks pass,
+and the only miss of the design is **1 router spacing marker on M4** at the corner where the two
+behaviour-table SRAMs abut (routing, open), present in every run since S8. lvs, slack and clocks
+failed only because their pending rows were no longer needed (they are gone), and rebuilt because
+`views/` held S8's models (they now come from S14). Every own check of `make signoff` passed.
+`runs/signoff.csv`, `views/` and the routed picture come from S14 (`runs/closure-pass.rst`, section 16).
 
 Release run S10 (`make signoff RECORD=1` from a clean clone of 2c0d94d with an empty build folder,
 2 h 6 min) closed the clocks (port registers within 30.8 ps of the mean against 47.15 ps, clock-pin
-slew 46.9 ps) and shift-mode hold, and left setup at -19.7 ps. Runs S11 to S13 then found and fixed
+slew 46.9 ps) and shift-mode hold, and left setup at -19.7 ps. Runs S11 to S14 then found and fixed
 the gap between the flow's timing and sign-off's: the derived platform's extraction rules, without
 their M8 and M9 sections, read 3.7% less wire capacitance than sign-off's on the routing technology
 and 4.3% more on the platform's (trial T11). With the kit's rules the final stage's SPEF equals
 sign-off's, the ECO repairs setup by threshold swaps, which keep every wire, and a threshold pass on
-the extraction of the routed ECO takes back what the ECO's routing cost. In S13 setup is met (+1.8 ps
-at SS) and hold is met in both modes.
-
-What stays open in S13:
-
-- 17 signal nets open (routing, lvs, parasitics): the nets of the 4 cells that the threshold pass
-  swapped lost their wires with `repair_timing`'s swaps. The swaps are made in a database session of
-  their own since commit a981cc0. On S13's database that kept every wire, and sign-off's routing, lvs,
-  parasitics and slack checks then found no open net, LVS clean, setup +1.8 ps and hold +7.3 ps
-  (trial T14); no full run has taken that stage yet.
-- 1 router spacing marker on M4 at the corner where the two behaviour-table SRAMs abut, present in
-  every run since S8.
+the extraction of the routed ECO takes back what the ECO's routing cost. In S14 setup is met (+1.8 ps
+at SS), hold is met in both modes (+7.3 ps), LVS is clean and no net is open. Run S13, on the flow
+before a981cc0, had 17 nets open, whose wires the threshold pass's swaps had taken; the swaps are made
+in a database session of their own since.
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-run S13 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics; S13's
-counts no wire on its 17 open nets (Status).
+run S13 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics. S13 counts
+no wire on its 17 open nets; S14, without them, read setup +1.8 ps and hold +7.3 ps at sign-off, and
+its other figures were not transcribed here.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -111,8 +105,6 @@ weaknesses are known:
 - The clock trees are balanced on placement parasitics. Since run C10 they use the M4 wire estimate,
   which put every register of S4's routed tree within 17 ps of its routed offset from the mean (44 ps
   with the platform's estimate); the `axi_clk` root is realigned after routing.
-- The threshold swaps made in a database session of their own (commit a981cc0) have been tried on
-  S13's database only (trial T14), not in a full run.
 - The SRAM models (fakeram) have typical views only, so every SRAM figure is an estimate and sign-off
   applies a 10% derate to them.
 

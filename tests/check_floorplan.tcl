@@ -128,6 +128,34 @@ foreach inst [$block getInsts] {
     check {$found} "macro $name has no keep-out along its pin edge"
 }
 
+# No signal pin of a macro lies near another macro. Where two macros
+# abutted with a pin 48 nm from the shared edge, the pin stood that close
+# to the neighbour's M4 obstruction and the sign-off router check marked
+# it.
+set pin_clearance 1.0
+set macro_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_insts $inst }
+}
+set clearance_dbu [expr {round($pin_clearance * $dbu)}]
+foreach inst $macro_insts {
+    set near {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        set pin_box [$iterm getBBox]
+        foreach other $macro_insts {
+            if {$other eq $inst} { continue }
+            set box [$other getBBox]
+            if {[$pin_box xMax] + $clearance_dbu > [$box xMin] && [$pin_box xMin] - $clearance_dbu < [$box xMax]
+                && [$pin_box yMax] + $clearance_dbu > [$box yMin] && [$pin_box yMin] - $clearance_dbu < [$box yMax]} {
+                lappend near "[[$iterm getMTerm] getName] near [$other getName]"
+            }
+        }
+    }
+    check {[llength $near] == 0} [format "macro %s has %d pins within %.1f um of another macro, first %s" \
+        [$inst getName] [llength $near] $pin_clearance [lindex $near 0]]
+}
+
 proc by_x {insts} { return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts] }
 proc by_y {insts} { return [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts] }
 

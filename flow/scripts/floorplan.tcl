@@ -265,10 +265,18 @@ for {set way 0} {$way < $way_count} {incr way} {
     }
 }
 
+# The two behavior macros stand one above the other with a gap between
+# them. Their read-data pins start 48 nm from the macro's bottom edge, and
+# where the two abutted, the lowest pin of the upper macro sat that close
+# to the lower macro's M4 obstruction: the sign-off router check found an
+# M4 spacing marker there in every run from S8 to S14. The gap is a whole
+# number of rows and of M4 tracks (8 rows, 45 tracks), and the rows in it
+# are cut by the macro halo, so no cell stands there.
+set behavior_gap [expr {8 * $row_height}]
 set y $row_y
 foreach inst [lsort -decreasing -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $behaviors] {
     place_at $inst $behavior_x $y MY
-    set y [expr {$y + [height_of $inst]}]
+    set y [expr {$y + [height_of $inst] + $behavior_gap}]
 }
 
 # Context state

@@ -174,7 +174,7 @@ CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/clock_arriv
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
 ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-               flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
+               flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl flow/scripts/extraction.tcl flow/scripts/extract_def.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
                $(STAGE_FILES)
 
 $(STAMPS)/scan.key: $(SCAN_FILES) FORCE

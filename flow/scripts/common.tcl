@@ -61,7 +61,8 @@ if {[file extension $input] eq ".odb"} {
 } elseif {[file extension $input] eq ".def"} {
     # The routing stage reads its start through DEF, with the technology
     # copy of route_input.tcl, which leaves out the Pad layer. The final
-    # stage sets def_full_tech to read its DEF with the platform's own.
+    # stage and every extraction (extraction.tcl) set def_full_tech to read
+    # the DEF with the platform's own.
     if {[info exists ::def_full_tech] && $::def_full_tech} {
         read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     } else {

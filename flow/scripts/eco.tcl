@@ -38,10 +38,12 @@ write_def $build_dir/6_eco_start.def
 # ------------------------------------------------------------------------------
 
 # The kit has one rule set, so one extraction serves every corner.
-# The kit's rules, as sign-off reads them (extraction.tcl)
+# The kit's rules and the platform's technology, as sign-off reads them:
+# this database holds the routing stage's technology, so its DEF is
+# extracted in a session of its own (extraction.tcl).
 source [file join [file dirname [info script]] extraction.tcl]
 set spef $build_dir/6_eco_before.spef
-extract_to_spef $spef
+extract_def_to_spef $build_dir/6_eco_start.def $spef
 foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
 }

@@ -11,7 +11,8 @@
 # figure that the pass prints is the figure of the routed database.
 #
 # Two sessions, set by ECO_STEP, and a third script:
-#   extract  reads 6_eco_routed.odb, extracts and writes 6_eco_routed.spef.
+#   extract  reads 6_eco_routed.def with the platform's technology, extracts
+#            and writes 6_eco_routed.spef.
 #   repair   reads 6_eco_routed.odb and that SPEF, swaps, checks hold in the
 #            functional and the shift mode, and writes the swaps to
 #            6_eco_threshold_swaps.txt.
@@ -23,8 +24,16 @@
 # nets with them (17 nets open in runs S12 and S13), so this session writes
 # no database.
 
+# The extract step reads the DEF of the routed result with the platform's
+# technology, as the final stage and sign-off read it. The database holds
+# the routing stage's technology, whose extraction read 5 ps more setup
+# slack than the final stage's on run S14 (trial T16, extraction.tcl).
 set ::clock_tree_built 1
 set input 6_eco_routed.odb
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    set ::def_full_tech 1
+    set input 6_eco_routed.def
+}
 source [file join [file dirname [info script]] common.tcl]
 
 set block [ord::get_db_block]

@@ -12,6 +12,8 @@
 # capacitance and the final stage reported against 4.3% too much (S11: ECO
 # +8.0 ps, final stage -26.5 ps). Every extraction of the flow therefore
 # reads the kit's rules, from KIT_DIR as the Makefile passes it.
+set ::extraction_script_dir [file dirname [file normalize [info script]]]
+
 proc extraction_rules {} {
     if {![info exists ::env(KIT_DIR)]} {
         error "extraction.tcl: KIT_DIR is not set (the Makefile passes the kit's platform folder)"
@@ -20,6 +22,18 @@ proc extraction_rules {} {
     if {![file isfile $rules]} { error "extraction.tcl: no extraction rules at $rules" }
     return $rules
 }
+
+# The technology decides the split of each net's capacitance too. The
+# routing stage's copy of the technology leaves out the Pad layer above M7
+# (route_input.tcl), and a database read with it extracts otherwise than
+# the same wires read with the platform's technology, as the final stage and
+# sign-off read them: in trial T16 on run S14's routed ECO result, an
+# extraction of the database read 6.9 ps of setup slack at SS after the
+# threshold swaps, one of its DEF read with the routing technology 6.9 ps
+# too, and one of the DEF read with the platform's technology 1.8 ps, the
+# final stage's and sign-off's figure (total signal capacitance 101.26 and
+# 101.22 pF). A stage that holds the routing technology therefore extracts
+# through extract_def_to_spef.
 
 # Extracts the design in this session and writes the SPEF. Extraction
 # orders every wire again and drops the router's patches, so a database
@@ -30,4 +44,17 @@ proc extract_to_spef {spef} {
     extract_parasitics -ext_model_file [extraction_rules]
     write_spef $spef
     if {![file isfile $spef]} { error "extraction.tcl: extraction wrote no SPEF at $spef" }
+}
+
+# Extracts a DEF in the results folder in a session of its own, which reads
+# it with the platform's technology (extract_def.tcl), and writes the SPEF.
+# Net names are the DEF's, which are the database's.
+proc extract_def_to_spef {def spef} {
+    file delete $spef
+    set openroad [auto_execok openroad]
+    if {$openroad eq ""} { error "extraction.tcl: openroad is not on the PATH" }
+    set script [file join $::extraction_script_dir extract_def.tcl]
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $openroad -no_init -no_splash -exit \
+        -threads [ord::thread_count] $script >@ stdout 2>@ stderr
+    if {![file isfile $spef]} { error "extraction.tcl: the extraction of $def wrote no SPEF at $spef" }
 }

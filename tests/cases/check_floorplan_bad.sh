@@ -39,9 +39,10 @@ status=$?
 grep 'check_floorplan: FAIL' "$work/check.log" | head -5
 if [ "$status" -ne 0 ] \
     && grep -q 'stands in R90' "$work/check.log" \
-    && grep -q 'port in_data\[0\] is on the north edge, planned west' "$work/check.log"; then
-    echo "check_floorplan_bad: PASS (the rotated macro and the moved pin were caught)"
+    && grep -q 'port in_data\[0\] is on the north edge, planned west' "$work/check.log" \
+    && grep -q 'pins within 1.0 um of another macro' "$work/check.log"; then
+    echo "check_floorplan_bad: PASS (the rotated macro, its pins against a neighbour and the moved pin were caught)"
     exit 0
 fi
-echo "check_floorplan_bad: FAIL (the check did not catch the rotated macro and the moved pin)"
+echo "check_floorplan_bad: FAIL (the check did not catch the rotated macro, its pins against a neighbour and the moved pin)"
 exit 1

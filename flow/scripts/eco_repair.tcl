@@ -142,16 +142,22 @@ puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f
 # 18 swaps. Setup is therefore repaired by
 # threshold swaps first, and sizing and pin swaps take only what is left.
 proc setup_wns_ss {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]} }
+#
+# Sizing and pin swaps follow whenever the swaps leave setup short of the
+# margin, not only when they leave it negative: the ECO's routing costs
+# setup (7.5 ps in S13, 4.8 ps in S15), and in run S15 the swaps reached
+# +0.4 ps against the 8 ps margin, no other move ran, and the final stage
+# read -4.4 ps.
 if {!$functional_met} {
     repair_design -slew_margin 5 -cap_margin 5
     set setup_moves "sizeup,swap,vt_swap"
     repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence vt_swap
-    if {[setup_wns_ss] < 0.0} {
+    if {[setup_wns_ss] < 8.0} {
         repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
     }
     repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
     repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
-    if {[setup_wns_ss] < 0.0} {
+    if {[setup_wns_ss] < 5.0} {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
     }
 }

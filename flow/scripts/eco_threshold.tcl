@@ -139,9 +139,37 @@ proc revert_hold {block masters floor label} {
 # in addDirtyNet unless an incremental global route is open (trial T9).
 # The incremental route is never ended: no net is routed again.
 global_route -start_incremental
+
+# repair_timing swaps the inputs of a cell's commutative pins even when its
+# sequence names threshold swaps alone. Such a swap needs new wires, and
+# eco_threshold_apply.tcl makes only the threshold swaps: in run S15 the
+# pass read +5.3 ps after one threshold swap and one pin swap, and the
+# final stage -4.4 ps, the figure before the pass. Pin swaps are therefore
+# left out, and the pass stops if any pin of any cell changed its net.
+proc connections {block} {
+    set result [dict create]
+    foreach inst [$block getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set result [$inst getName] $pins
+    }
+    return $result
+}
+set connections_before [connections $block]
+
 set setup_margin 5
 if {$setup_before < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap
+}
+set moved 0
+dict for {name pins} [connections $block] {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} { incr moved }
+}
+if {$moved > 0} {
+    error "eco_threshold.tcl: $moved cells changed their connections, which the pass may not do"
 }
 set swaps [llength [swapped_cells $block $masters]]
 puts [format "Threshold pass: %d cells swapped, setup %.1f ps at SS, functional hold %.1f ps" \

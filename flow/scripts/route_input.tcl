@@ -30,6 +30,40 @@ close $stream
 # Design
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Pin-edge bands
+# ------------------------------------------------------------------------------
+
+# Every macro has its signal pins on M4 along one edge, and its grid puts
+# the M5 and M6 pads of its supply stacks 0.13 to 0.26 um inside that edge.
+# The router jogged read-data nets on M5 and M6 over the macro there, and
+# sign-off's router check found M6 spacing markers between them and VSS
+# pads at the pin edge of u_context.g_segment[1] in runs S8, S10, S11 and
+# S15, and the routing stage of S15 also at u_context.u_state_ram0. A band
+# 1 um wide inside each pin edge is therefore closed to signal wires on M5
+# and M6 for routing; the pins are reached on M4 from outside the macro.
+# The final stage takes the bands out again (final.tcl).
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set band  [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set bands 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x0 [$box xMin]
+        set x1 [expr {[$box xMin] + $band}]
+    } else {
+        set x0 [expr {[$box xMax] - $band}]
+        set x1 [$box xMax]
+    }
+    foreach layer {M5 M6} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
+        incr bands
+    }
+}
+puts "Routing input: $bands pin-edge bands on M5 and M6"
+
 write_def $build_dir/5_cts_full.def
 
 set stream [open $build_dir/5_cts_full.def]

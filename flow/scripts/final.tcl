@@ -29,7 +29,7 @@ global_connect
 # Pin-edge bands
 # ------------------------------------------------------------------------------
 
-# The routing stage closed a band on M5 and M6 inside each macro's pin edge
+# The routing stage closed a band on M5 inside each macro's pin edge
 # (route_input.tcl). The bands are routing instructions, not layout, and
 # the final database, its DEF and the GDS hold none.
 set macro_count 0
@@ -39,13 +39,13 @@ foreach inst [$block getInsts] {
 set bands 0
 foreach obstruction [$block getObstructions] {
     set layer [[$obstruction getBBox] getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] in {M5 M6}} {
+    if {$layer ne "NULL" && [$layer getName] eq "M5"} {
         odb::dbObstruction_destroy $obstruction
         incr bands
     }
 }
-if {$bands != 2 * $macro_count} {
-    error "final.tcl: $bands pin-edge bands on M5 and M6, where the routing stage closed [expr {2 * $macro_count}]"
+if {$bands != $macro_count} {
+    error "final.tcl: $bands pin-edge bands on M5, where the routing stage closed $macro_count"
 }
 if {[llength [$block getObstructions]] != 0} {
     error "final.tcl: [llength [$block getObstructions]] routing obstructions besides the pin-edge bands"

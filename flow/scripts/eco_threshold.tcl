@@ -164,6 +164,50 @@ set setup_margin 5
 if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap
 }
+
+# Registers that end a failing path
+# repair_timing swaps the cells along a path but not the register that ends
+# it, whose setup time is part of the path. The SLVT register is the same
+# cell in another threshold: SDFHx1's setup time at SS is 23.0 ps against
+# 29.2 ps in LVT. In run S16 the routed ECO result missed setup by 1.8 ps
+# on two registers whose paths held only SLVT cells, and repair_timing
+# found no swap; the LVT register at the end of the worst one, swapped,
+# left that path +4.2 ps (trial T19). A register is swapped only where
+# that raises its own endpoint's slack, and hold is read below as for
+# every swap.
+set registers [dict create]
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+set register_swaps 0
+for {set round 0} {$round < 4 && [setup_wns] < $setup_margin} {incr round} {
+    set changed 0
+    # The path ends are read out before any swap, which frees them.
+    set pin_names [lmap path_end [find_timing_paths -path_delay max -scenes SS -group_path_count 500 \
+                                      -endpoint_path_count 1 -slack_max $setup_margin] {
+        get_full_name [$path_end pin]
+    }]
+    foreach pin_name $pin_names {
+        set pin  [get_pins $pin_name]
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {![dict exists $registers $name]} { continue }
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { continue }
+        set twin ${base}_ASAP7_75t_SL
+        if {[llength [get_lib_cells -quiet */$twin]] == 0} { continue }
+        set slack_before [get_property $pin slack_max]
+        replace_cell $cell $twin
+        if {[get_property $pin slack_max] <= $slack_before} {
+            replace_cell $cell $master
+        } else {
+            incr changed
+        }
+    }
+    if {$changed == 0} { break }
+    incr register_swaps $changed
+}
+puts [format "Threshold pass: %d registers at failing endpoints swapped, setup %.1f ps at SS" \
+    $register_swaps [setup_wns]]
+
 set moved 0
 dict for {name pins} [connections $block] {
     if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} { incr moved }

@@ -44,9 +44,7 @@ write_def $build_dir/6_eco_start.def
 source [file join [file dirname [info script]] extraction.tcl]
 set spef $build_dir/6_eco_before.spef
 extract_def_to_spef $build_dir/6_eco_start.def $spef
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $spef
-}
+read_parasitics $spef
 
 set setup_before [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 set hold_before  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]

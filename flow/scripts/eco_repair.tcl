@@ -13,10 +13,8 @@ file mkdir $report_dir
 # The parasitics come from the extraction of eco.tcl. This session reads
 # the routed database again, since extraction drops the router's patches.
 set spef $build_dir/6_eco_before.spef
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] extraction.tcl]
+read_parasitics $spef
 
 proc slack_figures {} {
     return [list \

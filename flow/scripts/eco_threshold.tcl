@@ -60,10 +60,8 @@ if {$::env(ECO_STEP) eq "extract"} {
 # ------------------------------------------------------------------------------
 
 if {![file isfile $spef]} { error "eco_threshold.tcl: no $spef (run the extract step first)" }
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $spef
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] extraction.tcl]
+read_parasitics $spef
 
 proc setup_wns {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]} }
 proc hold_wns {} {
@@ -141,7 +139,8 @@ proc revert_hold {block masters floor label} {
 global_route -start_incremental
 
 # repair_timing swaps the inputs of a cell's commutative pins even when its
-# sequence names threshold swaps alone. Such a swap needs new wires, and
+# sequence names threshold swaps alone, and its last pass sized a cell up
+# (trial T19), so every other move is left out by name. Such a swap needs new wires, and
 # eco_threshold_apply.tcl makes only the threshold swaps: in run S15 the
 # pass read +5.3 ps after one threshold swap and one pin swap, and the
 # final stage -4.4 ps, the figure before the pass. Pin swaps are therefore
@@ -162,7 +161,8 @@ set connections_before [connections $block]
 
 set setup_margin 5
 if {$setup_before < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
+        -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 }
 
 # Registers that end a failing path

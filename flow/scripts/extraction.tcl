@@ -58,3 +58,25 @@ proc extract_def_to_spef {def spef} {
         -threads [ord::thread_count] $script >@ stdout 2>@ stderr
     if {![file isfile $spef]} { error "extraction.tcl: the extraction of $def wrote no SPEF at $spef" }
 }
+
+# Reads a SPEF for every corner and then the constraints again. The port
+# budgets refer to the register nearest the mean clock arrival
+# (at_mean_arrival), which the constraints pick when they are read, from the
+# parasitics loaded then; a stage reads them before any SPEF. On run S16's
+# final database the final stage timed in_valid into the chip enable of
+# u_context.g_segment[2] from a register at 500.6 ps, +16.6 ps, and
+# sign-off from one at 519.6 ps, -2.4 ps; read again after the SPEF, the
+# constraints took a register at 519.8 ps and the path read -2.6 ps
+# (trial T19).
+proc read_parasitics {spef} {
+    global project_dir
+    foreach corner {SS TT FF} {
+        read_spef -corner $corner $spef
+    }
+    tee -variable messages [list read_sdc $project_dir/constraints/srp_func.sdc]
+    if {[string match "*not found*" $messages]} {
+        error "extraction.tcl: the constraints name an object that is not in the design"
+    }
+    set_propagated_clock [all_clocks]
+}
+

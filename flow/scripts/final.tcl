@@ -99,10 +99,7 @@ write_sdc -no_timestamp $build_dir/7_final.sdc
 source [file join [file dirname [info script]] extraction.tcl]
 set spef $build_dir/7_final.spef
 extract_to_spef $spef
-
-foreach corner {SS TT FF} {
-    read_spef -corner $corner $spef
-}
+read_parasitics $spef
 
 # ------------------------------------------------------------------------------
 # Timing on the extracted parasitics

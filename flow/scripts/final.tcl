@@ -26,33 +26,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # ------------------------------------------------------------------------------
-# Pin-edge bands
-# ------------------------------------------------------------------------------
-
-# The routing stage closed a band on M5 inside each macro's pin edge
-# (route_input.tcl). The bands are routing instructions, not layout, and
-# the final database, its DEF and the GDS hold none.
-set macro_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { incr macro_count }
-}
-set bands 0
-foreach obstruction [$block getObstructions] {
-    set layer [[$obstruction getBBox] getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] eq "M5"} {
-        odb::dbObstruction_destroy $obstruction
-        incr bands
-    }
-}
-if {$bands != $macro_count} {
-    error "final.tcl: $bands pin-edge bands on M5, where the routing stage closed $macro_count"
-}
-if {[llength [$block getObstructions]] != 0} {
-    error "final.tcl: [llength [$block getObstructions]] routing obstructions besides the pin-edge bands"
-}
-puts "Final: $bands pin-edge bands taken out"
-
-# ------------------------------------------------------------------------------
 # Database and DEF
 # ------------------------------------------------------------------------------
 

@@ -30,44 +30,6 @@ close $stream
 # Design
 # ------------------------------------------------------------------------------
 
-# ------------------------------------------------------------------------------
-# Pin-edge bands
-# ------------------------------------------------------------------------------
-
-# Every macro has its signal pins on M4 along one edge, and its grid puts
-# the M5 and M6 pads of its supply stacks 0.13 to 0.26 um inside that edge.
-# The router jogged read-data nets on M5 and M6 over the macro there, and
-# sign-off's router check found M6 spacing markers between them and VSS
-# pads at the pin edge of u_context.g_segment[1] in runs S8, S10, S11 and
-# S15, and the routing stage of S15 also at u_context.u_state_ram0. In
-# S15, rdata[17] of g_segment[1] climbed to M5 outside the edge, ran back
-# on M6 and dropped on M5 0.38 um inside it. A band 1 um wide inside each
-# pin edge is therefore closed to signal wires on M5, the vertical layer,
-# so that no M5 wire and no M5-M6 via of a signal stands among the pads
-# there; the pins are reached on M4 from outside the macro. M6 stays open:
-# closing it as well cut every east-west M6 track across the macros, and
-# the global route of trial T18 ended with 230 tracks of overflow, 173 of
-# them on M6, and 12% more wire. The final stage takes the bands out
-# again (final.tcl).
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set band  [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set bands 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    if {[$inst getOrient] in {R0 MX}} {
-        set x0 [$box xMin]
-        set x1 [expr {[$box xMin] + $band}]
-    } else {
-        set x0 [expr {[$box xMax] - $band}]
-        set x1 [$box xMax]
-    }
-    odb::dbObstruction_create $block [$tech findLayer M5] $x0 [$box yMin] $x1 [$box yMax]
-    incr bands
-}
-puts "Routing input: $bands pin-edge bands on M5"
-
 write_def $build_dir/5_cts_full.def
 
 set stream [open $build_dir/5_cts_full.def]

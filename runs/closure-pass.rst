@@ -832,6 +832,226 @@ the abutting behaviour-table SRAMs. Setup +1.8 ps, hold +7.3 ps, no open
 net, LVS clean. Every own check passed. ``runs/signoff.csv``, ``views/``
 and the routed picture come from S14.
 
+18 Trials T15 and T16
+=====================
+
+The M4 marker of S8 to S14 lies between ``rd_out[0]`` of
+``u_behavior.u_ram_high`` and the M4 obstruction of ``u_ram_low``: the
+macro's LEF puts that pin at 0.048 to 0.072 um above its bottom edge, and
+the two macros abutted at y 81.984 um, so the pin stood 48 nm from the
+neighbour's obstruction whatever the router did. The floorplan now leaves
+8 rows (2.16 um, 45 M4 tracks) between them, and the floorplan check fails
+where a macro's signal pin lies within 1 um of another macro. On S14's
+placement that check fails (``u_ram_high`` 4 pins, ``u_ram_low`` 3); the
+bad case, whose rotated way macro overlaps a context segment, fails it too.
+
+T15 ran the floorplan, grid and drop estimate of 50150b5 on S14's
+synthesis, then the placement and the floorplan check (six threads):
+
+- the behaviour column spans 39.984 to 126.144 um, with ``u_ram_high`` at
+  84.144 um; the floorplan check passed all 4,224 items; placement
+  utilization 49.72%;
+- drop estimate: VDD 20.6 mV at ``u_context.g_segment[3]``, as on S14's
+  grid; VSS 20.6 mV at a west-edge endcap (row 356, x 2.16 um), where
+  S14's grid read 19.7 mV (row 360). The change lies 210 um east of that
+  point; the cause of the 0.9 mV was not traced. The limit is 21 mV.
+
+T16 looked for the 5 ps between the threshold pass of S14 (+6.9 ps after
+its 4 swaps) and the final stage and sign-off (+1.8 ps), on S14's files
+(four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database timed
+     - SPEF
+     - Setup WNS at SS (ps)
+   * - ``6_eco_routed.odb``, after ``repair_timing``
+     - ``6_eco_routed.spef`` (extracted from the database)
+     - +6.90
+   * - the same, the SPEF read again after the swaps
+     - ``6_eco_routed.spef``
+     - +6.90
+   * - ``6_eco.odb``
+     - ``7_final.spef``
+     - +1.84
+   * - ``6_eco.odb``
+     - ``6_eco_routed.spef``
+     - +6.90
+   * - ``6_eco.odb``
+     - ``6_eco_routed.def`` read with the routing technology, extracted
+     - +6.90 (worst path's +9.26 as with the database)
+   * - ``6_eco.odb``
+     - ``6_eco_routed.def`` read with the platform's technology, extracted
+     - +1.84
+
+Both extractions use the kit's rules and total 101.26 and 101.22 pF of
+signal capacitance, but the routing stage's technology, which leaves out
+the Pad layer above M7, splits it otherwise among the nets: the clock
+input net reads 21.73 fF with it and 21.12 fF with the platform's. The
+final stage reads its DEF with the platform's technology, as sign-off
+does. Every ECO extraction now does the same: ``eco.tcl`` extracts
+``6_eco_start.def`` and the threshold pass ``6_eco_routed.def`` in a
+session that reads the platform's technology (``extract_def.tcl``). The
+SPEF that this gave for S14's routed DEF equals T16's last row's, byte for
+byte after the date line, in 35 seconds.
+
+19 Release run S15
+==================
+
+S15 was ``make signoff RECORD=1`` at eight threads from a clean clone of
+204996a (the gap between the behaviour-table macros and the ECO's
+extractions on the platform's technology) with an empty build folder, from
+02:56 to about 05:20; the flow reached the final database at 04:52 and
+sign-off ended at 05:13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Clock tree, placement parasitics
+     - +6.0
+     - +8.3 at FF
+     - -
+   * - Global route, before and after repair
+     - -61.5, +0.8
+     - -21.3, +5.7 at FF
+     - -
+   * - Detailed route
+     - -
+     - -
+     - 10 router violations: M6 at the west edge of ``u_state_ram0``
+       (x 16.2 um), M6 and M3 at the pin edge of
+       ``u_context.g_segment[1]``
+   * - ECO, routed database (platform's technology)
+     - -43.7
+     - -6.0 at FF, -51.2 in shift mode
+     - -
+   * - ECO repair
+     - +0.4 (214 threshold swaps)
+     - +8.0, shift +8.6
+     - 4 buffers from repair_design, 120 hold buffers, 849 nets routed again, two DRT-1231 restarts
+   * - Threshold pass
+     - -4.4 before, +5.3 read after
+     - +2.1 at FF
+     - 1 threshold swap and 1 pin swap
+   * - Final stage
+     - -4.4
+     - +2.1 at FF
+     - -
+   * - Sign-off
+     - -4.4 (6 endpoints, -14.2 ps in all)
+     - +7.9 at FF, functional and shift met
+     - see below
+
+It ended with SIGNOFF FAIL: 26 checks passed; routing, slack and rebuilt
+failed (rebuilt only because ``views/`` holds S14's models).
+
+- The M4 marker at the behaviour-table macros is gone, and no marker lies
+  in the behaviour column.
+- The router check finds 4 markers at ``u_context.g_segment[1]``: three M6
+  spacing markers between VSS and read-data nets (``rdata[17]``, ``[59]``,
+  ``[184]``) at x 82.466 um, 0.19 um inside the pin edge, and one M3
+  marker between the macro and ``net317`` at (80.469, 115.194), 6 nm
+  below the macro's bottom edge. All four were among the routing stage's
+  10 violations; the ECO's routing does not touch those nets. In the DEF,
+  ``rdata[17]`` leaves its pin on M4 to x 82.764 um, climbs to M5 and runs
+  back over the macro on M6 to x 82.284 um, past a VSS pad of the supply
+  stacks.
+- The worst setup path runs from ``u_scheduler.decide_tag[0]`` to
+  ``u_rw_queue.g_head[1].held[12]``. The ECO repair's threshold swaps
+  reached +0.4 ps against its 8 ps margin, so no sizing ran, and the
+  routing of the repair cost 4.8 ps. The threshold pass read +5.3 ps after
+  one threshold swap and one pin swap, but only threshold swaps are
+  applied, so the final stage read -4.4 ps, the figure before the pass.
+- Met: hold +7.9 ps at FF in both modes; port registers within 37.7 ps of
+  the mean at SS (limit 47.15 ps); clock-pin slew 47.1 ps at TT; worst
+  slew 301.9 ps; LVS clean, no open net, no short; static drop 19.0 mV on
+  VDD (at ``u_behavior.u_ram_high``) and 18.7 mV on VSS; no deck class
+  beyond a stock block's; 150.1 mW on the workload.
+
+Trial T17 ran the threshold pass of 33ceb79 on S15's routed ECO result:
+with pin swaps allowed (a copy of the script without ``-skip_pin_swap``)
+its new connection check stopped the pass ("1 cells changed their
+connections"); as committed, it swapped one cell and read -4.4 ps, the
+final stage's figure.
+
+20 Run S16 and trials T18 and T19
+=================================
+
+S16 took S15's build up to the routed database and ran the ECO of 33ceb79
+(sizing and pin swaps whenever the threshold swaps leave setup short of
+the margin, and a threshold pass without pin swaps), the final stage and
+``make signoff RECORD=1`` at eight threads, from a clean clone of 33ceb79,
+from 05:04 to about 06:00.
+
+- ECO repair: 214 threshold swaps reached +0.4 ps; the sizing sequence
+  then made one pin swap and read +8.2 ps; 120 hold buffers. The routed
+  result read -1.8 ps on the flow's timing, the threshold pass found no
+  swap, and the final stage read -1.8 ps.
+- Sign-off: SIGNOFF FAIL, 25 checks passed. Setup -2.4 ps at SS from
+  ``in_valid`` into the chip enable of ``u_context.g_segment[2]`` (10
+  endpoints), a path that the final stage read at +16.6 ps; hold met. The
+  ECO's routing left an M5 short between VSS and ``rdata[27]`` of
+  ``u_context.g_segment[1]`` (LVS fails on it too), M2 and M3 shorts of
+  ``net1124`` with that macro's corner at (82.655, 115.23), and spacing
+  markers on M3, M5 and M6, all at the south end of that macro's pin edge.
+
+The 19 ps between the two readings of the ``in_valid`` path lie in the port
+budget's reference: the constraints give the stream inputs an external
+delay from the register nearest the mean clock arrival
+(``at_mean_arrival``), which they pick from the parasitics loaded when
+they are read. Each stage read them before its SPEF, and the final stage
+timed the path from ``u_lookup.compare_key_bits[3]`` at 500.6 ps, where
+sign-off, which reads the SPEF first, took
+``u_record.g_entry[0].stored_record[81]`` at 519.6 ps. Read again after
+the SPEF (trial T19, S16's final database), the constraints took a
+register at 519.8 ps, the path read -2.6 ps and hold +7.9 ps at FF, as
+sign-off's -2.4 and +7.9 ps. Every extracted-timing session now reads the
+constraints again after its SPEF (``read_parasitics`` in
+``extraction.tcl``).
+
+T19 also ran the threshold pass on S16's routed result (four and six
+threads):
+
+- as in 98dd5c6, on the SPEF alone: -1.8 ps, no cell swap; the LVT
+  registers at the ends of the two failing paths, swapped to SLVT (setup
+  time 23.0 against 29.2 ps), gave +4.2 ps;
+- with the constraints read again: -2.6 ps before; ``repair_timing`` with
+  the threshold-swap sequence sized ``_43253_`` up (AO21x1 to AO21x2),
+  which the pass's own check stopped; with every other move left out by
+  name, 7 cell and 2 register swaps took it to +4.2 ps, hold +7.9 ps,
+  shift-mode hold +8.5 ps.
+
+Trial T18 was S17 as first started, from a clean clone of 3729ccc, with a
+band closed on M5 and M6 inside each macro's pin edge. Its global route
+ended with 230 tracks of overflow, 173 of them on M6, and 748,179 um of
+wire against S15's 666,499 um: the M6 band cut every east-west M6 track
+across the macros. It was stopped, and the bands close M5 only.
+
+21 Run S17 (stopped after routing)
+==================================
+
+S17 took S15's build up to the clock tree and ran the routing stage of
+4f15342, which closes a band 1 um wide on M5 inside each macro's pin edge,
+at eight threads from a clean clone; the clone was brought to f55eff4
+before its ECO began, and the run was stopped after the routing stage.
+
+- Global route: no overflow, 667,326 um of wire (S15: 666,499 um); setup
+  -90.4 ps before repair and +5.5 ps after, hold +9.0 ps at FF.
+- Detailed route: 31 violations left after the stubborn-tile iterations
+  (S15: 10), 14 of them shorts, all but one at the corners where the pin
+  edges of ``u_context.g_segment[1]`` (y 115 to 126 um) and ``[3]`` (y 47
+  to 49 um) meet the central band, x 82.0 to 83.5 um; M6 markers at
+  x 82.399 um stand as before.
+
+The band moved the router's trouble into the corners instead of clearing
+it, and it was taken out again (e1b7d39). The pin-edge markers of
+``g_segment[1]`` and ``[3]`` stay open.
+
 17 Open points
 ==============
 

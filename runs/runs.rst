@@ -1077,3 +1077,91 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Closure pass S4, section 16
+   * - T15, floorplan trial
+     - 3144274
+     - floorplan of 50150b5 (2.16 um between the behaviour-table macros), grid, drop estimate and placement on S14's synthesis, six threads; floorplan check passes
+     - -
+     - -
+     - -
+     - -
+     - drop estimate VDD 20.6 mV (``u_context.g_segment[3]``), VSS 20.6 mV (west-edge endcap)
+     - -
+     - 49.72 (placement)
+     - Closure pass S4, section 18
+   * - T16, extraction trial
+     - 3144274
+     - S14's routed ECO result extracted from the database, from its DEF with the routing technology and from its DEF with the platform's technology, four threads
+     - +6.90, +6.90 and +1.84 (final stage and sign-off +1.84)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 18
+   * - S15, release
+     - 3144274
+     - ``make signoff RECORD=1`` at eight threads from a clean clone of 204996a with an empty build folder (2.16 um between the behaviour-table macros, ECO extractions on the platform's technology); SIGNOFF FAIL (routing, slack, rebuilt), 26 checks pass
+     - +0.8 (global route), -43.7 (routed, ECO's extraction), -4.4 (final stage), -4.4 (sign-off, 6 endpoints)
+     - -14.2 (sign-off)
+     - functional and shift met (sign-off, +7.9 at FF)
+     - 0
+     - 10 at the routing stage; sign-off 4 router-check markers at ``u_context.g_segment[1]`` (3 M6, 1 M3), none at the behaviour-table macros; LVS clean; drop 19.0 and 18.7 mV
+     - 6,072.2
+     - -
+     - Closure pass S4, section 19
+   * - T17, threshold pass trial
+     - 3144274
+     - threshold pass of 33ceb79 on S15's routed ECO result, with and without pin swaps, four threads
+     - -4.4 (pass without pin swaps, as the final stage)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 19
+   * - S16, sign-off
+     - 3144274
+     - S15's build to routing, the ECO of 33ceb79 and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (routing, lvs, slack, rebuilt), 25 checks pass
+     - +8.2 (ECO repair's reading), -1.8 (final stage), -2.4 (sign-off, ``in_valid`` port budget)
+     - -12.3 (sign-off)
+     - functional and shift met (sign-off)
+     - 0
+     - 7 router-check items failing at ``u_context.g_segment[1]``, among them an M5 short VSS to ``rdata[27]`` (LVS short)
+     - -
+     - -
+     - Closure pass S4, section 20
+   * - T18, routing trial
+     - 3144274
+     - S15's build to the clock tree, routing of 3729ccc (band on M5 and M6 inside each macro's pin edge), eight threads; stopped after global route
+     - -
+     - -
+     - -
+     - 230 (173 on M6)
+     - -
+     - -
+     - -
+     - Closure pass S4, section 20
+   * - T19, timing trials
+     - 3144274
+     - S16's final database with the constraints read after the SPEF, and the threshold pass of 98dd5c6 and f55eff4 on S16's routed result, four and six threads
+     - -2.6 (constraints after the SPEF; sign-off -2.4), +4.2 (threshold pass with register swaps)
+     - -
+     - +7.9 at FF
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 20
+   * - S17, routing
+     - 3144274
+     - S15's build to the clock tree, routing of 4f15342 (band on M5 inside each macro's pin edge), eight threads; stopped after the routing stage
+     - +5.5 (global route)
+     - -
+     - +9.0 at FF (global route)
+     - 0
+     - 31 at the routing stage (14 shorts), at the corners of ``u_context.g_segment[1]`` and ``[3]``
+     - -
+     - -
+     - Closure pass S4, section 21

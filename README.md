@@ -92,14 +92,20 @@ weaknesses are known:
   T10) and added a short in S12, so the stage does not do it.
 - The ECO's repair times its new and changed nets without wires, since the extracted parasitics name
   only the nets that existed (pending row `eco_repair`). It repairs setup by threshold swaps first,
-  which change no wire, and its hold buffers are still timed without their wires: in S13 its routing
-  cost 7.5 ps of setup, which the threshold pass took back with 4 swaps. Setup is met by 1.8 ps only.
-- Every extraction of the flow reads the kit's extraction rules, as sign-off does; the derived
-  platform's copy, without M8 and M9, read 3.7% too little or 4.3% too much wire capacitance
-  (`doc/integration.rst` section 9). In S13 the final stage's SPEF equals sign-off's.
-- The router markers of S8, S10 and S11 at the pin edges of two context-segment SRAMs sit at M5 and M6
-  pads of supply stacks 0.13 to 0.26 um inside the edge. S13 has none there, but they come and go with
-  the ECO's routing; taking the stacks out raised the drop estimate to 23.6 mV (trial T13).
+  which change no wire, then by sizing and pin swaps while setup stays under its margin; its hold
+  buffers are still timed without their wires, and its routing cost 4.8 ps (S15) and 10 ps (S16) of
+  setup. The threshold pass on the routed result then swaps cells and the registers that end failing
+  paths to SLVT, which changes no wire; it reads the routed result as sign-off does (trials T16, T19).
+- Every extraction of the flow reads the kit's extraction rules and the platform's technology, as
+  sign-off does; the derived platform's rules read 3.7% too little or 4.3% too much wire capacitance
+  (trial T11), and the routing stage's technology, without the Pad layer, another split among the nets
+  (trial T16). Every extracted-timing session reads the constraints again after its SPEF, since the port
+  budgets refer to a register picked at the mean clock arrival from the parasitics loaded (trial T19).
+- The router leaves spacing markers, and in some runs shorts, at the pin edges of the context-segment
+  SRAMs `u_context.g_segment[1]` and `[3]`, where read-data nets jog on M5 and M6 among the pads of the
+  supply stacks 0.13 to 0.38 um inside the edge (S8 to S16). Taking the stacks out raised the drop
+  estimate to 23.6 mV (trial T13); a band closed to signals on M5 and M6 there cut the east-west M6
+  tracks (trial T18), and one on M5 alone left 31 violations at the routing stage against 10 (S17).
 - The flow's constraints hold `scan_en` at 0, so shift-mode hold is repaired only in the ECO stage,
   on extracted parasitics, and not at the clock tree or global route.
 - The clock trees are balanced on placement parasitics. Since run C10 they use the M4 wire estimate,

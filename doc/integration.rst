@@ -502,12 +502,12 @@ With the kit's rules, the technology that the database was read with still
 decides how the capacitance splits among the nets: the routing stage's
 copy without Pad read the threshold pass of run S14 at +6.9 ps, where the
 same wires read with the platform's technology gave +1.8 ps, the final
-stage's and sign-off's figure (closure pass record, section 18, trial
+stage's and sign-off's figure (closure pass record, section 17, trial
 T16). Each ECO extraction therefore reads the stage's DEF with the
 platform's technology in a session of its own
 (``flow/scripts/extract_def.tcl``). The constraints are read again after
 each SPEF, so that ``at_mean_arrival`` picks the port budgets' reference
-register from the extracted clock tree, as sign-off does (section 20,
+register from the extracted clock tree, as sign-off does (section 19,
 trial T19).
 
 10 Pad layer and the detailed router

@@ -2,6 +2,48 @@
 Simeulue-SRP release notes
 ==============================
 
+Release 1.3
+===========
+
+Release 1.3 hands the block to chip integration from run S18, a ``make
+signoff RECORD=1`` at eight threads from a clean clone of commit e1b7d39
+(RTL of commit 3144274), whose build folder held release run S15's stages
+up to the routed database (the same inputs; only the ECO and later stages
+ran). The block is not signed off: the sign-off command ended with SIGNOFF
+FAIL. ``views/``, ``runs/signoff.csv`` and the routed picture come from
+S18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Passed
+     - 27 checks, among them bench, coverage, mutants, gatesim, equiv, rtl,
+       crossings, power, electrical, parasitics, slack, clocks, sdc, ir,
+       drc, lvs, macros, grid and placement
+   * - Failed on its record only
+     - rebuilt (``views/`` held the models of S14; they now hold those of
+       S18, and sign-off run again on S18's build with them and the routing
+       row ended with SIGNOFF OPEN, 29 checks passed)
+   * - Failed, now on the pending list
+     - routing (4 spacing markers at the pin edge of
+       ``u_context.g_segment[1]``, from the routing stage)
+   * - Not applicable
+     - frozen, antenna, levels, faults, record
+
+Changes since release 1.2:
+
+- The two behaviour-table SRAMs stand 2.16 um apart; their abutment put a
+  read-data pin 48 nm from the neighbour's M4 obstruction, the M4 marker of
+  every run from S8 to S14.
+- Setup is met at +0.7 ps with the flow's timing equal to sign-off's: the
+  ECO's extractions read the platform's technology, the constraints are
+  read again after each SPEF (port budgets from the extracted clock tree),
+  and the threshold pass also swaps the registers that end failing paths.
+- Hold +7.9 ps, port registers within 38.0 ps of the mean clock arrival,
+  clock-pin slew 46.3 ps, drop 19.0 and 18.7 mV.
+
 Release 1.2
 ===========
 

@@ -832,7 +832,7 @@ the abutting behaviour-table SRAMs. Setup +1.8 ps, hold +7.3 ps, no open
 net, LVS clean. Every own check passed. ``runs/signoff.csv``, ``views/``
 and the routed picture come from S14.
 
-18 Trials T15 and T16
+17 Trials T15 and T16
 =====================
 
 The M4 marker of S8 to S14 lies between ``rd_out[0]`` of
@@ -896,7 +896,7 @@ session that reads the platform's technology (``extract_def.tcl``). The
 SPEF that this gave for S14's routed DEF equals T16's last row's, byte for
 byte after the date line, in 35 seconds.
 
-19 Release run S15
+18 Release run S15
 ==================
 
 S15 was ``make signoff RECORD=1`` at eight threads from a clean clone of
@@ -979,7 +979,7 @@ its new connection check stopped the pass ("1 cells changed their
 connections"); as committed, it swapped one cell and read -4.4 ps, the
 final stage's figure.
 
-20 Run S16 and trials T18 and T19
+19 Run S16 and trials T18 and T19
 =================================
 
 S16 took S15's build up to the routed database and ran the ECO of 33ceb79
@@ -1032,7 +1032,7 @@ ended with 230 tracks of overflow, 173 of them on M6, and 748,179 um of
 wire against S15's 666,499 um: the M6 band cut every east-west M6 track
 across the macros. It was stopped, and the bands close M5 only.
 
-21 Run S17 (stopped after routing)
+20 Run S17 (stopped after routing)
 ==================================
 
 S17 took S15's build up to the clock tree and ran the routing stage of
@@ -1052,25 +1052,84 @@ The band moved the router's trouble into the corners instead of clearing
 it, and it was taken out again (e1b7d39). The pin-edge markers of
 ``g_segment[1]`` and ``[3]`` stay open.
 
-17 Open points
+21 Run S18
+==========
+
+S18 took S15's build up to the routed database (every stage key up to
+routing matched: the routing stage of e1b7d39 is that of S15) and ran the
+ECO of e1b7d39, the final stage and ``make signoff RECORD=1`` at eight
+threads, from a clean clone of e1b7d39, from 06:38 to about 07:36.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - Routed database (constraints read after the SPEF)
+     - -43.7
+     - -0.9 at FF, -51.2 in shift mode
+     - -
+   * - ECO repair
+     - +0.4 after 222 threshold swaps, +8.2 after one pin swap
+     - +8.0, shift +8.6
+     - 4 buffers from repair_design, 77 hold buffers, 787 nets routed
+       again, two DRT-1231 restarts, 4 router violations left
+   * - Threshold pass
+     - -13.8 before, +0.7 after
+     - +7.9 at FF, shift +8.5
+     - 34 cell and 2 register swaps
+   * - Final stage
+     - +0.7
+     - +7.9 at FF
+     - -
+   * - Sign-off
+     - +0.7 (met)
+     - +7.9 at FF, +9.3 at SS, both modes met
+     - see below
+
+Sign-off ended with SIGNOFF FAIL: 27 checks passed; routing and rebuilt
+failed.
+
+- Setup, hold, slew and capacitance are met at every corner and in both
+  modes. The worst setup path is ``u_scheduler.decide_tag[0]`` to
+  ``u_rw_queue.g_head[1].held[12]`` (+0.7 ps), whose register the
+  threshold pass swapped to SLVT. The threshold pass, the final stage and
+  sign-off read the same figure.
+- Clocks: port registers within 38.0 ps of the mean at SS (limit
+  47.15 ps), clock-pin slew 46.3 ps at TT. Static drop 19.0 mV on VDD (at
+  ``u_behavior.u_ram_high``) and 18.7 mV on VSS. LVS clean, no open net, no
+  short, no deck class beyond a stock block's, 150.0 mW on the workload,
+  SLVT 6,451 cells.
+- Routing: the 4 markers of S15's routing stage at
+  ``u_context.g_segment[1]`` (3 M6 spacing markers between VSS pads and
+  ``rdata[17]``, ``[59]`` and ``[184]`` at x 82.466 um; 1 M3 marker
+  between the macro and ``net317`` at (78.705, 115.194)). The ECO's
+  routing did not touch those nets.
+- rebuilt failed because ``views/`` held S14's models. ``make
+  views-update`` copied S18's into ``views/``, the pending list took the
+  routing row, and ``signoff run`` was run again on S18's build with both
+  (eight threads, its own output folder, 07:36 to 07:47). It ended with
+  SIGNOFF OPEN: 29 checks passed, rebuilt among them, and routing stayed
+  open on the same 4 markers under its pending row.
+
+22 Open points
 ==============
 
-- The 17 open nets of S12 and S13 came from the threshold pass's swaps;
-  with the swaps in a session of their own, S14 has none.
-- The router check's M4 marker at the corner where ``u_behavior.u_ram_low``
-  and ``u_ram_high`` abut stands in every run since S8, in the routing
-  stage before the ECO as well, and routing the net again does not move it
-  (T10). A gap between the two macros or a routing blockage at that corner
-  is a floorplan change, to be judged in a full run.
-- The markers at the pin edges of ``u_context.g_segment[1]`` and ``[3]``
-  (S8, S10, S11: M3 and M6 spacing, S11 two VSS shorts) sit at M5 and M6
-  pads of the supply stacks 0.13 to 0.26 um inside the pin edge. S13 has
-  none there, but they come and go with the ECO's routing. Taking those
-  stacks out raised the drop estimate to 23.6 mV (T13); moving them inward
-  is the next candidate.
-- Setup is met by 1.8 ps. The ECO's repair still times its hold buffers
-  without wires (EST-0027), and the ECO's routing cost 7.5 ps that the
-  threshold pass took back with 4 swaps (S13).
+- The 4 router markers at the pin edge of ``u_context.g_segment[1]`` (S15
+  and S18) come from the routing stage, and the ECO's routing does not
+  touch those nets. Such markers came and went with the routing at that
+  edge and at ``[3]`` since S8; the M5 band of S17 moved them into the
+  corners of the central band. Moving the supply stacks inward, or routing
+  those nets again after the routing stage with the stacks' pads as
+  blockages, are the candidates left.
+- Setup is met by 0.7 ps. The ECO's routing cost 22.1 ps in S18 (10 ps in
+  S16), because the repair still times its hold buffers and changed nets
+  without wires; the threshold pass took it back with 36 swaps.
 - The ECO's routing restarts twice in each run on DRT-1231, at
-  ``u_record.g_entry[5].stored_record[148]``/SE and rd_out[22] of
+  ``u_record.g_entry[2].stored_record[152]``/SE and ``rd_out[37]`` of
   ``u_context.g_segment[3]``.
+- The drop estimate at the grid stage reads VSS 20.6 mV at a west-edge
+  endcap with the gap between the behaviour-table macros (19.7 mV before);
+  sign-off read 18.7 mV on VSS in S15 and S18.

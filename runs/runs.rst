@@ -1087,7 +1087,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - drop estimate VDD 20.6 mV (``u_context.g_segment[3]``), VSS 20.6 mV (west-edge endcap)
      - -
      - 49.72 (placement)
-     - Closure pass S4, section 18
+     - Closure pass S4, section 17
    * - T16, extraction trial
      - 3144274
      - S14's routed ECO result extracted from the database, from its DEF with the routing technology and from its DEF with the platform's technology, four threads
@@ -1098,7 +1098,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - -
-     - Closure pass S4, section 18
+     - Closure pass S4, section 17
    * - S15, release
      - 3144274
      - ``make signoff RECORD=1`` at eight threads from a clean clone of 204996a with an empty build folder (2.16 um between the behaviour-table macros, ECO extractions on the platform's technology); SIGNOFF FAIL (routing, slack, rebuilt), 26 checks pass
@@ -1109,7 +1109,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 10 at the routing stage; sign-off 4 router-check markers at ``u_context.g_segment[1]`` (3 M6, 1 M3), none at the behaviour-table macros; LVS clean; drop 19.0 and 18.7 mV
      - 6,072.2
      - -
-     - Closure pass S4, section 19
+     - Closure pass S4, section 18
    * - T17, threshold pass trial
      - 3144274
      - threshold pass of 33ceb79 on S15's routed ECO result, with and without pin swaps, four threads
@@ -1120,7 +1120,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - -
-     - Closure pass S4, section 19
+     - Closure pass S4, section 18
    * - S16, sign-off
      - 3144274
      - S15's build to routing, the ECO of 33ceb79 and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (routing, lvs, slack, rebuilt), 25 checks pass
@@ -1131,7 +1131,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 7 router-check items failing at ``u_context.g_segment[1]``, among them an M5 short VSS to ``rdata[27]`` (LVS short)
      - -
      - -
-     - Closure pass S4, section 20
+     - Closure pass S4, section 19
    * - T18, routing trial
      - 3144274
      - S15's build to the clock tree, routing of 3729ccc (band on M5 and M6 inside each macro's pin edge), eight threads; stopped after global route
@@ -1142,7 +1142,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - -
-     - Closure pass S4, section 20
+     - Closure pass S4, section 19
    * - T19, timing trials
      - 3144274
      - S16's final database with the constraints read after the SPEF, and the threshold pass of 98dd5c6 and f55eff4 on S16's routed result, four and six threads
@@ -1153,7 +1153,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - -
-     - Closure pass S4, section 20
+     - Closure pass S4, section 19
    * - S17, routing
      - 3144274
      - S15's build to the clock tree, routing of 4f15342 (band on M5 inside each macro's pin edge), eight threads; stopped after the routing stage
@@ -1164,4 +1164,15 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 31 at the routing stage (14 shorts), at the corners of ``u_context.g_segment[1]`` and ``[3]``
      - -
      - -
+     - Closure pass S4, section 20
+   * - S18, sign-off
+     - 3144274
+     - S15's build to routing, the ECO of e1b7d39 and ``make signoff RECORD=1`` at eight threads from a clean clone; SIGNOFF FAIL (routing, rebuilt), 27 checks pass; ``runs/signoff.csv``, ``views/`` and the routed picture from it
+     - -43.7 (routed), +8.2 (ECO repair's reading), -13.8 and +0.7 (threshold pass), +0.7 (final stage), +0.7 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.9 at FF)
+     - 0
+     - 4 router-check markers at ``u_context.g_segment[1]`` (3 M6, 1 M3), no open net, LVS clean; drop 19.0 and 18.7 mV
+     - 6,069.1
+     - 50.79
      - Closure pass S4, section 21

@@ -7,7 +7,7 @@ the packet with its remaining segments held in a 64-entry context store. Tables 
 programmed through an AXI4-Lite slave. The block is one flat level in ASAP7 on a seven-metal stack (M1 to
 M7, with M8 and M9 removed) at 943 ps (1.06 GHz), with 12 SRAM macros.
 
-![Routed layout of release run S8, M2 to M5](runs/routed.png)
+![Routed layout of run S18, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
 `doc/plan.rst`, the chip's obligations in `doc/integration.rst` and the review findings in
@@ -15,58 +15,56 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest full run, S14, was `make signoff RECORD=1` at eight threads
-from a clean clone of commit a981cc0 (the flow as it now stands), on the RTL of commit 3144274, with the
-build folder taken up to the routed database from release run S10 (the same inputs: every stage key up
-to routing matched, so only the ECO and later stages ran). It ended with SIGNOFF FAIL: 24 checks pass,
-and the only miss of the design is **1 router spacing marker on M4** at the corner where the two
-behaviour-table SRAMs abut (routing, open), present in every run since S8. lvs, slack and clocks
-failed only because their pending rows were no longer needed (they are gone), and rebuilt because
-`views/` held S8's models (they now come from S14). Every own check of `make signoff` passed.
-`runs/signoff.csv`, `views/` and the routed picture come from S14 (`runs/closure-pass.rst`, section 16).
+The block is **not signed off**. The latest full run, S18, was `make signoff RECORD=1` at eight threads
+from a clean clone of commit e1b7d39 (the flow as it now stands), on the RTL of commit 3144274, with the
+build folder taken up to the routed database from release run S15 (the same inputs: every stage key up
+to routing matched, so only the ECO and later stages ran). It ended with SIGNOFF FAIL: 27 checks pass,
+and the only miss of the design is **4 router spacing markers** at the pin edge of the context-segment
+SRAM `u_context.g_segment[1]` (routing, on the pending list): 3 on M6 between VSS pads of the supply
+stacks and read-data nets, 1 on M3 at the macro's south edge, all left by the routing stage. rebuilt
+failed because `views/` held S14's models; they now hold S18's. `signoff run` again on S18's build with
+them and the routing row on the pending list ended with SIGNOFF OPEN: 29 checks passed, rebuilt among
+them, and routing open (`runs/closure-pass.rst`, section 21). `runs/signoff.csv`, `views/` and the
+routed picture come from S18.
 
-Release run S10 (`make signoff RECORD=1` from a clean clone of 2c0d94d with an empty build folder,
-2 h 6 min) closed the clocks (port registers within 30.8 ps of the mean against 47.15 ps, clock-pin
-slew 46.9 ps) and shift-mode hold, and left setup at -19.7 ps. Runs S11 to S14 then found and fixed
-the gap between the flow's timing and sign-off's: the derived platform's extraction rules, without
-their M8 and M9 sections, read 3.7% less wire capacitance than sign-off's on the routing technology
-and 4.3% more on the platform's (trial T11). With the kit's rules the final stage's SPEF equals
-sign-off's, the ECO repairs setup by threshold swaps, which keep every wire, and a threshold pass on
-the extraction of the routed ECO takes back what the ECO's routing cost. In S14 setup is met (+1.8 ps
-at SS), hold is met in both modes (+7.3 ps), LVS is clean and no net is open. Run S13, on the flow
-before a981cc0, had 17 nets open, whose wires the threshold pass's swaps had taken; the swaps are made
-in a database session of their own since.
+Release run S15 (`make signoff RECORD=1` from a clean clone of 204996a with an empty build folder) put
+2.16 um between the two behaviour-table SRAMs, whose abutment had left an M4 marker in every run from S8
+to S14; it is gone. Runs S15, S16 and S18 then closed the last gaps between the flow's timing and
+sign-off's: the ECO's extractions read the platform's technology, as the final stage and sign-off do
+(trial T16), every extracted-timing session reads the constraints again after its SPEF, so that the port
+budgets refer to the register that sign-off picks at the mean clock arrival (trial T19), and the threshold
+pass also swaps the LVT registers that end failing paths. In S18 the threshold pass read -13.8 ps on the
+routed ECO result and +0.7 ps after 36 swaps, the final stage +0.7 ps and sign-off +0.7 ps at SS. Hold is
+met in both modes (+7.9 ps at FF), LVS is clean and no net is open.
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-run S13 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics. S13 counts
-no wire on its 17 open nets; S14, without them, read setup +1.8 ps and hold +7.3 ps at sign-off, and
-its other figures were not transcribed here.
+run S18 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +1.8 ps (-36.2 ps on the routed database before the ECO; release run S10 -19.7 ps on 53 endpoints) | S13 |
-| Hold at SS and FF | slack at least 0 | met in both modes (+7.4 ps at FF, +7.6 ps at SS) | S13 |
-| Slew and capacitance at every corner | at most 320 ps | met (293.3 ps, 17.8 fF against 23.0 fF) | S13 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 0.8 ps apart at SS against 25 ps (own clock report) | S13 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 30.7 ps at SS (21.3 ps at TT) | S13 |
-| Clock-pin slew at TT | at most 60 ps | met, 46.8 ps | S13 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S13 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S13 |
-| Pass rate, sustained workload | 100% | 100% | S13 |
-| SLVT share of cells | at most 28% | 5.47% (own check) | S13 |
-| Flops behind clock gates | at least 90% | 99.3% (own check) | S13 |
-| Idle standard-cell power against the workload | at most 15% | 8.2% (own check) | S13 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S13 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S13 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.71%), VSS 19.9 mV (2.84%) | S13 |
-| SRAM macros | 12 | 12 | S13 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S13 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S13 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +0.7 ps (-43.7 ps on the routed database before the ECO, -13.8 ps after the ECO's routing) | S18 |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +9.3 ps at SS) | S18 |
+| Slew and capacitance at every corner | at most 320 ps | met (302.1 ps, 18.8 fF against 23.0 fF) | S18 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 2.9 ps apart at SS against 25 ps (sign-off's means 483.8 and 486.7 ps) | S18 |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 38.0 ps at SS (27.5 ps at TT) | S18 |
+| Clock-pin slew at TT | at most 60 ps | met, 46.3 ps | S18 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S15 |
+| Latency, active segments to decision | at most 11 cycles | 11 | S18 |
+| Pass rate, sustained workload | 100% | 100% | S18 |
+| SLVT share of cells | at most 28% | 5.78% (own check) | S15 |
+| Flops behind clock gates | at least 90% | 99.26% (own check) | S15 |
+| Idle standard-cell power against the workload | at most 15% | 8.04% (own check) | S15 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S15 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S15 |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.7 mV (2.67%) | S18 |
+| SRAM macros | 12 | 12 | S18 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S18 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S18 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,219 cells at synthesis (S13). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,219 cells at synthesis (S18). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 

@@ -50,14 +50,14 @@ run S18 unless another run is named (`runs/runs.rst`). Timing is on extracted pa
 | AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 2.9 ps apart at SS against 25 ps (sign-off's means 483.8 and 486.7 ps) | S18 |
 | Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 38.0 ps at SS (27.5 ps at TT) | S18 |
 | Clock-pin slew at TT | at most 60 ps | met, 46.3 ps | S18 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S15 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S18 |
 | Latency, active segments to decision | at most 11 cycles | 11 | S18 |
 | Pass rate, sustained workload | 100% | 100% | S18 |
-| SLVT share of cells | at most 28% | 5.78% (own check) | S15 |
-| Flops behind clock gates | at least 90% | 99.26% (own check) | S15 |
-| Idle standard-cell power against the workload | at most 15% | 8.04% (own check) | S15 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S15 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S15 |
+| SLVT share of cells | at most 28% | 5.90% (own check) | S18 |
+| Flops behind clock gates | at least 90% | 99.26% (own check) | S18 |
+| Idle standard-cell power against the workload | at most 15% | 8.04% (own check) | S18 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S18 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S18 |
 | Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.7 mV (2.67%) | S18 |
 | SRAM macros | 12 | 12 | S18 |
 | Line and branch coverage | at least 90% | 97.4% and 97.3% | S18 |

@@ -26,6 +26,33 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # ------------------------------------------------------------------------------
+# M2 strips along the macros' edges
+# ------------------------------------------------------------------------------
+
+# The routing stage closed an M2 strip along the south and north edge of
+# each macro (route_input.tcl). The strips are routing instructions, not
+# layout, and the final database, its DEF and the GDS hold none.
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macro_count }
+}
+set strips 0
+foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+        odb::dbObstruction_destroy $obstruction
+        incr strips
+    }
+}
+if {$strips != 2 * $macro_count} {
+    error "final.tcl: $strips M2 strips, where the routing stage closed [expr {2 * $macro_count}]"
+}
+if {[llength [$block getObstructions]] != 0} {
+    error "final.tcl: [llength [$block getObstructions]] routing obstructions besides the M2 strips"
+}
+puts "Final: $strips M2 strips taken out"
+
+# ------------------------------------------------------------------------------
 # Database and DEF
 # ------------------------------------------------------------------------------
 

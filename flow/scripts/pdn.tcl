@@ -773,6 +773,80 @@ foreach net_name {VDD VSS} {
 puts "M2 end caps on $capped rail via arrays"
 
 # ------------------------------------------------------------------------------
+# Pin-edge corners of the context-segment macros
+# ------------------------------------------------------------------------------
+
+# The context-segment macros u_context.g_segment[1] and [3] have their
+# signal pins on the east edge, facing the way-row macro g_way[0] across a
+# 12 um channel. Their read data runs to logic between the macro rows, so
+# every net of that edge comes round the corner where the pin edge meets
+# the central band. The VSS strap of M7 that overhangs the pin edge puts the
+# M5 and M6 pads of its stacks 0.13 to 0.26 um inside the edge, and the
+# routing stage of every run from S8 to S18 left M6 spacing markers between
+# those pads and read-data jogs within 4 um of that corner (S18: rdata[17],
+# [59] and [184] of g_segment[1], 0.1 to 3.9 um above its south edge).
+# Within 6 um of that corner the stacks whose shapes come within 0.4 um of
+# the pin edge are taken out, which leaves M5 and M6 free there for the
+# router's jogs. Each M4 stripe keeps its other stacks; trial T13 showed
+# that taking out every stack along the edge raises the drop estimate
+# (23.6 mV on VSS at g_segment[1]), so the rest of the edge keeps them.
+set corner_reach [expr {round(6.0 * $dbu)}]
+set corner_band  [expr {round(0.4 * $dbu)}]
+set channel      [expr {round(15.0 * $dbu)}]
+set die_box      [$block getDieArea]
+set die_mid_y    [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
+set corners {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} { continue }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} { continue }
+  set edge [$box xMax]
+  set facing 0
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![[$other getMaster] isBlock]} { continue }
+    set obox [$other getBBox]
+    if {[$obox xMin] >= $edge && [$obox xMin] - $edge <= $channel &&
+        [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} { set facing 1 }
+  }
+  if {!$facing} { continue }
+  if {[$box yMin] > $die_mid_y} {
+    set y0 [$box yMin]
+    set y1 [expr {[$box yMin] + $corner_reach}]
+  } else {
+    set y0 [expr {[$box yMax] - $corner_reach}]
+    set y1 [$box yMax]
+  }
+  lappend corners [list [$inst getName] [expr {$edge - $corner_band}] $y0 $edge $y1 [$box xMin] [$box xMax]]
+}
+if {[llength $corners] != 2} {
+  error "pdn.tcl: [llength $corners] context-segment pin edges face the way row, 2 expected"
+}
+set pad_limit [expr {round(0.6 * $dbu)}]
+foreach corner $corners {
+  lassign $corner name cx0 cy0 cx1 cy1 mx0 mx1
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMin] < $mx0 || [$sbox xMax] > $mx1} { continue }
+        if {[$sbox xMax] <= $cx0 || [$sbox xMin] >= $cx1 || [$sbox yMax] <= $cy0 || [$sbox yMin] >= $cy1} { continue }
+        if {![$sbox isVia]} {
+          if {[[$sbox getTechLayer] getName] ni {M5 M6}} { continue }
+          if {[$sbox getDX] > $pad_limit || [$sbox getDY] > $pad_limit} { continue }
+        }
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+  if {$removed == 0} {
+    error "pdn.tcl: no supply stack at the pin-edge corner of $name"
+  }
+  puts [format "Pin-edge corner of %s: %d stack shapes taken out within %.1f um of the corner" \
+    $name $removed [expr {double($corner_reach) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

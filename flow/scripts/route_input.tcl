@@ -30,6 +30,32 @@ close $stream
 # Design
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# M2 strips along the macros' horizontal edges
+# ------------------------------------------------------------------------------
+
+# The last M2 track below u_context.g_segment[1] runs 27 nm under its south
+# edge, and a V2 via on it has an M3 pad that ends 6 nm from the macro's M3
+# obstruction. The routing stage of runs S15 and S18 (and the ECO's routing
+# after it) left net317 with such a via there, and the sign-off router check
+# counts it as an M3 spacing marker. A strip of M2 30 nm wide along the
+# outside of each macro's south and north edge closes that track to wires
+# and vias; the next track, 63 nm from the edge, keeps its M3 pads 42 nm
+# away. The final stage takes the strips out again (final.tcl).
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set strip [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
+set strips 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set m2  [$tech findLayer M2]
+    odb::dbObstruction_create $block $m2 [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]
+    odb::dbObstruction_create $block $m2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]
+    incr strips 2
+}
+puts "Routing input: $strips M2 strips along the macros' horizontal edges"
+
 write_def $build_dir/5_cts_full.def
 
 set stream [open $build_dir/5_cts_full.def]

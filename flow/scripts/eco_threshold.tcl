@@ -160,6 +160,141 @@ proc connections {block} {
 set connections_before [connections $block]
 
 set setup_margin 5
+
+# ------------------------------------------------------------------------------
+# Port registers against the mean clock arrival
+# ------------------------------------------------------------------------------
+
+# The specification keeps each port register's clock arrival within 5% of
+# the period of the mean arrival over all registers of its clock, at every
+# corner. The clock tree stage balances them on placement parasitics, and
+# routing moves the arrivals: in run S19 sign-off read 48.2 ps at SS
+# against 47.15 ps for the 4 registers u_input.pass_tag[0] to [3], all
+# behind one leaf buffer, clock_leaf_split_015747 (BUFx4 in LVT, 45.7 ps at
+# SS), where the flow's own clock report on the final database read the
+# same figure. Here a register more than 5 ps short of the limit gets its
+# leaf buffer swapped to the SLVT twin (the buffer above it if the leaf is
+# SLVT already). Such a swap changes no wire. A swap stays only where it
+# lowers the worst offset at SS, leaves every corner within the limit less
+# the margin or no worse than before, and leaves setup and hold at or above
+# their levels before it (or above the pass's margins).
+source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_cell_names [port_cells]
+set skew_margin 5.0
+
+# Clock pins of a clock's registers (clock gates and macros aside), and
+# those of its port registers, as the flow's clock report counts them
+proc port_clock_pins {clock} {
+    global port_cell_names
+    set registers {}
+    set ports {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} { continue }
+        lappend registers $pin
+        if {[dict exists $port_cell_names [$inst getName]]} { lappend ports $pin }
+    }
+    if {[llength $ports] == 0} { error "eco_threshold.tcl: clock $clock has no port register" }
+    list $registers $ports
+}
+
+# Worst offset of a port register from the mean over all registers of the
+# clock in ps, and the port registers later than the mean by over a bound
+proc port_offsets {pins corner bound} {
+    lassign $pins registers ports
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { rise_arrival $pin $corner }]] / [llength $registers]}]
+    set worst 0.0
+    set late {}
+    foreach pin $ports {
+        set arrival [rise_arrival $pin $corner]
+        set worst [expr {max($worst, abs($arrival - $mean))}]
+        if {$arrival - $mean > $bound} { lappend late $pin }
+    }
+    list $worst $late
+}
+
+# The cell that drives a pin's net
+proc driver_of {block pin_name} {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_threshold.tcl: no net at $pin_name" }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return $other }
+    }
+    error "eco_threshold.tcl: the net at $pin_name has no driver"
+}
+
+set clock_swaps 0
+foreach clock {clk axi_clk} {
+    set limit [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    set bound [expr {$limit - $skew_margin}]
+    set pins  [port_clock_pins $clock]
+    set offsets [dict create]
+    foreach corner {SS TT FF} { dict set offsets $corner [lindex [port_offsets $pins $corner $bound] 0] }
+    puts [format "Port registers of %s: worst offset %.1f ps at SS, %.1f at TT, %.1f at FF (limit %.2f ps)" \
+        $clock [dict get $offsets SS] [dict get $offsets TT] [dict get $offsets FF] $limit]
+    set tried [dict create]
+    for {set round 0} {$round < 8} {incr round} {
+        lassign [port_offsets $pins SS $bound] worst late
+        if {[llength $late] == 0} { break }
+        set changed 0
+        set attempted 0
+        foreach pin $late {
+            set driver [driver_of $block [get_full_name $pin]]
+            # Up the tree past SLVT buffers, at most three levels
+            for {set level 0} {$level < 3} {incr level} {
+                set master [[[$driver getInst] getMaster] getName]
+                if {![string match *_ASAP7_75t_SL $master]} { break }
+                set input {}
+                foreach iterm [[$driver getInst] getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input $iterm }
+                }
+                if {[llength $input] != 1} { break }
+                set driver [driver_of $block [[lindex $input 0] getName]]
+            }
+            set inst [$driver getInst]
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $tried $name]} { continue }
+            dict set tried $name 1
+            if {![regexp {^(BUF\S*)_ASAP7_75t_L$} $master -> base]} { continue }
+            set twin ${base}_ASAP7_75t_SL
+            if {[llength [get_lib_cells -quiet */$twin]] == 0} { continue }
+            set attempted 1
+            set setup_now [setup_wns]
+            set hold_now  [hold_wns]
+            replace_cell [get_cells $name] $twin
+            set keep [expr {[lindex [port_offsets $pins SS $bound] 0] < $worst}]
+            foreach corner {SS TT FF} {
+                set after [lindex [port_offsets $pins $corner $bound] 0]
+                if {$after > max($bound, [dict get $offsets $corner])} { set keep 0 }
+            }
+            if {[setup_wns] < min($setup_now, $setup_margin)} { set keep 0 }
+            if {[hold_wns] < min($hold_now, 2.0)} { set keep 0 }
+            if {$keep} {
+                incr changed
+                puts [format "Port registers of %s: %s swapped to %s" $clock $name $twin]
+            } else {
+                replace_cell [get_cells $name] $master
+            }
+            break
+        }
+        if {!$attempted} { break }
+        incr clock_swaps $changed
+    }
+    foreach corner {SS TT FF} { dict set offsets $corner [lindex [port_offsets $pins $corner $bound] 0] }
+    puts [format "Port registers of %s after: worst offset %.1f ps at SS, %.1f at TT, %.1f at FF" \
+        $clock [dict get $offsets SS] [dict get $offsets TT] [dict get $offsets FF]]
+    foreach corner {SS TT FF} {
+        if {[dict get $offsets $corner] > $limit} {
+            puts [format "Threshold pass: port registers of %s are %.1f ps off their mean at %s, over %.2f ps" \
+                $clock [dict get $offsets $corner] $corner $limit]
+        }
+    }
+}
+puts "Threshold pass: $clock_swaps clock buffers swapped for the port registers"
+
 if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
         -skip_last_gasp -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down

@@ -7,7 +7,7 @@ the packet with its remaining segments held in a 64-entry context store. Tables 
 programmed through an AXI4-Lite slave. The block is one flat level in ASAP7 on a seven-metal stack (M1 to
 M7, with M8 and M9 removed) at 943 ps (1.06 GHz), with 12 SRAM macros.
 
-![Routed layout of run S18, M2 to M5](runs/routed.png)
+![Routed layout of run S19, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
 `doc/plan.rst`, the chip's obligations in `doc/integration.rst` and the review findings in
@@ -15,27 +15,17 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest full run, S18, was `make signoff RECORD=1` at eight threads
-from a clean clone of commit e1b7d39 (the flow as it now stands), on the RTL of commit 3144274, with the
-build folder taken up to the routed database from release run S15 (the same inputs: every stage key up
-to routing matched, so only the ECO and later stages ran). It ended with SIGNOFF FAIL: 27 checks pass,
-and the only miss of the design is **4 router spacing markers** at the pin edge of the context-segment
-SRAM `u_context.g_segment[1]` (routing, on the pending list): 3 on M6 between VSS pads of the supply
-stacks and read-data nets, 1 on M3 at the macro's south edge, all left by the routing stage. rebuilt
-failed because `views/` held S14's models; they now hold S18's. `signoff run` again on S18's build with
-them and the routing row on the pending list ended with SIGNOFF OPEN: 29 checks passed, rebuilt among
-them, and routing open (`runs/closure-pass.rst`, section 21). `runs/signoff.csv`, `views/` and the
-routed picture come from S18.
-
-Release run S15 (`make signoff RECORD=1` from a clean clone of 204996a with an empty build folder) put
-2.16 um between the two behaviour-table SRAMs, whose abutment had left an M4 marker in every run from S8
-to S14; it is gone. Runs S15, S16 and S18 then closed the last gaps between the flow's timing and
-sign-off's: the ECO's extractions read the platform's technology, as the final stage and sign-off do
-(trial T16), every extracted-timing session reads the constraints again after its SPEF, so that the port
-budgets refer to the register that sign-off picks at the mean clock arrival (trial T19), and the threshold
-pass also swaps the LVT registers that end failing paths. In S18 the threshold pass read -13.8 ps on the
-routed ECO result and +0.7 ps after 36 swaps, the final stage +0.7 ps and sign-off +0.7 ps at SS. Hold is
-met in both modes (+7.9 ps at FF), LVS is clean and no net is open.
+The block is **not signed off**. The latest full run, S19, was `make signoff RECORD=1` at eight threads
+from a clean clone of commit 2947ddc, with the grid stage and every later stage run anew. It took out the
+supply stacks at the corner of the context-segment SRAMs' pin edges and closed the last M2 track along the
+macros' edges for routing: the routing stage ended with no violation and the sign-off router check found
+no marker, no short and no open net. Sign-off ended with SIGNOFF FAIL: 26 checks passed; routing failed
+only on its stale pending row (since removed), rebuilt on the views of S18, and clocks on 4 port
+registers at 48.2 ps from the mean arrival at SS against 47.15 ps. The threshold pass of commit 8177886
+swaps their leaf clock buffer to SLVT; S19's ECO run again with it reads 41.8 ps, setup +5.2 ps and hold
++7.9 ps at its final stage, and `views/` and the routed picture come from that build. Sign-off has not
+been run on it yet (`runs/closure-pass.rst`, sections 22 and 23). The targets table below still gives
+run S18's sign-off figures.
 
 ## Targets
 

@@ -129,7 +129,10 @@ run P1 of the run table.
        run S8, the first release run with that stage, covers it: the trees
        end 4.1 ps apart at SS, 0.5 ps at TT and 3.5 ps at FF (the project's
        clock report), and sign-off's ``axi_clk`` port registers lie within
-       7.7 ps of their mean
+       7.7 ps of their mean. Sign-off run S19, the run that signs the block
+       off, covers it: the trees end 4.6 ps apart at SS, 4.6 ps at TT and
+       0.4 ps at FF (the project's clock report), and sign-off's ``axi_clk``
+       port registers lie within 24.9 ps of their mean at SS
    * - Static drop of a uniform grid on M6 and M7
      - With 0.38 to 0.40 Ω per square, a strap of each rail every 10 µm and
        8 mW per macro (137 mA for the twelve), the drop reaches 60 to 110 mV
@@ -153,7 +156,10 @@ run P1 of the run table.
        over the way row, estimates 20.6 mV and 19.0 mV at the grid stage
        (power grid record, section 9, run E24). Release run S8 routes it
        and covers the finding: 19.0 mV on VDD and 19.3 mV on VSS in the
-       sign-off drop check
+       sign-off drop check. Sign-off run S19, the run that signs the block
+       off, covers it on the grid of commit 2947ddc: 19.0 mV (2.72%) on VDD
+       and 18.6 mV (2.66%) on VSS, with an estimate of 20.6 mV on both rails
+       at the grid stage
    * - Context-segment macros that do not fit
      - Stacked two at each west corner, the context-segment macros need
        2 x 46.8 = 93.6 µm of height a corner before any spacing, so the two
@@ -172,8 +178,11 @@ run P1 of the run table.
        congestion map and a layout picture. Run P5 leaves 36 tracks of
        global-route overflow, and routing run R4 ends its 15 router
        iterations with 330 violations at the context-segment pin edges,
-       where sign-off run S1 also finds rule-deck markers and 15 shorts, so
-       this finding is still open
+       where sign-off run S1 also finds rule-deck markers and 15 shorts.
+       Sign-off run S19 closes it: the routing stage ends with no
+       violation, and the sign-off router check finds no marker, no short
+       and no open net, LVS is clean, and the deck finds no class beyond a
+       stock block's
    * - Descriptor path to slot A longer than a cycle
      - Selecting and hashing the descriptor's segments in one cycle, with
        the list pointer read from the context-state macros at the east edge,

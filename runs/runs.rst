@@ -1176,3 +1176,47 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,069.1
      - 50.79
      - Closure pass S4, section 21
+   * - T20, routing trial
+     - 3144274
+     - routing stage of 2947ddc (grid stacks out at the pin-edge corners of ``u_context.g_segment[1]`` and ``[3]``, M2 strips along the macro edges) on S15's clock-tree database, six threads
+     - +5.4 (global route)
+     - -
+     - +4.7 at FF (global route)
+     - 0
+     - 0 router violations after nine iterations (S15: 10 after fifteen)
+     - -
+     - -
+     - Closure pass S4, section 22
+   * - S19, sign-off
+     - 3144274
+     - ``make signoff RECORD=1`` at eight threads from a clean clone of 2947ddc, build seeded from S15 up to the floorplan; SIGNOFF FAIL (clocks, rebuilt, stale routing row), 26 checks pass
+     - -43.2 (routed), +8.1 (ECO repair's reading), -2.2 and +5.2 (threshold pass), +5.2 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.9 at FF, +10.3 at SS)
+     - 0
+     - no router-check marker, no short, no open net; LVS clean; drop 19.0 and 18.6 mV; port registers 48.2 ps from the mean at SS
+     - 6,064.9
+     - 50.78
+     - Closure pass S4, section 22
+   * - T21, threshold pass trial
+     - 3144274
+     - threshold pass of 8177886 (leaf clock buffers of late port registers to SLVT) on S19's routed ECO result, four threads
+     - +5.2
+     - 0
+     - +7.9 at FF
+     - -
+     - -
+     - -
+     - -
+     - Closure pass S4, section 23
+   * - S19, second ECO and sign-off
+     - 3144274
+     - S19's build to routing, the ECO of 8177886 (``make handoff``) and ``make signoff THREADS=8 RECORD=1`` with ``views/`` of that build; SIGNOFF PASS, 29 checks pass, every own check passes; ``runs/signoff.csv``, ``views/`` and the routed picture from it
+     - -43.2 (routed), +8.1 (ECO repair's reading), -2.2 and +5.2 (threshold pass), +5.2 (final stage), +5.2 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.9 at FF, +10.3 at SS)
+     - 0
+     - no router-check marker, no short, no open net; LVS clean; no deck class beyond a stock block's; drop 19.0 and 18.6 mV; port registers 41.8 ps from the mean at SS
+     - 6,064.9
+     - 50.78
+     - Closure pass S4, section 23

@@ -15,52 +15,51 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **not signed off**. The latest full run, S19, was `make signoff RECORD=1` at eight threads
-from a clean clone of commit 2947ddc, with the grid stage and every later stage run anew. It took out the
-supply stacks at the corner of the context-segment SRAMs' pin edges and closed the last M2 track along the
-macros' edges for routing: the routing stage ended with no violation and the sign-off router check found
-no marker, no short and no open net. Sign-off ended with SIGNOFF FAIL: 26 checks passed; routing failed
-only on its stale pending row (since removed), rebuilt on the views of S18, and clocks on 4 port
-registers at 48.2 ps from the mean arrival at SS against 47.15 ps. The threshold pass of commit 8177886
-swaps their leaf clock buffer to SLVT; S19's ECO run again with it reads 41.8 ps, setup +5.2 ps and hold
-+7.9 ps at its final stage, and `views/` and the routed picture come from that build. Sign-off has not
-been run on it yet (`runs/closure-pass.rst`, sections 22 and 23). The targets table below still gives
-run S18's sign-off figures.
+The block is **signed off**: run S19 ended with SIGNOFF PASS (29 checks passed; frozen, antenna,
+levels, faults and record not applicable) and every own check of `make signoff` passed. S19 was
+`make signoff RECORD=1` at eight threads from a clean clone of commit 2947ddc, with the build folder
+seeded up to the floorplan and the grid stage and every later stage run anew; its ECO stage was then run
+again with commit 8177886 (the threshold pass's leaf clock buffer step), and `make signoff THREADS=8
+RECORD=1` ran on that build with the views it wrote. Its flow and RTL are those of commit d353e31, which
+only adds the run's records, views and picture to 8177886. `runs/signoff.csv` comes from this sign-off
+(`runs/closure-pass.rst`, sections 22 and 23). The first sign-off of S19, before the second ECO, had
+failed clocks by 1.1 ps on 4 port registers.
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-run S18 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
+run S19's sign-off after its second ECO unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +0.7 ps (-43.7 ps on the routed database before the ECO, -13.8 ps after the ECO's routing) | S18 |
-| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +9.3 ps at SS) | S18 |
-| Slew and capacitance at every corner | at most 320 ps | met (302.1 ps, 18.8 fF against 23.0 fF) | S18 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 2.9 ps apart at SS against 25 ps (sign-off's means 483.8 and 486.7 ps) | S18 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 38.0 ps at SS (27.5 ps at TT) | S18 |
-| Clock-pin slew at TT | at most 60 ps | met, 46.3 ps | S18 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S18 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S18 |
-| Pass rate, sustained workload | 100% | 100% | S18 |
-| SLVT share of cells | at most 28% | 5.90% (own check) | S18 |
-| Flops behind clock gates | at least 90% | 99.26% (own check) | S18 |
-| Idle standard-cell power against the workload | at most 15% | 8.04% (own check) | S18 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S18 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S18 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.7 mV (2.67%) | S18 |
-| SRAM macros | 12 | 12 | S18 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S18 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S18 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S19 |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S19 |
+| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S19 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S19 |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S19 |
+| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S19 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S19 |
+| Latency, active segments to decision | at most 11 cycles | 11 | S19 |
+| Pass rate, sustained workload | 100% | 100% | S19 |
+| SLVT share of cells | at most 28% | 5.93% (own check) | S19 |
+| Flops behind clock gates | at least 90% | 99.26% (own check) | S19 |
+| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S19 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S19 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S19 |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S19 |
+| SRAM macros | 12 | 12 | S19 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S19 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S19 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,219 cells at synthesis (S18). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,219 cells at synthesis (S19). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 
 ## Open items
 
-Every check that still fails stands in `signoff/pending` with its figure. Besides those, the following
+No sign-off check fails. `signoff/pending` keeps two rows for weaknesses of the flow that no sign-off
+check judges (`eco_repair`, `placed_overflow`), each with its latest figure. Besides those, the following
 weaknesses are known:
 
 - One mutant survives the bench: the core reset term of the slot scheduler's tracking clock gate
@@ -77,11 +76,11 @@ weaknesses are known:
   session, up to ten times (S8 needed five, all on one SRAM's read bus, S10 to S13 two each); started
   again in the same session, it routed every net anew (S6), and routing the whole bus again at once
   left shorts (S9). Routing the nets of the router's last violations again did not clear them (trial
-  T10) and added a short in S12, so the stage does not do it.
+  T10) and added a short in S12, so the stage does not do it. S19 restarted once.
 - The ECO's repair times its new and changed nets without wires, since the extracted parasitics name
   only the nets that existed (pending row `eco_repair`). It repairs setup by threshold swaps first,
   which change no wire, then by sizing and pin swaps while setup stays under its margin; its hold
-  buffers are still timed without their wires, and its routing cost 4.8 ps (S15) and 10 ps (S16) of
+  buffers are still timed without their wires, and its routing cost 4.8 ps (S15), 10 ps (S16) and 10.3 ps (S19) of
   setup. The threshold pass on the routed result then swaps cells and the registers that end failing
   paths to SLVT, which changes no wire; it reads the routed result as sign-off does (trials T16, T19).
 - Every extraction of the flow reads the kit's extraction rules and the platform's technology, as
@@ -89,11 +88,13 @@ weaknesses are known:
   (trial T11), and the routing stage's technology, without the Pad layer, another split among the nets
   (trial T16). Every extracted-timing session reads the constraints again after its SPEF, since the port
   budgets refer to a register picked at the mean clock arrival from the parasitics loaded (trial T19).
-- The router leaves spacing markers, and in some runs shorts, at the pin edges of the context-segment
+- The router left spacing markers, and in some runs shorts, at the pin edges of the context-segment
   SRAMs `u_context.g_segment[1]` and `[3]`, where read-data nets jog on M5 and M6 among the pads of the
-  supply stacks 0.13 to 0.38 um inside the edge (S8 to S16). Taking the stacks out raised the drop
-  estimate to 23.6 mV (trial T13); a band closed to signals on M5 and M6 there cut the east-west M6
-  tracks (trial T18), and one on M5 alone left 31 violations at the routing stage against 10 (S17).
+  supply stacks 0.13 to 0.38 um inside the edge (S8 to S18). Since commit 2947ddc the grid stage takes
+  out only the 8 VSS stacks at the corner where those edges meet the central band, and the routing
+  stage closes the last M2 track along each macro edge; S19 routed with no violation. Taking every stack
+  of the edge out had raised the drop estimate to 23.6 mV (trial T13), and the grid stage's estimate now
+  reads 20.6 mV on both rails, 0.4 mV under the limit (sign-off: 19.0 and 18.6 mV).
 - The flow's constraints hold `scan_en` at 0, so shift-mode hold is repaired only in the ECO stage,
   on extracted parasitics, and not at the clock tree or global route.
 - The clock trees are balanced on placement parasitics. Since run C10 they use the M4 wire estimate,

@@ -129,8 +129,8 @@ run P1 of the run table.
        run S8, the first release run with that stage, covers it: the trees
        end 4.1 ps apart at SS, 0.5 ps at TT and 3.5 ps at FF (the project's
        clock report), and sign-off's ``axi_clk`` port registers lie within
-       7.7 ps of their mean. Sign-off run S19, the run that signs the block
-       off, covers it: the trees end 4.6 ps apart at SS, 4.6 ps at TT and
+       7.7 ps of their mean. Sign-off run S19 and release run S20, which
+       signs the block off, cover it: the trees end 4.6 ps apart at SS, 4.6 ps at TT and
        0.4 ps at FF (the project's clock report), and sign-off's ``axi_clk``
        port registers lie within 24.9 ps of their mean at SS
    * - Static drop of a uniform grid on M6 and M7
@@ -156,8 +156,8 @@ run P1 of the run table.
        over the way row, estimates 20.6 mV and 19.0 mV at the grid stage
        (power grid record, section 9, run E24). Release run S8 routes it
        and covers the finding: 19.0 mV on VDD and 19.3 mV on VSS in the
-       sign-off drop check. Sign-off run S19, the run that signs the block
-       off, covers it on the grid of commit 2947ddc: 19.0 mV (2.72%) on VDD
+       sign-off drop check. Sign-off run S19 and release run S20, which
+       signs the block off, cover it on the grid of commit 2947ddc: 19.0 mV (2.72%) on VDD
        and 18.6 mV (2.66%) on VSS, with an estimate of 20.6 mV on both rails
        at the grid stage
    * - Context-segment macros that do not fit
@@ -179,7 +179,7 @@ run P1 of the run table.
        global-route overflow, and routing run R4 ends its 15 router
        iterations with 330 violations at the context-segment pin edges,
        where sign-off run S1 also finds rule-deck markers and 15 shorts.
-       Sign-off run S19 closes it: the routing stage ends with no
+       Sign-off run S19 and release run S20 close it: the routing stage ends with no
        violation, and the sign-off router check finds no marker, no short
        and no open net, LVS is clean, and the deck finds no class beyond a
        stock block's

@@ -5,14 +5,13 @@ Simeulue-SRP release notes
 Release 1.4
 ===========
 
-Release 1.4 hands the block to chip integration from run S19, signed off:
-the sign-off command ended with SIGNOFF PASS and every own check of ``make
-signoff`` passed. S19 was ``make signoff RECORD=1`` at eight threads from a
-clean clone of commit 2947ddc (RTL of commit 3144274), with the build
-folder seeded up to the floorplan and the grid stage and every later stage
-run anew; its ECO stage ran again with commit 8177886 and ``make signoff
-THREADS=8 RECORD=1`` ran on that build. ``views/``, ``runs/signoff.csv``
-and the routed picture come from S19 after its second ECO.
+Release 1.4 hands the block to chip integration, signed off, from release
+run S20: ``make signoff RECORD=1`` at eight threads from a clean clone of
+commit d353e31 (RTL of commit 3144274) with an empty build folder. The
+sign-off command ended with SIGNOFF PASS and every own check of ``make
+signoff`` passed. ``views/`` and the routed picture come from run S19 after
+its second ECO, whose figures and views S20 repeated exactly;
+``runs/signoff.csv`` from S20 equals S19's.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +33,8 @@ Changes since release 1.3:
   band, and the routing stage closes the last M2 track along each macro
   edge: the routing stage ends with no violation, and the sign-off router
   check finds no marker.
-- The threshold pass swaps the leaf clock buffer of a port register that
-  lies within 5 ps of the limit from the mean clock arrival to SLVT: port
+- The threshold pass swaps to SLVT the leaf clock buffer of a port register
+  whose offset from the mean clock arrival exceeds the limit less 5 ps: port
   registers within 41.8 ps of the mean at SS against 47.15 ps.
 - Setup +5.2 ps at SS, hold +7.9 ps at FF and +10.3 ps at SS in both
   modes, drop 19.0 and 18.6 mV.

@@ -1220,3 +1220,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,064.9
      - 50.78
      - Closure pass S4, section 23
+   * - S20, release run
+     - 3144274
+     - ``make signoff RECORD=1`` at eight threads from a clean clone of d353e31 with an empty build folder, every stage from synthesis (2 h 2 min); SIGNOFF PASS, 29 checks pass, every own check passes; stages, sign-off figures, views and ``runs/signoff.csv`` equal S19's second ECO; the block is signed off with this run
+     - -43.2 (routed), +8.1 (ECO repair's reading), -2.2 and +5.2 (threshold pass), +5.2 (final stage), +5.2 (sign-off)
+     - 0 (sign-off)
+     - functional and shift met (sign-off, +7.9 at FF, +10.3 at SS)
+     - 0
+     - no router-check marker, no short, no open net; LVS clean; no deck class beyond a stock block's; drop 19.0 and 18.6 mV; port registers 41.8 ps from the mean at SS
+     - 6,064.9
+     - 50.78
+     - Closure pass S4, section 24

@@ -15,44 +15,45 @@ The specification is in `doc/interface.rst`, the plan with its floorplan, clocki
 
 ## Status
 
-The block is **signed off**: run S19 ended with SIGNOFF PASS (29 checks passed; frozen, antenna,
-levels, faults and record not applicable) and every own check of `make signoff` passed. S19 was
-`make signoff RECORD=1` at eight threads from a clean clone of commit 2947ddc, with the build folder
-seeded up to the floorplan and the grid stage and every later stage run anew; its ECO stage was then run
-again with commit 8177886 (the threshold pass's leaf clock buffer step), and `make signoff THREADS=8
-RECORD=1` ran on that build with the views it wrote. Its flow and RTL are those of commit d353e31, which
-only adds the run's records, views and picture to 8177886. `runs/signoff.csv` comes from this sign-off
-(`runs/closure-pass.rst`, sections 22 and 23). The first sign-off of S19, before the second ECO, had
-failed clocks by 1.1 ps on 4 port registers.
+The block is **signed off** at commit d353e31 (RTL of commit 3144274). Release run S20 was `make
+signoff RECORD=1` at eight threads from a clean clone of d353e31 with an empty build folder: every stage
+ran from synthesis, and it took 2 h 2 min. It ended with SIGNOFF PASS (29 checks passed; frozen,
+antenna, levels, faults and record not applicable), and every own check of `make signoff` passed.
+`runs/signoff.csv` is recorded from it, and `views/` equal the views that it wrote. Later commits change
+only records, the pending list's text and pictures, no flow file and no RTL.
+
+Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had
+passed sign-off before S20 with the same figures; S20 repeated its routing, ECO and threshold pass
+exactly (`runs/closure-pass.rst`, sections 22 to 24).
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, from
-run S19's sign-off after its second ECO unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
+release run S20 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S19 |
-| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S19 |
-| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S19 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S19 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S19 |
-| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S19 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S19 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S19 |
-| Pass rate, sustained workload | 100% | 100% | S19 |
-| SLVT share of cells | at most 28% | 5.93% (own check) | S19 |
-| Flops behind clock gates | at least 90% | 99.26% (own check) | S19 |
-| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S19 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S19 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S19 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S19 |
-| SRAM macros | 12 | 12 | S19 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S19 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S19 |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S20 |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S20 |
+| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S20 |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S20 |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S20 |
+| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S20 |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S20 |
+| Latency, active segments to decision | at most 11 cycles | 11 | S20 |
+| Pass rate, sustained workload | 100% | 100% | S20 |
+| SLVT share of cells | at most 28% | 5.93% (own check) | S20 |
+| Flops behind clock gates | at least 90% | 99.26% (own check) | S20 |
+| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S20 |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S20 |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S20 |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S20 |
+| SRAM macros | 12 | 12 | S20 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S20 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S20 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,219 cells at synthesis (S19). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,219 cells at synthesis (S20). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 

@@ -13,12 +13,13 @@ Simeulue-SRP interface specification and its structure in the Simeulue-SRP
 design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
-The hand-off set, the views in ``views/`` and the open items of section 11
-come from run S14, a ``make signoff`` from a clean checkout of the flow
-scripts of commit a981cc0 (RTL of commit 3144274), with the stages up to
-routing taken from release run S10. Figures that name run S4, S6, S8 or
-S13 come from earlier sign-off runs on the same RTL, and have not been
-refreshed. The block is not signed off.
+The block is signed off. The hand-off set, the views in ``views/`` and the
+figures of this document come from release run S20, a ``make signoff``
+from a clean checkout of commit d353e31 (RTL of commit 3144274) with an
+empty build folder, which ended with SIGNOFF PASS; run S19 gave the same
+views and figures. Figures that name another run (S3, S4, S11, S14 and the
+trials) come from earlier runs on the same RTL and are kept as the record
+of a finding.
 
 2 Clocks
 ========
@@ -64,7 +65,7 @@ arrival at the block's registers. The budgets therefore hold for chip
 registers on the port paths that are clocked at that mean arrival, and any
 other latency moves them by the difference. The following table gives
 the mean register arrivals of the routed block, midway between early and
-late, from the project's clock report (run S4).
+late, from the project's clock report (run S20).
 
 .. list-table::
    :header-rows: 1
@@ -75,28 +76,28 @@ late, from the project's clock report (run S4).
      - Difference (ps)
      - Limit (ps)
    * - SS
-     - 528.6
-     - 562.1
-     - +33.5
+     - 485.4
+     - 490.0
+     - +4.6
      - 25
    * - TT
-     - 391.5
-     - 420.9
-     - +29.5
+     - 363.3
+     - 367.9
+     - +4.6
      - 25
    * - FF
-     - 316.6
-     - 338.2
-     - +21.6
+     - 296.2
+     - 296.6
+     - +0.4
      - 25
 
-The ``axi_clk`` tree misses its balance at SS and TT, which is an open item
-(section 11). The trees were balanced within 27 ps on placement parasitics,
-and routing made ``clk`` 44 ps and ``axi_clk`` 37 ps faster than the
-estimate. The timing models give each tree's shortest and longest
-insertion delay, with the block's derates, as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on the clock pins. The following table gives
-them for the rising edge (run S4).
+The trees are built on placement parasitics with the M4 wire estimate, and
+the ECO stage realigns the ``axi_clk`` root on extracted parasitics (in
+S20 it changed no buffer, with the means 4.8 ps apart at SS). The timing
+models give each tree's shortest and longest insertion delay, with the
+block's derates, as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on the clock pins. The following table gives them for the rising edge
+(``views/``, run S20).
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +108,20 @@ them for the rising edge (run S4).
      - ``axi_clk`` shortest (ps)
      - ``axi_clk`` longest (ps)
    * - SS
-     - 377.1
-     - 597.5
-     - 496.5
-     - 590.1
+     - 357.6
+     - 533.7
+     - 426.5
+     - 528.2
    * - TT
-     - 293.6
-     - 455.1
-     - 374.3
-     - 443.7
+     - 268.8
+     - 404.9
+     - 322.5
+     - 398.1
    * - FF
-     - 246.9
-     - 376.3
-     - 302.5
-     - 357.7
+     - 216.1
+     - 335.4
+     - 261.7
+     - 322.3
 
 The models' range covers every clock pin that a tree reaches, with early and
 late derates, whereas the first table gives the mean over the registers
@@ -264,17 +265,17 @@ The block is fed from package bumps on a 40 µm grid that starts 20 µm from
 the die's lower-left corner, six columns by four rows. A bump is VDD where
 its column and row numbers add up to an even number, and VSS elsewhere, so
 each rail has 12 bumps. Each bump feeds the M7 straps of its rail under a
-pad 20 µm wide, and those feed points (94 on VDD and 80 on VSS) are the
-supply sources of the block's drop sign-off.
+pad 20 µm wide, and those feed points (126 on VDD and 129 on VSS in run
+S20) are the supply sources of the block's drop sign-off.
 
 The block's static drop is held to 3% of the 0.7 V supply (21 mV) on each
 rail, counted from ideal bumps with 8 mW for every SRAM macro. In the chip
 hierarchy the drop of the package and of the chip's own grid up to the bumps
 adds to the block's, and the chip must budget it from its own share. In run
-S4 the block drops 26.1 mV on VDD and 32.8 mV on VSS at the context-state
-SRAM ``u_context.u_state_ram0``, which is an open item.
+S20 the block drops 19.0 mV (2.72%) on VDD, at the behaviour-table SRAM
+``u_behavior.u_ram_high``, and 18.6 mV (2.66%) on VSS.
 
-The following table gives the power figures of run S4. All of them are
+The following table gives the power figures of run S20. All of them are
 estimates, because the SRAM models are typical-only.
 
 .. list-table::
@@ -284,13 +285,13 @@ estimates, because the SRAM models are typical-only.
      - Value
      - Source
    * - Sustained workload, whole block
-     - 150.7 mW
+     - 150.0 mW
      - Sign-off, with each SRAM at the specification's 8 mW
    * - Sustained workload, standard cells at TT
-     - 17.9 mW, of which the clock trees 4.3 mW
+     - 17.0 mW, of which the clock trees 4.2 mW
      - The project's power run of the bench's workload window
    * - Idle with the tables loaded, standard cells at TT
-     - 1.53 mW (8.5% of the workload figure, limit 15%)
+     - 1.38 mW (8.11% of the workload figure, limit 15%)
      - The project's power run of the bench's idle window
    * - SRAM macros, from their Liberty
      - 35.9 mW busy, 35.8 mW idle
@@ -300,14 +301,14 @@ estimates, because the SRAM models are typical-only.
 ======
 
 Every flop is a scan flop. There are 16 chains, each in one clock domain:
-15 in the ``clk`` domain with 6,796 flops (at most 454 in a chain) and one
+15 in the ``clk`` domain with 6,794 flops (at most 453 in a chain) and one
 in the ``axi_clk`` domain with 246. ``scan_en`` = 1 selects shift mode, in
 which every clock gate is open and both clock pins run at 10 ns (100 MHz)
 from the tester clock. The kit's scan flop has only an inverted output, so
 the chains invert. The hand-off set carries the chain table
 (``srp_scan_chains.tsv``: chain, domain, length, first and last flop and
 wire length). The project's shift simulation passes through every chain on
-the final netlist (run S4).
+the final netlist (run S20).
 
 7 Hand-off set
 ==============
@@ -398,7 +399,7 @@ times a top that drives every input with the budget driver and loads every
 output with 4 fF, at the port budgets, once with the abstract and model and
 once with the block's netlist and SPEF flat, at SS and FF. The model may lie
 at most 5 ps from flat timing at any port, and never above it for hold. The
-following table gives how far the S4 models lie from flat timing, as model
+following table gives how far the S20 models lie from flat timing, as model
 slack less flat slack over all ports of each interface.
 
 .. list-table::
@@ -410,30 +411,30 @@ slack less flat slack over all ports of each interface.
      - Setup at FF (ps)
      - Hold at FF (ps)
    * - Parser stream
-     - -0.01 to 0.00
-     - -4.00 to -3.35
-     - 0.00
-     - -4.00 to -3.66
+     - -0.84 to 0.00
+     - -4.18 to -3.98
+     - 0.00 to +0.10
+     - -4.04 to -3.99
    * - Rewrite result
      - 0.00
      - -4.01 to -4.00
      - 0.00
      - -4.01 to -4.00
    * - Recirculation request
-     - 0.00 to +0.01
+     - 0.00
      - -4.01 to -4.00
      - 0.00 to +0.01
      - -4.01 to -4.00
    * - AXI4-Lite
-     - 0.00 to +0.95
-     - -4.01 to -2.37
-     - 0.00 to +0.74
-     - -4.00 to -2.91
+     - 0.00 to +0.94
+     - -4.01 to -1.22
+     - 0.00 to +0.73
+     - -4.01 to -2.10
    * - Resets
-     - 0.00 to +0.16
-     - -4.00
-     - 0.00 to +0.15
-     - -4.00
+     - 0.00
+     - -4.00 to -3.02
+     - 0.00 to +0.06
+     - -4.00 to -3.51
    * - Scan
      - 0.00
      - -4.00
@@ -486,7 +487,7 @@ The set-up is rebuilt from a clean install in these steps:
    (``tests/cases/setup_planted_layer.sh``) shows that the check fails on a
    derived LEF that keeps an upper layer.
 
-The check passed in run S4.
+The check passed in run S20.
 
 The derived extraction rules lose their M8 and M9 sections. Sign-off
 extracts with the kit's rules as installed, and on run S11's databases the
@@ -558,24 +559,35 @@ The DEF round trip is held by a check of the project's own in ``make
 signoff``, which compares every wire segment, patch, via and block pin of
 each layer between the routed database, the final database and the GDS.
 The final database and GDS of run D2, made from the routed database of
-routing run R7, pass it with no shape lost.
+routing run R7, pass it with no shape lost, as do those of run S20.
 
 11 Open items
 =============
 
-The block is not signed off. The following table gives every open item of
-run S14 with its figure, from the project's pending list and own checks.
+The block is signed off: no sign-off check fails in run S20. The
+following table gives the margins and weaknesses that the chip should know
+of, with their figures from run S20 and the project's pending list.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run S14)
-   * - Routing
-     - 1 spacing marker of the sign-off router check on M4, at the corner
-       where ``u_behavior.u_ram_low`` and ``u_ram_high`` abut
+     - Figure (run S20)
    * - Setup margin
-     - Setup met by 1.8 ps at SS
+     - Setup met by 5.2 ps at SS, from ``u_input.descriptor_list_pointer[0]``
+       to the address of ``g_way[3]``'s SRAM; the ECO's routing costs
+       about 10 ps, which the threshold pass takes back by threshold swaps
+       (pending row ``eco_repair``)
+   * - Hold margin
+     - Hold met by 7.9 ps at FF and 10.3 ps at SS in both modes
+   * - Port registers
+     - 41.8 ps from the mean ``clk`` arrival at SS against 47.15 ps
+       (``u_input.pass_tag[1]``)
+   * - Static drop
+     - 19.0 mV on VDD and 18.6 mV on VSS against 21 mV; the grid stage's
+       estimate reads 20.6 mV on both rails
    * - Placement
-     - 8,028 tracks of overflow at the trial global route of the placed
-       design of run S4, whose overflow repair stops with GRT-0229
+     - 7,862 tracks of overflow at the trial global route of the placed
+       design before repair, whose overflow repair stops with GRT-0229
+       (pending row ``placed_overflow``); the routing stage's global route
+       ends with none

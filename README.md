@@ -19,8 +19,9 @@ The block is **signed off** at commit d353e31 (RTL of commit 3144274). Release r
 signoff RECORD=1` at eight threads from a clean clone of d353e31 with an empty build folder: every stage
 ran from synthesis, and it took 2 h 2 min. It ended with SIGNOFF PASS (29 checks passed; frozen,
 antenna, levels, faults and record not applicable), and every own check of `make signoff` passed.
-`runs/signoff.csv` is recorded from it, and `views/` equal the views that it wrote. Later commits change
-only records, the pending list's text and pictures, no flow file and no RTL.
+The `runs/signoff.csv` that it recorded equals the committed one (first recorded by run S19), and
+`views/` equal the views that it wrote. Later commits change only documents, run records, pictures and
+the pending list's text, no flow file and no RTL.
 
 Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had
 passed sign-off before S20 with the same figures; S20 repeated its routing, ECO and threshold pass

@@ -327,6 +327,119 @@ check-views: $(SRP)/views/srp.lef
 	THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/views_planted
 
 # ------------------------------------------------------------------------------
+# Functional ECO: result code 3 (table error)
+# ------------------------------------------------------------------------------
+
+# The frozen design's RTL and testbench stay as released. The ECO's changes
+# are patches that are applied to a copy in build/eco/table_error, which
+# the ECO's synthesis and its sign-off configuration read.
+ECO_NAME    := table_error
+ECO_DIR     := eco/$(ECO_NAME)
+ECO_COPY    := $(BUILD)/eco/$(ECO_NAME)
+SRP_ECO     := $(BUILD)/srp_eco
+TB_FILES    := tb/srp_tb_pkg.sv tb/srp_tb.sv
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_COPY)/rtl/srp.sv
+
+$(STAMPS)/eco_source.key: $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) FORCE
+	$(call update_key,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES))
+
+$(ECO_COPY)/rtl/srp.sv: $(STAMPS)/eco_source.key
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb $(ECO_COPY)/
+	cd $(ECO_COPY) && for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch; done
+	touch $@
+
+# Synthesis of the patched RTL with the frozen design's settings, for the
+# ECO's equivalence check. Its netlist is not laid out.
+ECO_ORFS    := $(abspath $(BUILD)/orfs_eco)
+ECO_SYNTH_FILES := $(ECO_COPY)/rtl/srp.sv $(ECO_DIR)/config.mk $(SYNTH_FILES)
+
+eco-synth: $(SRP_ECO)/1_synth.v
+
+$(STAMPS)/eco_synth.key: $(ECO_SYNTH_FILES) FORCE
+	$(call update_key,$(ECO_SYNTH_FILES) $(wildcard $(ECO_COPY)/rtl/*.sv),NUM_WAYS=$(NUM_WAYS) DONT_USE=$(SYNTH_DONT_USE))
+
+$(SRP_ECO)/1_synth.v: $(STAMPS)/eco_synth.key $(PLATFORM_LEF)
+	@mkdir -p $(SRP_ECO)/logs
+	rm -rf $(ECO_ORFS)
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath $(ECO_DIR)/config.mk) \
+	    WORK_HOME=$(ECO_ORFS) NUM_CORES=$(THREADS) NUM_WAYS=$(NUM_WAYS) \
+	    DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(SRP_ECO)/logs/1_synth.log
+	cp $(ECO_ORFS)/results/asap7/srp/base/1_2_yosys.v $(SRP_ECO)/1_synth.v
+
+# The ECO starts from the signed-off routed database, the frozen design's
+# final DEF, and routes only the nets that it changes (eco.tcl). The rest
+# are the frozen design's own stages, run in build/srp_eco: the routing of
+# the changed nets with its restarts, extraction and the threshold pass,
+# the final stage, GDS and views.
+STAGE_ECO   := RESULTS_DIR=$(abspath $(SRP_ECO)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
+ECO_LOGS    := $(SRP_ECO)/logs
+
+.PHONY: eco-layout eco-final eco-gds eco-views eco-views-update
+eco-layout: $(SRP_ECO)/6_eco.odb
+eco-final:  $(SRP_ECO)/7_final.odb
+eco-gds:    $(SRP_ECO)/7_final.gds
+eco-views:  $(SRP_ECO)/views/srp.lef
+
+ECO_LAYOUT_FILES := $(SRP)/7_final.def $(SRP)/route_tech.lef $(SRP)/floorplan_areas.tcl $(SRP)/4_1_scan_chains.tsv \
+                    $(ECO_DIR)/eco.tcl \
+                    flow/scripts/eco_route.tcl flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl \
+                    flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc $(STAGE_FILES)
+ECO_FINAL_FILES  := $(SRP_ECO)/6_eco.odb flow/scripts/final.tcl flow/scripts/extraction.tcl $(STAGE_FILES)
+ECO_GDS_FILES    := $(SRP_ECO)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(STAMPS)/setup.key
+ECO_VIEW_FILES   := $(SRP_ECO)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl \
+                    flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(STAGE_FILES)
+
+$(STAMPS)/eco_layout.key: $(ECO_LAYOUT_FILES) FORCE
+	$(call update_key,$(ECO_LAYOUT_FILES),THREADS=$(THREADS))
+
+$(STAMPS)/eco_final.key: $(ECO_FINAL_FILES) FORCE
+	$(call update_key,$(ECO_FINAL_FILES))
+
+$(STAMPS)/eco_gds.key: $(ECO_GDS_FILES) FORCE
+	$(call update_key,$(ECO_GDS_FILES))
+
+$(STAMPS)/eco_views.key: $(ECO_VIEW_FILES) FORCE
+	$(call update_key,$(ECO_VIEW_FILES))
+
+$(SRP_ECO)/6_eco.odb: $(STAMPS)/eco_layout.key
+	@mkdir -p $(ECO_LOGS)
+	rm -f $(SRP_ECO)/6_eco*.odb $(SRP_ECO)/6_eco*.def $(SRP_ECO)/6_eco_reroute.txt $(SRP_ECO)/6_eco_threshold_swaps.txt
+	cp $(SRP)/7_final.def $(SRP_ECO)/0_start.def
+	cp $(SRP)/route_tech.lef $(SRP)/floorplan_areas.tcl $(SRP)/4_1_scan_chains.tsv $(SRP_ECO)/
+	$(STAGE_ECO) $(ECO_DIR)/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_table.log
+	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	    status=0; \
+	    $(STAGE_ECO) flow/scripts/eco_route.tcl > $(ECO_LOGS)/6_eco_route_$$attempt.log 2>&1 || status=$$?; \
+	    tail -1 $(ECO_LOGS)/6_eco_route_$$attempt.log; \
+	    [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -ne 3 ] || { echo "ECO: pin access lost on ten nets"; exit 1; }; \
+	[ $$status -eq 0 ] || exit $$status
+	ECO_STEP=extract $(STAGE_ECO) flow/scripts/eco_threshold.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold_extract.log
+	ECO_STEP=repair $(STAGE_ECO) flow/scripts/eco_threshold.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold.log
+	$(STAGE_ECO) flow/scripts/eco_threshold_apply.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold_apply.log
+	test -f $(SRP_ECO)/6_eco.odb
+
+$(SRP_ECO)/7_final.odb: $(STAMPS)/eco_final.key
+	$(STAGE_ECO) flow/scripts/final.tcl 2>&1 | tee $(ECO_LOGS)/7_final.log
+
+$(SRP_ECO)/7_final.gds: $(STAMPS)/eco_gds.key
+	RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(ECO_LOGS)/7_final_gds.log
+	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SRP_ECO)/7_final.gds $(SRP_ECO)/reports/7_final.png
+
+$(SRP_ECO)/views/srp.lef: $(STAMPS)/eco_views.key
+	RESULTS_DIR=$(abspath $(SRP_ECO)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_LOGS)/8_views.log
+
+eco-views-update: $(SRP_ECO)/views/srp.lef
+	mkdir -p views/eco
+	cp $(addprefix $(SRP_ECO)/views/,$(VIEWS_COMMITTED)) views/eco/
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -337,7 +450,7 @@ check-views: $(SRP)/views/srp.lef
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
 OWN := $(BUILD)/signoff/own.txt
 
-signoff: handoff
+signoff: handoff eco-source $(SRP_ECO)/1_synth.v $(SRP_ECO)/7_final.gds $(SRP_ECO)/views/srp.lef
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(OWN)
 	@own() { \
@@ -369,6 +482,21 @@ signoff: handoff
 	own clocks      env CLOCK_REPORT_INPUT=7_final.odb $(STAGE) flow/scripts/clock_report.tcl; \
 	own views       env THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/signoff/views; \
 	own views_bad   env THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/signoff/views_planted; \
+	own eco_sources  diff <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp.toml) \
+	                      <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp_eco.toml); \
+	own eco_signoff  $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_eco; \
+	own eco_verdict  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco_signoff.log; \
+	own eco_scan     env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_scan; \
+	own eco_fourstate tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
+	own eco_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_ECO)/7_final.gds; \
+	own eco_round_trip env RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) tests/check_round_trip.py; \
+	own eco_slvt     env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
+	own eco_gating   env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
+	own eco_utilization env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
+	own eco_idle_power env ODB=$(SRP_ECO)/7_final.odb BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/eco_targets \
+	                     THREADS=$(THREADS) tests/targets/idle_power.sh; \
+	own eco_clocks   env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_ECO) flow/scripts/clock_report.tcl; \
+	own eco_views    env THREADS=$(THREADS) tests/views/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_views; \
 	cat $(OWN); \
 	! grep -q FAIL $(OWN)
 
@@ -388,7 +516,9 @@ ci:
 	    "$$@"; \
 	    printf '%-12s %6d s\n' "$$name" $$(( $$(date +%s) - start )) | tee -a $(CI)/times.txt; \
 	}; \
-	step bench     $(SIGNOFF) run signoff/srp.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/bench; \
+	step bench     $(SIGNOFF) run signoff/srp.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/bench; \
+	step eco_source $(MAKE) --no-print-directory eco-source; \
+	step eco_bench $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/eco_bench; \
 	step fourstate tests/fourstate/run.sh; \
 	step planted   tests/cases/fourstate_planted.sh; \
 	step setup     $(MAKE) --no-print-directory setup; \

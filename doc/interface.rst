@@ -350,15 +350,31 @@ hit with code 0 and L + 1 is at most N.
 
 A pass ends in exactly one of these ways:
 
-- Lookup A misses: forward, code 0, deciding segment L.
+- Lookup A misses and no way found a double-bit error: forward, code 0,
+  deciding segment L.
+- Lookup A misses and at least one way found a double-bit error: forward,
+  code 3, deciding segment L.
 - Lookup A hits a terminal code: forward, code 1, deciding segment L.
 - Lookup A hits code 0 and L = N: forward, code 2, deciding segment L.
-- Lookup B misses: forward, code 0, deciding segment L + 1.
+- Lookup B misses and no way found a double-bit error: forward, code 0,
+  deciding segment L + 1.
+- Lookup B misses and at least one way found a double-bit error: forward,
+  code 3, deciding segment L + 1.
 - Lookup B hits a terminal code: forward, code 1, deciding segment L + 1.
 - Lookup B hits code 0 and L + 1 = N: forward, code 2, deciding segment L + 1.
 - Lookup B hits code 0 and L + 1 is below N: recirculate with list pointer
   L + 2. If the packet holds no context, it is forwarded instead with code
   4, deciding segment L + 1.
+
+A lookup hits when any way hits, so a hit in one way decides the pass even
+when another way found a double-bit error in the same lookup. Code 3 marks a
+miss only. A lookup that ends with code 3 still counts as a miss and as
+uncorrectable (section 8.2), and the pass frees its context as any forward
+does.
+
+Code 3 is produced from release 2.0 on, whose ID register reads revision 2
+(section 8.2). Releases 1.0 to 1.4 (revision 1) forward such a pass with
+code 0 instead. Every other outcome is the same in both.
 
 A descriptor is checked against the context state before its result is
 used. It is rejected when its context is not allocated, or when its list
@@ -395,6 +411,10 @@ The following table gives the result codes.
    * - 2
      - End of list
      - The last segment was a local End
+   * - 3
+     - Table error
+     - The deciding segment missed while a way read a word with a double-bit
+       error, so it may be local. Release 2.0 on; earlier releases give code 0
    * - 4
      - Context exhausted
      - The packet had to recirculate but holds no context
@@ -402,8 +422,8 @@ The following table gives the result codes.
      - Stale descriptor
      - The descriptor failed its check
 
-Codes 3 and 6 to 15 are not produced. Bit 3 of the field (``rw_data[163]``)
-is therefore always 0.
+Codes 6 to 15 are not produced. Bit 3 of the field (``rw_data[163]``) is
+therefore always 0.
 
 6.5 Contexts
 ------------
@@ -553,8 +573,9 @@ The following table gives the map.
    * - 0x0000
      - ID
      - RO
-     - 0x5352_010W
-     - W is ``NUM_WAYS``
+     - 0x5352_0R0W
+     - [31:16] block code 0x5352. [15:8] R, the revision: 1 for releases
+       1.0 to 1.4, 2 from release 2.0 on. [7:4] 0. [3:0] W, ``NUM_WAYS``
    * - 0x0004
      - STATUS
      - RO, W1C

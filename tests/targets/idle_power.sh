@@ -6,6 +6,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 odb=$(realpath -m "${ODB:-$root/build/srp/7_final.odb}")
+bench_dir=$(realpath -m "${BENCH_DIR:-$root/tb}")
 work=$(realpath -m "${POWER_WORK:-${TARGETS_WORK:-$root/build/targets}/power}")
 platform=${PLATFORM_DIR:-$root/build/platform/asap7_m7}
 threads=${THREADS:-3}
@@ -113,7 +114,7 @@ done
 # ------------------------------------------------------------------------------
 
 sources=("$work"/cells/*.v "$root/tests/power/sequential_cells.v" "$root"/models/fakeram*.sv
-         "$work/netlist.v" "$root/tb/srp_tb_pkg.sv" "$root/tb/srp_tb.sv")
+         "$work/netlist.v" "$bench_dir/srp_tb_pkg.sv" "$bench_dir/srp_tb.sv")
 key=$( { verilator --version; sha256sum "${sources[@]}" "$root"/tests/power/power_main.cpp "$root"/tests/power/power_print.h | cut -d' ' -f1; } | sha256sum)
 
 # Verilator's precompiled header must come first in every compile, which

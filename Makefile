@@ -439,6 +439,27 @@ eco-views-update: $(SRP_ECO)/views/srp.lef
 	mkdir -p views/eco
 	cp $(addprefix $(SRP_ECO)/views/,$(VIEWS_COMMITTED)) views/eco/
 
+# The revised block's hand-off set, as the frozen design's
+ECO_HANDOFF := $(SRP_ECO)/handoff
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
+
+$(ECO_HANDOFF)/SHA256SUMS: $(SRP_ECO)/views/srp.lef $(SRP_ECO)/7_final.gds flow/scripts/handoff_check.tcl
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	cp $(SRP_ECO)/7_final.gds $(ECO_HANDOFF)/srp.gds
+	$(PYTHON_EXE) tests/check_gds_layers.py $(ECO_HANDOFF)/srp.gds 2>&1 | tee $(ECO_LOGS)/9_handoff.log
+	cp $(addprefix $(SRP_ECO)/views/,$(VIEWS_COMMITTED) srp_func.sdc srp_shift.sdc) $(ECO_HANDOFF)/
+	cp $(SRP_ECO)/7_final.v $(ECO_HANDOFF)/srp.v
+	cp $(SRP_ECO)/7_final_pg.v $(ECO_HANDOFF)/srp_pg.v
+	for corner in SS TT FF; do cp $(SRP_ECO)/7_final.spef $(ECO_HANDOFF)/srp_$$corner.spef; done
+	cp $(SRP_ECO)/4_1_scan_chains.tsv $(ECO_HANDOFF)/srp_scan_chains.tsv
+	for mode in func shift; do \
+	    HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_check.tcl || exit 1; \
+	done 2>&1 | tee -a $(ECO_LOGS)/9_handoff.log
+	cd $(ECO_HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -450,7 +471,7 @@ eco-views-update: $(SRP_ECO)/views/srp.lef
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
 OWN := $(BUILD)/signoff/own.txt
 
-signoff: handoff eco-source $(SRP_ECO)/1_synth.v $(SRP_ECO)/7_final.gds $(SRP_ECO)/views/srp.lef
+signoff: handoff eco-source $(SRP_ECO)/1_synth.v eco-handoff
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(OWN)
 	@own() { \
@@ -486,6 +507,8 @@ signoff: handoff eco-source $(SRP_ECO)/1_synth.v $(SRP_ECO)/7_final.gds $(SRP_EC
 	                      <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp_eco.toml); \
 	own eco_signoff  $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_eco; \
 	own eco_verdict  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco_signoff.log; \
+	own eco_equiv    tests/eco/run.sh $(SRP_ECO)/7_final.v $(SRP_ECO)/1_synth.v $(BUILD)/signoff/eco_equivalence; \
+	own eco_equiv_bad tests/cases/eco_equivalence_planted.sh $(SRP_ECO) $(BUILD)/signoff/eco_equivalence_planted; \
 	own eco_scan     env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_scan; \
 	own eco_fourstate tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
 	own eco_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_ECO)/7_final.gds; \

@@ -19,10 +19,31 @@ gds   = "build/srp_eco/7_final.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 
+# The ECO adds 69 cells in fill sites, each with three spare sites on
+# either side, and fills the rest of each site run again with up to four
+# fill cells. Its 130 changed nets are routed, and the router may move
+# neighbours while it clears its violations. The threshold pass swaps
+# flavours, which counts as resizing.
 [frozen]
 start  = "build/srp/7_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the signed-off routed database"
+reason = "a functional change made on the signed-off routed database, which must keep its ports, pins, outline, clock tree and the place of every cell"
+
+[[goal]]
+figure = "cells_added"
+max = 350
+
+[[goal]]
+figure = "cells_removed"
+max = 69
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 # ------------------------------------------------------------------------------
 # Platform: the seven-layer copy written by the set-up script

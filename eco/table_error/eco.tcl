@@ -91,10 +91,13 @@ proc data_root {iterm} {
 # ------------------------------------------------------------------------------
 
 set new_cells {}
+set anchors [dict create]
 set changed_nets [dict create]
 
-proc new_cell {master name connections} {
-    global block db new_cells changed_nets
+# A cell with an anchor is placed beside it, the others at the centre of
+# the placed cells on their nets.
+proc new_cell {master name connections {anchor NULL}} {
+    global block db new_cells changed_nets anchors
     set cell [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] $name]
     if {$cell eq "NULL"} { error "eco.tcl: cannot create $name" }
     set output [odb::dbNet_create $block ${name}_y]
@@ -104,6 +107,7 @@ proc new_cell {master name connections} {
         dict set changed_nets [$net getName] $net
     }
     lappend new_cells $cell
+    dict set anchors $cell $anchor
     dict set changed_nets [$output getName] $output
     return $output
 }
@@ -126,12 +130,13 @@ proc take_loads {net cell_output} {
 # Result code 3
 # ------------------------------------------------------------------------------
 
-# The queue's write data carries the code in bits 162:160. Code 0 is the
-# only code of a miss that is not stale, so a pass is code 3 exactly when
-# the old code is 0 and the deciding lookup read a double-bit error: bits 0
-# and 1 are then set. The deciding lookup's error flag is lookup B's result
-# register when the pass made lookup B, and otherwise lookup A's in the
-# pass's slot of the record (slot 0 for tags 6 and 7).
+# The queue's write data carries the code in bits 162:160. Code 3 is set
+# where the pass is not stale and the deciding lookup missed with a
+# double-bit error: bits 0 and 1 of the old code, which is then 0, are
+# ORed with that term. The deciding lookup is lookup B's result register
+# when the pass made lookup B, and otherwise lookup A's copy in the pass's
+# slot of the record (slot 0 for tags 6 and 7). The term is formed from
+# registers alone, so the code's own late logic passes one OR2 more.
 set code {}
 foreach bit {160 161 162} {
     set roots {}
@@ -141,46 +146,71 @@ foreach bit {160 161 162} {
     if {[llength [lsort -unique $roots]] != 1} { error "eco.tcl: queue entries of bit $bit have different data" }
     lappend code [lindex $roots 0]
 }
-lassign $code code0 code1 code2
+lassign $code code0 code1
 
-set error_n {}
-for {set slot 0} {$slot < 6} {incr slot} {
-    lappend error_n [inverted_output u_record.g_entry\[$slot\].stored_result\[60\]]
+# Each register is tapped by a cell of its own beside it, so that its net
+# gains one input pin and no long wire. The tag registers also select the
+# whole pass record through their buffer trees, and in trial E3 the new
+# gates' wires on their outputs cost the decision paths 30 ps.
+proc tap {name master} {
+    set register [register $name]
+    set net [[$register findITerm QN] getNet]
+    if {$net eq "NULL"} { error "eco.tcl: register $name has no QN net" }
+    set label [string map {. _ [ _ ] ""} [regsub {^u_} $name ""]]
+    return [new_cell $master eco_tap_$label [list A $net] $register]
 }
-set error_b_n  [inverted_output u_lookup.result\[60\]]
-set lookup_b_n [inverted_output u_scheduler.track_lookup\[3\]]
+
 set tag_n {}
 set tag   {}
 foreach bit {0 1 2} {
-    set net [inverted_output u_scheduler.decide_tag\[$bit\]]
-    lappend tag_n $net
-    lappend tag [new_cell INVx1 eco_table_tag_$bit [list A $net]]
+    set inverted [tap u_scheduler.decide_tag\[$bit\] INVx1]
+    lappend tag $inverted
+    lappend tag_n [new_cell INVx1 eco_table_tag_n_$bit [list A $inverted]]
 }
-set lookup_b [new_cell INVx1 eco_table_lookup_b [list A $lookup_b_n]]
+set lookup_b   [tap u_scheduler.track_lookup\[3\] INVx1]
+set lookup_b_n [new_cell INVx1 eco_table_lookup_b_n [list A $lookup_b]]
 
-# Inverted error flags through the slot multiplexer
-set pair01 [new_cell AO22x1 eco_table_pair01 [list A1 [lindex $error_n 1] A2 [lindex $tag 0] B1 [lindex $error_n 0] B2 [lindex $tag_n 0]]]
-set pair23 [new_cell AO22x1 eco_table_pair23 [list A1 [lindex $error_n 3] A2 [lindex $tag 0] B1 [lindex $error_n 2] B2 [lindex $tag_n 0]]]
-set pair45 [new_cell AO22x1 eco_table_pair45 [list A1 [lindex $error_n 5] A2 [lindex $tag 0] B1 [lindex $error_n 4] B2 [lindex $tag_n 0]]]
-set low    [new_cell AO22x1 eco_table_low    [list A1 $pair23 A2 [lindex $tag 1] B1 $pair01 B2 [lindex $tag_n 1]]]
-set high   [new_cell AO22x1 eco_table_high   [list A1 [lindex $error_n 0] A2 [lindex $tag 1] B1 $pair45 B2 [lindex $tag_n 1]]]
-set slot_error_n [new_cell AO22x1 eco_table_slot [list A1 $high A2 [lindex $tag 2] B1 $low B2 [lindex $tag_n 2]]]
-set error_n_deciding [new_cell AO22x1 eco_table_deciding [list A1 $error_b_n A2 $lookup_b B1 $slot_error_n B2 $lookup_b_n]]
+# Inverted slot registers through the tag's multiplexer
+proc slot_select {name registers} {
+    global tag tag_n
+    set slots [lmap register $registers { tap $register BUFx2 }]
+    set pair01 [new_cell AO22x1 eco_table_${name}_01 [list A1 [lindex $slots 1] A2 [lindex $tag 0] B1 [lindex $slots 0] B2 [lindex $tag_n 0]]]
+    set pair23 [new_cell AO22x1 eco_table_${name}_23 [list A1 [lindex $slots 3] A2 [lindex $tag 0] B1 [lindex $slots 2] B2 [lindex $tag_n 0]]]
+    set pair45 [new_cell AO22x1 eco_table_${name}_45 [list A1 [lindex $slots 5] A2 [lindex $tag 0] B1 [lindex $slots 4] B2 [lindex $tag_n 0]]]
+    set low    [new_cell AO22x1 eco_table_${name}_low  [list A1 $pair23 A2 [lindex $tag 1] B1 $pair01 B2 [lindex $tag_n 1]]]
+    set high   [new_cell AO22x1 eco_table_${name}_high [list A1 [lindex $slots 0] A2 [lindex $tag 1] B1 $pair45 B2 [lindex $tag_n 1]]]
+    return [new_cell AO22x1 eco_table_${name}_slot [list A1 $high A2 [lindex $tag 2] B1 $low B2 [lindex $tag_n 2]]]
+}
+proc slots {field} {
+    lmap slot {0 1 2 3 4 5} { set name u_record.g_entry\[$slot\].$field }
+}
+set stale_n [slot_select stale [slots stored_record\[30\]]]
+set hit_a_n [slot_select hit   [slots stored_result\[70\]]]
+set error_a_n [slot_select error [slots stored_result\[60\]]]
 
-set set0 [new_cell NOR3x1 eco_table_set0 [list A $code1 B $code2 C $error_n_deciding]]
-set set1 [new_cell NOR3x1 eco_table_set1 [list A $code0 B $code2 C $error_n_deciding]]
-set code0_new [new_cell OR2x2 eco_table_code0 [list A $code0 B $set0]]
-set code1_new [new_cell OR2x2 eco_table_code1 [list A $code1 B $set1]]
+set hit_n   [new_cell AO22x1 eco_table_hit_n [list A1 [tap u_lookup.result\[70\] BUFx2] A2 $lookup_b B1 $hit_a_n B2 $lookup_b_n]]
+set error_n [new_cell AO22x1 eco_table_error_n [list A1 [tap u_lookup.result\[60\] BUFx2] A2 $lookup_b B1 $error_a_n B2 $lookup_b_n]]
+set error   [new_cell INVx1 eco_table_error [list A $error_n]]
+set table_error_term [new_cell AND3x4 eco_table_set [list A $stale_n B $hit_n C $error]]
+
+# The term crosses the die to the queue's code gates. Sign-off read 421 ps
+# of slew at their inputs in trial E5 with one AND3x1 driving them, so a
+# buffer beside the gate of code bit 1 drives them.
+set table_error [new_cell BUFx4 eco_table_set_buffer [list A $table_error_term] [[driver_of $code1] getInst]]
+
+# The OR2s stand beside the gates that drive the old bits.
+set code0_new [new_cell OR2x2 eco_table_code0 [list A $code0 B $table_error] [[driver_of $code0] getInst]]
+set code1_new [new_cell OR2x2 eco_table_code1 [list A $code1 B $table_error] [[driver_of $code1] getInst]]
 set moved_code0 [take_loads $code0 $code0_new]
 set moved_code1 [take_loads $code1 $code1_new]
 
 # Synthesis merged the last gate of a code bit into the head registers'
 # load multiplexer in places: such a gate reads both inputs of the NOR2
 # that drives the bit, as the OR pair of an OAI21, whose output is then the
-# bit OR the inverted third input. An OR2 with the bit's set term after it
+# bit OR the inverted third input. An OR2 with the code 3 term after it
 # gives the OAI21 of the new bit.
 set merged 0
-foreach root [list $code0 $code1] set_term [list $set0 $set1] bit {0 1} {
+foreach root [list $code0 $code1] bit {0 1} {
     set gate [[driver_of $root] getInst]
     set inputs [lmap iterm [$gate getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
     set readers {}
@@ -193,13 +223,12 @@ foreach root [list $code0 $code1] set_term [list $set0 $set1] bit {0 1} {
     dict for {inst nets} $readers {
         if {[llength [lsort -unique $nets]] < [llength $inputs]} { continue }
         set master [[$inst getMaster] getName]
-        set pair [lsort [list [[$inst findITerm A1] getNet] [[$inst findITerm A2] getNet]]]
-        if {![string match NOR2x* [[$gate getMaster] getName]] || ![string match OAI21x* $master] \
-                || $pair ne [lsort $inputs]} {
+        if {![string match NOR2x* [[$gate getMaster] getName]] || ![string match OAI21x* $master]
+                || [lsort [list [[$inst findITerm A1] getNet] [[$inst findITerm A2] getNet]]] ne [lsort $inputs]} {
             error "eco.tcl: [$inst getName] ($master) reads every input of code bit $bit's gate [$gate getName]"
         }
         set output [[$inst findITerm Y] getNet]
-        set merged_new [new_cell OR2x2 eco_table_merged$bit [list A $output B $set_term]]
+        set merged_new [new_cell OR2x2 eco_table_merged$bit [list A $output B $table_error] $inst]
         take_loads $output $merged_new
         incr merged
     }
@@ -251,8 +280,8 @@ set id   [new_cell INVx1 eco_id_select [list A $id_n]]
 
 set data8 [[[register u_host.u_axi_slave.s_axi_rdata\[8\]] findITerm D] getNet]
 set data9 [[[register u_host.u_axi_slave.s_axi_rdata\[9\]] findITerm D] getNet]
-set data8_new [new_cell AND2x2 eco_id_bit8 [list A $data8 B $id_n]]
-set data9_new [new_cell OR2x2 eco_id_bit9 [list A $data9 B $id]]
+set data8_new [new_cell AND2x2 eco_id_bit8 [list A $data8 B $id_n] [[driver_of $data8] getInst]]
+set data9_new [new_cell OR2x2 eco_id_bit9 [list A $data9 B $id] [[driver_of $data9] getInst]]
 set moved_data8 [take_loads $data8 $data8_new]
 set moved_data9 [take_loads $data9 $data9_new]
 
@@ -263,21 +292,55 @@ puts [format "ECO: %d cells, code bit 0 to %d loads, bit 1 to %d, %d merged gate
 # Placement in fill sites
 # ------------------------------------------------------------------------------
 
-# A new cell goes to the nearest fill or decap cell at least as wide, at
-# the centre of the placed cells on its nets, and the rest of that site
-# run is filled again. Cells are taken in creation order, so a cell's
-# drivers among the new cells are placed before it.
+# A new cell replaces a fill or decap cell with three sites to spare on each
+# side, so that its pins keep room for access, and the rest of that site
+# run is filled again. The site is chosen by its distance from the cell's
+# anchor, or from the centre of the placed cells on its nets, plus a cost
+# for crowded pins nearby and for the rows along the die edge, whose
+# routing the ports take. Trial E1 placed the slot multiplexer at the centre
+# of its pins among the pass record's registers, and the router left 46
+# violations there. Cells are taken in creation order, so a cell's drivers
+# among the new cells are placed before it.
 proc fill_cell {inst} {
     set master [[$inst getMaster] getName]
     expr {[string match FILLER* $master] || [string match DECAP* $master]}
 }
 
+# Signal pins in bins of 2 um
+set bin [expr {2 * $dbu}]
+set pins_in_bin [dict create]
 set fill {}
 foreach inst [$block getInsts] {
-    if {[fill_cell $inst]} { lappend fill $inst }
+    if {[fill_cell $inst]} {
+        lappend fill $inst
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} { continue }
+    lassign [$inst getLocation] x y
+    dict incr pins_in_bin "[expr {$x / $bin}],[expr {$y / $bin}]" [llength [$inst getITerms]]
+}
+
+proc crowding {x y} {
+    global bin pins_in_bin
+    set count 0
+    set column [expr {$x / $bin}]
+    set row    [expr {$y / $bin}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+            if {[dict exists $pins_in_bin $key]} { incr count [dict get $pins_in_bin $key] }
+        }
+    }
+    return $count
 }
 
 proc centre {cell} {
+    global anchors
+    set anchor [dict get $anchors $cell]
+    if {$anchor ne "NULL"} {
+        set box [$anchor getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     set xs {}
     set ys {}
     foreach iterm [$cell getITerms] {
@@ -296,61 +359,155 @@ proc centre {cell} {
          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-# Fill masters from the widest down, to close the rest of a site run
+# Costs in um of distance: per pin within 3 um, and for a site within 6 um
+# of the die edge or of a macro, whose pin edges the buses crowd. Trial E2
+# placed the error multiplexer 2.5 um from the pin edge of
+# u_context.g_segment[3], and the router left shorts to its read data.
+set pin_cost   0.05
+set edge_cost  10.0
+set macro_cost 20.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc near_macro {x y reach} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+set die [$block getDieArea]
+set edge [expr {6 * $dbu}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spare [expr {3 * $site_width}]
+
+# A wire of another net on M1, V1 or M2 over a site can close the access to
+# a new cell's pins. In trial E3 the router left three shorts where
+# g_way[2].u_way.decoded[39] ran on M2 over the pins of eco_id_select_n,
+# and routing such nets again left them without guides in trial E4. Fill
+# cells under such wires are therefore not taken.
+set fill_bins [dict create]
+foreach inst $fill {
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+        dict lappend fill_bins "$column,[expr {[$box yMin] / $bin}]" $inst
+    }
+}
+set covered [dict create]
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2}} { continue }
+            for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+                for {set row [expr {[$box yMin] / $bin}]} {$row <= [$box yMax] / $bin} {incr row} {
+                    if {![dict exists $fill_bins "$column,$row"]} { continue }
+                    foreach inst [dict get $fill_bins "$column,$row"] {
+                        set site [$inst getBBox]
+                        if {[$box xMax] > [$site xMin] && [$box xMin] < [$site xMax]
+                                && [$box yMax] > [$site yMin] && [$box yMin] < [$site yMax]} {
+                            dict set covered $inst 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+puts "ECO: [dict size $covered] of [llength $fill] fill cells lie under signal wires on M1, V1 or M2"
+
+set candidates {}
+foreach inst $fill {
+    if {[dict exists $covered $inst]} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cost [expr {$pin_cost * [crowding $x $y]}]
+    if {$y - [$die yMin] < $edge || [$die yMax] - $y < $edge || $x - [$die xMin] < $edge || [$die xMax] - $x < $edge} {
+        set cost [expr {$cost + $edge_cost}]
+    }
+    if {[near_macro $x $y $edge]} {
+        set cost [expr {$cost + $macro_cost}]
+    }
+    lappend candidates [list $inst [[$inst getMaster] getWidth] $x $y $cost]
+}
+
+# Fill masters from the widest down, to close a site run
 set fill_masters {}
 foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_masters [$db findMaster ${name}_ASAP7_75t_L]
 }
+set added_fill 0
+proc fill_run {x y width orient} {
+    global block fill_masters added_fill
+    while {$width > 0} {
+        set placed 0
+        foreach master $fill_masters {
+            if {[$master getWidth] > $width} { continue }
+            set piece [odb::dbInst_create $block $master eco_table_fill_$added_fill]
+            $piece setOrient $orient
+            $piece setLocation $x $y
+            $piece setPlacementStatus PLACED
+            incr added_fill
+            set x [expr {$x + [$master getWidth]}]
+            set width [expr {$width - [$master getWidth]}]
+            set placed 1
+            break
+        }
+        if {!$placed} { error "eco.tcl: no fill cell fits a run of $width units" }
+    }
+}
 
 set removed_fill {}
-set added_fill 0
+set targets [dict create]
 set displacement 0.0
 foreach cell $new_cells {
     lassign [centre $cell] x y
     set width [[$cell getMaster] getWidth]
-    set best NULL
-    set best_distance 0
-    foreach candidate $fill {
-        if {$candidate eq "NULL" || [[$candidate getMaster] getWidth] < $width} { continue }
-        set box [$candidate getBBox]
-        set distance [expr {abs([$box xMin] + $width / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $candidate
-            set best_distance $distance
+    # A cell that stands beside its anchor takes a crowded site sooner.
+    set weight [expr {[dict get $anchors $cell] eq "NULL" ? 1.0 : 0.5}]
+    set best -1
+    set best_score 0
+    set index 0
+    foreach candidate $candidates {
+        lassign $candidate inst room candidate_x candidate_y cost
+        if {$inst ne "NULL" && $room >= $width + 2 * $spare} {
+            set distance [expr {(abs($candidate_x - $x) + abs($candidate_y - $y)) / double($dbu)}]
+            set score [expr {$distance + $weight * $cost}]
+            if {$best < 0 || $score < $best_score} {
+                set best $index
+                set best_score $score
+                set best_distance $distance
+            }
         }
+        incr index
     }
-    if {$best eq "NULL"} { error "eco.tcl: no fill site for [$cell getName]" }
+    if {$best < 0} { error "eco.tcl: no fill site for [$cell getName]" }
 
-    lassign [$best getLocation] fill_x fill_y
-    set orient [$best getOrient]
-    set room [expr {[[$best getMaster] getWidth] - $width}]
-    lappend removed_fill [string map {\\ ""} [$best getName]]
-    set fill [lreplace $fill [lsearch -exact $fill $best] [lsearch -exact $fill $best]]
-    odb::dbInst_destroy $best
+    set site [lindex [lindex $candidates $best] 0]
+    lset candidates $best 0 NULL
+    lassign [$site getLocation] fill_x fill_y
+    set orient [$site getOrient]
+    set room [[$site getMaster] getWidth]
+    lappend removed_fill [string map {\\ ""} [$site getName]]
+    odb::dbInst_destroy $site
 
     $cell setOrient $orient
-    $cell setLocation $fill_x $fill_y
+    $cell setLocation [expr {$fill_x + $spare}] $fill_y
     $cell setPlacementStatus PLACED
-    set displacement [expr {$displacement + $best_distance / double($dbu)}]
-
-    set next_x [expr {$fill_x + $width}]
-    while {$room > 0} {
-        set placed 0
-        foreach master $fill_masters {
-            if {[$master getWidth] > $room} { continue }
-            set piece [odb::dbInst_create $block $master eco_table_fill_$added_fill]
-            $piece setOrient $orient
-            $piece setLocation $next_x $fill_y
-            $piece setPlacementStatus PLACED
-            lappend fill $piece
-            incr added_fill
-            set next_x [expr {$next_x + [$master getWidth]}]
-            set room [expr {$room - [$master getWidth]}]
-            set placed 1
-            break
-        }
-        if {!$placed} { error "eco.tcl: no fill cell fits $room units beside [$cell getName]" }
-    }
+    set displacement [expr {$displacement + $best_distance}]
+    dict set targets $cell [list $x $y $best_distance]
+    fill_run $fill_x $fill_y $spare $orient
+    fill_run [expr {$fill_x + $spare + $width}] $fill_y [expr {$room - $spare - $width}] $orient
 }
 global_connect
 check_placement -verbose
@@ -360,6 +517,7 @@ puts [format "ECO: %d cells placed in fill sites, %.1f um from their pins' centr
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
+
 
 # The new nets have no wires, and every net that gained or lost a pin loses
 # its wires, so that the routers route it whole.
@@ -371,7 +529,10 @@ global_route -end_incremental
 set stream [open $report_dir/eco_table_error.rpt w]
 puts $stream "New cells"
 foreach cell $new_cells {
-    puts $stream [format "  %-26s %-22s %s" [$cell getName] [[$cell getMaster] getName] [$cell getLocation]]
+    lassign [dict get $targets $cell] x y distance
+    puts $stream [format "  %-26s %-22s at %7.2f %7.2f, %5.1f um from %7.2f %7.2f" [$cell getName] \
+        [[$cell getMaster] getName] {*}[lmap value [$cell getLocation] { expr {$value / double($dbu)} }] \
+        $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 puts $stream "Nets to route: [dict size $changed_nets]"
 foreach name [lsort [dict keys $changed_nets]] {

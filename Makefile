@@ -439,6 +439,13 @@ eco-views-update: $(SRP_ECO)/views/srp.lef
 	mkdir -p views/eco
 	cp $(addprefix $(SRP_ECO)/views/,$(VIEWS_COMMITTED)) views/eco/
 
+# Close-up of the ECO's cells for the run record (runs/eco-table-error.png)
+.PHONY: eco-picture
+eco-picture: $(SRP_ECO)/7_final.odb
+	RESULTS_DIR=$(abspath $(SRP_ECO)) ECO_PICTURE=$(abspath $(SRP_ECO))/reports/eco_closeup.png \
+	    $(OPENROAD) flow/scripts/eco_picture.tcl 2>&1 | tee $(ECO_LOGS)/9_picture.log
+	cp $(SRP_ECO)/reports/eco_closeup.png runs/eco-table-error.png
+
 # The revised block's hand-off set, as the frozen design's
 ECO_HANDOFF := $(SRP_ECO)/handoff
 

@@ -517,7 +517,7 @@ signoff: handoff eco-source $(SRP_ECO)/1_synth.v eco-handoff
 	own eco_equiv    tests/eco/run.sh $(SRP_ECO)/7_final.v $(SRP_ECO)/1_synth.v $(BUILD)/signoff/eco_equivalence; \
 	own eco_equiv_bad tests/cases/eco_equivalence_planted.sh $(SRP_ECO) $(BUILD)/signoff/eco_equivalence_planted; \
 	own eco_scan     env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_scan; \
-	own eco_fourstate tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
+	own eco_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
 	own eco_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_ECO)/7_final.gds; \
 	own eco_round_trip env RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) tests/check_round_trip.py; \
 	own eco_slvt     env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \

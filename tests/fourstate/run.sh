@@ -9,6 +9,9 @@ rtl=$(realpath "${1:-$root/rtl}")
 work=$(realpath -m "${2:-$root/build/fourstate}")
 bench=$root/tests/fourstate/srp_fourstate_tb.sv
 time_limit=${FOURSTATE_TIME_LIMIT:-600}
+# The ID register's revision that the RTL must read: 1 for the frozen
+# design, 2 for the table-error ECO's patched copy.
+id_revision=${FOURSTATE_ID_REVISION:-1}
 
 fail() {
     echo "fourstate: FAIL ($*)"
@@ -33,7 +36,7 @@ for file in "$rtl"/*.sv; do
 done
 sources+=("$root"/models/*.sv "$root"/models/*.v "$bench")
 
-if ! iverilog -g2012 -o "$work/srp_fourstate.vvp" -s srp_fourstate_tb "${sources[@]}" \
+if ! iverilog -g2012 -o "$work/srp_fourstate.vvp" -s srp_fourstate_tb -P srp_fourstate_tb.ID_REVISION="$id_revision" "${sources[@]}" \
         > "$work/compile.log" 2>&1; then
     cat "$work/compile.log"
     fail "compile error"

@@ -4,7 +4,11 @@
 
 `timescale 1ps / 1ps
 
-module srp_fourstate_tb;
+module srp_fourstate_tb #(
+  // Revision field of the ID register (interface specification, section
+  // 8.2): 1 for releases 1.0 to 1.4, 2 from release 2.0 on.
+  parameter int ID_REVISION = 1
+);
 
   localparam int NUM_WAYS = 4;
 
@@ -522,7 +526,7 @@ module srp_fourstate_tb;
     logic [7:0]  index;
 
     read_checked(ADDR_ID, value);
-    if (value !== (32'h5352_0100 | NUM_WAYS)) begin
+    if (value !== (32'h5352_0000 | (ID_REVISION << 8) | NUM_WAYS)) begin
       error($sformatf("ID reads %h", value));
     end
 

@@ -20,7 +20,11 @@ by a run of the top-level testbench (a bench run) or of the flow.
 The following table gives one row per finding. The bench runs named in the
 last column pass at commit b69952e (``signoff run --only
 lock,design,bench,mutants``), and the flow results come from the placement
-run P1 of the run table.
+run P1 of the run table. The last three rows are faults found in the plan
+and trials of the table-error ECO of release 2.0 (result code 3,
+``eco/table_error``). Their
+bench runs are those of the revised bench on the patched RTL, and their
+checks those of the ECO's sign-off configuration, ``signoff/srp_eco.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +261,38 @@ run P1 of the run table.
      - Bench runs core_reset, axi_reset, admission and workload (pass rate
        100%), four-state run after each reset, and the clock-gating checks
        of the clock tree stage
+   * - Table error taken from the packet's error flag
+     - A pass whose lookup A hits code 0 while another way reads a
+       double-bit error, and whose lookup B then misses on clean reads, has
+       the packet's uncorrectable flag (``rw_data[209]``) set, though the
+       deciding lookup found no error. Code 3 derived from that flag would
+       report a table error for a segment that is simply not local
+     - Medium
+     - Code 3 follows the deciding lookup's own error flag: lookup B's
+       result when the pass made lookup B, else lookup A's (interface
+       specification, section 6.2)
+     - Bench run ecc of the revised bench (hit beside an error on lookup A,
+       clean miss on lookup B: code 0 with the flag set). Passes in release
+       run S21 (bench check of ``srp_eco``)
+   * - Code 3 leaving the queue as code 1
+     - Synthesis merged the last gate of result-code bit 1 into the load
+       multiplexer of the queue's two head registers. An ECO that ORs the
+       code 3 term into that bit's own net reaches the six stored entries
+       only, so a code 3 result written into an empty queue, straight into a
+       head register, would leave with code 1 (Behavior)
+     - High
+     - The ECO script finds every gate that reads both inputs of the bit's
+       last gate and puts the same OR after it
+     - The project's own equivalence check of the ECO's netlist with the
+       synthesis of the revised RTL (every compare point, the head registers
+       among them), sign-off's rtl check and gate-level runs of the revised
+       bench. Pass in release run S21; sign-off's equiv leaves other points
+       undecided there (pending rows ``srp_eco:equiv:*``)
+   * - Combinational loop through the new code bits
+     - Moving every load of code bits 0 and 1 to the new OR gates also
+       moved the inputs of the gates that form each other's set term, so
+       the two new bits fed each other
+     - High
+     - The new cells keep their inputs; only the old cells' pins move.
+       The code 3 term is formed from registers alone
+     - Sign-off's structure check. Passes in release run S21

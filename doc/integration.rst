@@ -591,3 +591,38 @@ of, with their figures from run S20 and the project's pending list.
        design before repair, whose overflow repair stops with GRT-0229
        (pending row ``placed_overflow``); the routing stage's global route
        ends with none
+
+12 Release 2.0: table-error ECO
+===============================
+
+Release 2.0 is the signed-off block of release 1.4 with one functional
+change, made as an ECO on its routed database (run record "Table-error
+ECO"). For the chip:
+
+- No port, pin, pin shape, outline, macro or clock-tree cell changes. The
+  abstract ``views/eco/srp.lef`` equals the release 1.4 abstract
+  ``views/srp.lef`` byte for byte.
+- A pass whose deciding lookup misses while one of its ways read a
+  double-bit error now leaves with result code 3 (Table error) where
+  release 1.4 gave code 0 (Transit). Codes 1, 2, 4 and 5, the counters,
+  the error flag ``rw_data[209]`` and the freeing of contexts are
+  unchanged, and ``rw_data[163]`` stays 0 (interface specification,
+  sections 6.2 and 6.4). Software and the rewrite stage that decode the
+  result code need the new value.
+- The ID register reads 0x5352_0204 with four ways (revision 2 in bits
+  [15:8]); release 1.4 reads 0x5352_0104 (interface specification,
+  section 8.2).
+- The ECO's hand-off set is built by ``make eco-handoff`` into
+  ``build/srp_eco/handoff``, with the same files and checks as the frozen
+  design's (section 7). Its timing models are committed under
+  ``views/eco/``, and the sign-off compares them with the ones just built.
+  Their area and many arc values differ from release 1.4's by small
+  amounts, since the ECO adds cells and its threshold pass swaps 85 cells
+  to another threshold; the chip times release 2.0 with these models.
+- Sign-off figures of release run S21: setup +5.1 ps at SS (release 1.4:
+  +5.2 ps), hold +7.8 ps at FF and +10.5 ps at SS, port registers 42.1 ps
+  from the mean ``clk`` arrival at SS against 47.15 ps, drop 19.03 mV on
+  VDD. The ECO stage read +8.3 ps of shift-mode hold.
+- Release 2.0 is not signed off: sign-off's equiv leaves points of the
+  error-correcting code's parity trees undecided, which the project's own
+  equivalence check proves (run record "Table-error ECO", section 4).

@@ -649,8 +649,15 @@ changes. The following table gives the stages.
        configuration
    * - Views
      - GDS, LEF abstract, Liberty, netlist, SPEF and SDC
+   * - Functional ECO (release 2.0)
+     - The RTL and bench patches of ``eco/table_error`` applied to a copy
+       and synthesized for the equivalence check; the ECO script on the
+       signed-off final database, then the routing of the changed nets,
+       extraction, threshold pass, final stage, GDS and views in a build
+       folder of its own
    * - Sign-off
-     - ``signoff run signoff/srp.toml``
+     - ``signoff run signoff/srp.toml``, and ``signoff/srp_eco.toml`` for
+       the functional ECO
 
 11 Budgets
 ==========

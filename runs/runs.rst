@@ -1231,3 +1231,80 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,064.9
      - 50.78
      - Closure pass S4, section 24
+   * - E1, table-error ECO
+     - 3144274 with ``eco/table_error``
+     - ECO on S20's final DEF, routing of the changed nets, threshold pass: 31 cells, the code 3 term formed from the old code bits
+     - -240.2 (routed), -106.0 (threshold pass)
+     - -
+     - -
+     - -
+     - 46 router violations
+     - -
+     - -
+     - Table-error ECO, section 3
+   * - E2, table-error ECO
+     - 3144274 with ``eco/table_error``
+     - as E1, 44 cells, the term formed from registers, sites chosen with costs for crowded pins and the die edge
+     - not run
+     - -
+     - -
+     - -
+     - 15 router violations
+     - -
+     - -
+     - Table-error ECO, section 3
+   * - E3, table-error ECO
+     - 3144274 with ``eco/table_error``
+     - as E2, with a cost for sites within 6 um of a macro
+     - -30.3 (routed), -2.8 (threshold pass)
+     - -
+     - -
+     - -
+     - 3 router violations
+     - -
+     - -
+     - Table-error ECO, section 3
+   * - E4, table-error ECO
+     - 3144274 with ``eco/table_error``
+     - 68 cells, a tap beside each register; the nets whose wires crossed a new cell lost their wires and were left unrouted; stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Table-error ECO, section 3
+   * - E5, table-error ECO
+     - 3144274 with ``eco/table_error``
+     - as E4, no site under a signal wire on M1, V1 or M2; sign-off trial of its final database
+     - -52.5 (routed), +5.0 (threshold pass)
+     - -
+     - -
+     - -
+     - 1 short
+     - -
+     - -
+     - Table-error ECO, section 3
+   * - E6, table-error ECO
+     - 3144274 with ``eco/table_error``
+     - 69 cells, the term's last gate an AND3x4 with a BUFx4 (the ECO script of cc62672); 130 nets routed; repeated exactly by the release build of S21
+     - -28.3 (routed), +5.1 (threshold pass, 85 swaps), +5.1 (final stage)
+     - 0 (final stage)
+     - +7.8 at FF, shift mode +8.3
+     - -
+     - 0 router violations
+     - -
+     - -
+     - Table-error ECO, section 3
+   * - S21, release run
+     - 3144274, and 3144274 with ``eco/table_error``
+     - Stages of both designs from a clean clone of cc62672 with an empty build folder (2 h 4 min), then ``make signoff RECORD=1`` at eight threads in that build at ed08a7e, which rebuilt nothing (1 h 27 min). ``srp``: SIGNOFF PASS, 28 checks pass, every figure as S20, every own check passes. ``srp_eco``: SIGNOFF OPEN, 28 checks pass, equiv open on its 'tool:' rows; own checks pass but the verdict and the four-state run (bench fixed in d37f206, then passed); ECO stage as E6
+     - ``srp`` +5.2 (sign-off); ``srp_eco`` -28.3 (routed ECO), +5.1 (threshold pass and sign-off)
+     - 0 (sign-off)
+     - ``srp`` +7.9 at FF; ``srp_eco`` +7.8 at FF, +10.5 at SS
+     - 0
+     - no router-check marker, LVS clean, no deck class beyond a stock block's in both; drop 19.03 mV (VDD) in both
+     - 6,064.9 and 6,071.5
+     - 50.78 and 50.80
+     - Table-error ECO, section 5

@@ -18,3 +18,22 @@ srp,setup_slack_ns,0.005199
 srp,synth_cells,30219
 srp,timed_endpoints,39788
 srp,wire_length_um,603444
+srp_eco,bench_busy_end_ns,10298.5
+srp_eco,bench_busy_start_ns,4640.5
+srp_eco,bench_cycles,14140
+srp_eco,bench_idle_end_ns,13237.8
+srp_eco,bench_idle_start_ns,10408.8
+srp_eco,bench_latency_cycles,11
+srp_eco,bench_pass_rate_pct,100
+srp_eco,cell_area_um2,6071.46
+srp_eco,core_area_um2,38668.5
+srp_eco,die_area_um2,40422.8
+srp_eco,excepted_endpoints,0
+srp_eco,exceptions,1
+srp_eco,hold_slack_ns,0.007829
+srp_eco,period_ns,0.943
+srp_eco,power_mw,150.065
+srp_eco,setup_slack_ns,0.005083
+srp_eco,synth_cells,30275
+srp_eco,timed_endpoints,39788
+srp_eco,wire_length_um,606541

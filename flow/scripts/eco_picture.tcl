@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------------------
 
 # Reads $RESULTS_DIR/7_final.odb, finds the ECO's new logic cells (names
-# eco_*, fill cells left out) and picks the window of 36 x 24 um that holds
+# eco_*, fill cells left out) and picks the window of 60 x 40 um that holds
 # most of them. It writes the window and the outlines of the window's cells
-# to a rectangle file, which eco_picture.py draws over the wiring of
-# $RESULTS_DIR/7_final.gds on M1 to M3. The report line counts the ECO's
+# to a rectangle file in um, which eco_picture.py draws over the wiring of
+# $RESULTS_DIR/7_final.gds on M2 and M3. The report line counts the ECO's
 # cells inside the window.
 set results $::env(RESULTS_DIR)
 set png_file $::env(ECO_PICTURE)
@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $eco_cells] == 0} { error "eco_picture.tcl: no ECO cell in $results/7_final.odb" }
 
-set width  [expr {36 * $dbu}]
-set height [expr {24 * $dbu}]
+set width  [expr {60 * $dbu}]
+set height [expr {40 * $dbu}]
 set best 0
 set best_box {}
 foreach centre $eco_cells {
@@ -46,6 +46,20 @@ foreach centre $eco_cells {
 }
 lassign $best_box x0 y0 x1 y1
 
+# The window is then centred on the cells that it holds.
+set inside_cells [lmap inst $eco_cells {
+    set b [$inst getBBox]
+    expr {[$b xMin] >= $x0 && [$b xMax] <= $x1 && [$b yMin] >= $y0 && [$b yMax] <= $y1 ? $inst : [continue]}
+}]
+set bx0 [tcl::mathfunc::min {*}[lmap inst $inside_cells { [$inst getBBox] xMin }]]
+set bx1 [tcl::mathfunc::max {*}[lmap inst $inside_cells { [$inst getBBox] xMax }]]
+set by0 [tcl::mathfunc::min {*}[lmap inst $inside_cells { [$inst getBBox] yMin }]]
+set by1 [tcl::mathfunc::max {*}[lmap inst $inside_cells { [$inst getBBox] yMax }]]
+set x0 [expr {($bx0 + $bx1) / 2 - $width / 2}]
+set x1 [expr {$x0 + $width}]
+set y0 [expr {($by0 + $by1) / 2 - $height / 2}]
+set y1 [expr {$y0 + $height}]
+
 proc inside {box} {
     global x0 y0 x1 y1
     expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
@@ -53,7 +67,7 @@ proc inside {box} {
 
 set rects_file [file rootname $png_file].rects
 set stream [open $rects_file w]
-puts $stream "window $x0 $y0 $x1 $y1"
+puts $stream [format "window %.4f %.4f %.4f %.4f" {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($dbu)} }]]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {![inside $box]} { continue }
@@ -67,7 +81,7 @@ foreach inst [$block getInsts] {
     } else {
         set kind cell
     }
-    puts $stream "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts $stream [format "%s %.4f %.4f %.4f %.4f" $kind {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]]
 }
 close $stream
 puts [format "ECO picture: %d of %d ECO cells in the window (%.2f %.2f) to (%.2f %.2f) um" \

@@ -20,38 +20,73 @@ signoff RECORD=1` at eight threads from a clean clone of d353e31 with an empty b
 ran from synthesis, and it took 2 h 2 min. It ended with SIGNOFF PASS (29 checks passed; frozen,
 antenna, levels, faults and record not applicable), and every own check of `make signoff` passed.
 The `runs/signoff.csv` that it recorded equals the committed one (first recorded by run S19), and
-`views/` equal the views that it wrote. Later commits change only documents, run records, pictures and
-the pending list's text, no flow file and no RTL.
+`views/` equal the views that it wrote. Later commits leave the frozen design's RTL, bench and stage
+inputs as they were: release run S21 rebuilt every stage from a clean clone of cc62672 and `srp` again
+ended with SIGNOFF PASS and S20's figures (28 checks passed; lock not applicable in that clone, and
+passed on its own from the project's checkout). They add release 2.0, the table-error ECO, which is not
+signed off (next section).
 
 Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had
 passed sign-off before S20 with the same figures; S20 repeated its routing, ECO and threshold pass
 exactly (`runs/closure-pass.rst`, sections 22 to 24).
 
+## Release 2.0: table-error ECO
+
+Release 2.0 forwards a pass whose deciding lookup misses while a way read a double-bit error with result
+code 3 (Table error) in place of code 0, and its ID register reads revision 2 (`doc/interface.rst`,
+sections 6.2, 6.4 and 8.2). It is made as an ECO on the signed-off routed database above, and the frozen
+design's RTL, bench and flow stay as released, so `make` still rebuilds that database.
+
+| Part | Where |
+|---|---|
+| RTL and bench changes, applied by `make eco-source` to a copy in `build/eco/table_error` | `eco/table_error/rtl.patch`, `tb.patch` |
+| Synthesis of the patched RTL for the equivalence check (`make eco-synth`) | `eco/table_error/config.mk` |
+| The ECO on S20's final database, by query, then the frozen flow's routing of the changed nets, threshold pass, final stage, GDS and views in `build/srp_eco` (`make eco-layout`, `eco-final`, `eco-gds`, `eco-views`, `eco-handoff`) | `eco/table_error/eco.tcl` |
+| Sign-off configuration, with the locked limits, a `[frozen]` table and its own goals | `signoff/srp_eco.toml` |
+| Abstract and timing models | `views/eco/` |
+| Own equivalence check of the ECO's netlist with the patched RTL's synthesis | `tests/eco/run.sh` |
+
+**Release 2.0 is not signed off.** Release run S21 built both designs at eight threads from a clean clone of
+commit cc62672 with an empty build folder (2 h 4 min) and then ran `make signoff RECORD=1` in that build at
+commit ed08a7e, which added only the ECO's views (1 h 27 min; nothing was rebuilt). `srp` ended with SIGNOFF
+PASS and every figure of S20. `srp_eco` ended with **SIGNOFF OPEN**: 28 checks passed, frozen among them
+(69 cells added, 0 moved or removed, 130 nets rerouted), and equiv stays open on two pending rows whose
+reasons start with 'tool:': the check leaves 428 registers and 20 macro inputs fed by the error-correcting
+code's parity trees undecided, since the ECO keeps the released synthesis' mapping of those trees and the
+synthesis of the patched RTL maps them anew. Three runs of it (patience 4 and 40 on trial E1's netlist, and
+signoff 1.6d in S21) left them undecided. The project's own equivalence check (`tests/eco/run.sh`) stands
+in and proves all 9,312 compare points on S21's netlist. Every own check on the ECO passed except
+`eco_verdict` (the verdict is OPEN) and `eco_fourstate`, whose bench expected the released ID; commit
+d37f206 fixed the bench, and that check then passed in S21's build. The run record is
+`runs/eco-table-error.rst`, with a close-up of the new cells in `runs/eco-table-error.png`.
+
 ## Targets
 
-The following table gives each target of the specification against the latest measured figure, from
-release run S20 unless another run is named (`runs/runs.rst`). Timing is on extracted parasitics.
+The following table gives each target of the specification against the latest measured figure, for
+release 1.4 from release run S20 (commit d353e31) unless another run is named, and for release 2.0, the
+table-error ECO, from release run S21 (stages from commit cc62672, sign-off at ed08a7e; `runs/runs.rst`).
+Timing is on extracted parasitics.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S20 |
-| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S20 |
-| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S20 |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S20 |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S20 |
-| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S20 |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S20 |
-| Latency, active segments to decision | at most 11 cycles | 11 | S20 |
-| Pass rate, sustained workload | 100% | 100% | S20 |
-| SLVT share of cells | at most 28% | 5.93% (own check) | S20 |
-| Flops behind clock gates | at least 90% | 99.26% (own check) | S20 |
-| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S20 |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S20 |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S20 |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S20 |
-| SRAM macros | 12 | 12 | S20 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S20 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S20 |
+| Target | Specification | Release 1.4, measured | Run | Release 2.0 (S21) |
+|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S20 | met, +5.1 ps (-28.3 ps after the ECO's routing, before its threshold pass) |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S20 | met (+7.8 ps at FF, +10.5 ps at SS) |
+| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S20 | met (electrical check passes) |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S20 | met; mean arrivals 4.6 ps apart at SS (485.6 and 490.1 ps) |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S20 | met, 42.1 ps at SS (30.3 ps at TT; own clock report) |
+| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S20 | met, 53.1 ps |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S20 | 16 chains, shift simulation passes on the final netlist |
+| Latency, active segments to decision | at most 11 cycles | 11 | S20 | 11 |
+| Pass rate, sustained workload | 100% | 100% | S20 | 100% |
+| SLVT share of cells | at most 28% | 5.93% (own check) | S20 | 6.14% (own check) |
+| Flops behind clock gates | at least 90% | 99.26% (own check) | S20 | 99.26% (own check) |
+| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S20 | 8.11% (own check) |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S20 | the same die and outline (frozen check) |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S20 | no shape above M7 in the GDS (own check) |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S20 | VDD 19.03 mV (2.72%) |
+| SRAM macros | 12 | 12 | S20 | 12 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S20 | 97.4% and 97.3% (patched bench and RTL) |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S20 | 30 of 30, 19 of 20 (patched RTL) |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
 and 12 macros in 30,219 cells at synthesis (S20). Five or six ways were not taken: trial synthesis gave
@@ -60,9 +95,16 @@ fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs
 
 ## Open items
 
-No sign-off check fails. `signoff/pending` keeps two rows for weaknesses of the flow that no sign-off
-check judges (`eco_repair`, `placed_overflow`), each with its latest figure. Besides those, the following
-weaknesses are known:
+No sign-off check of `srp` fails. For the table-error ECO, equiv stays open on the pending rows
+`srp_eco:equiv:registers` and `srp_eco:equiv:macros` (reasons start with 'tool:'; see the release 2.0
+section), so release 2.0 is not signed off. `signoff/pending` also keeps two rows for weaknesses of the flow
+that no sign-off check judges (`eco_repair`, `placed_overflow`), each with its latest figure. Besides those,
+the following weaknesses are known:
+
+- The ECO's goal on removed cells (at most 69, set to the fill cells that it takes out before the first
+  sign-off run) is looser than the figure, 0: sign-off does not count fill cells.
+- S21 ran its stages and its sign-off at two commits in one build folder (no stage input differs between
+  them); a single `make signoff` of both designs from a clean clone has not been run since the ECO landed.
 
 - One mutant survives the bench: the core reset term of the slot scheduler's tracking clock gate
   inverted. The registers behind that gate that have a reset also keep it open, so the term makes no
@@ -113,7 +155,8 @@ The project needs these installed tools:
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off command, configured in `signoff/srp.toml` with the locked limits in `signoff/srp.limits.toml` |
+| `signoff` | the project's sign-off command, configured in `signoff/srp.toml` and, for the table-error ECO, `signoff/srp_eco.toml`, both with the locked limits in `signoff/srp.limits.toml` |
+| ABC (`yosys-abc`) | the ECO's own equivalence check (`tests/eco/run.sh`) |
 | Verilator | testbench (built by `signoff`), power simulation |
 | Icarus Verilog | four-state simulation after reset, scan shift simulation |
 | Yosys with read_slang, OpenROAD-flow-scripts | synthesis |
@@ -128,7 +171,7 @@ under it.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench and mutants checks, four-state run, set-up rebuild test, flow through placement and scan stitching, early sign-off, floorplan and scan checks, scan shift simulation |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage checks of `srp` and of the ECO's patched copy (`srp_eco`), four-state run, set-up rebuild test, flow through placement and scan stitching, early sign-off, floorplan and scan checks, scan shift simulation |
 | `make setup` | seven-layer platform in `build/platform/asap7_m7`, derived from the installed ASAP7 platform |
 | `make synth` | synthesized netlist `build/srp/1_synth.v` |
 | `make place` | floorplan, power grid, placed database and trial global route in `build/srp` |
@@ -141,8 +184,12 @@ under it.
 | `make handoff` | the hand-off set in `build/srp/handoff`: GDS, abstract, timing models, netlists, SPEF for each corner, constraints of each mode and scan chains, with checksums |
 | `make check-views` | the timing models against flat timing of the routed netlist at the ports, at SS and FF, and the same check on a planted model |
 | `make views-update` | copies the rebuilt abstract and timing models into `views/`, to be committed after each full run |
-| `make signoff` | every stage from a clean checkout, `signoff run signoff/srp.toml` in full, and the project's own checks |
+| `make signoff` | every stage from a clean checkout, the table-error ECO included, `signoff run` in full on `signoff/srp.toml` and `signoff/srp_eco.toml`, and the project's own checks on both final databases |
 | `make early` | `signoff run --early` on the placed database |
+| `make eco-source`, `make eco-synth` | the patched copy of RTL and bench in `build/eco/table_error`, and its synthesis `build/srp_eco/1_synth.v` |
+| `make eco-layout`, `eco-final`, `eco-gds`, `eco-views`, `eco-handoff` | the table-error ECO on the frozen design's final database and its later stages, in `build/srp_eco` |
+| `make eco-views-update` | copies the ECO's rebuilt abstract and timing models into `views/eco/` |
+| `make eco-picture` | close-up of the ECO's cells, `runs/eco-table-error.png` |
 
 `build/` holds every result and may be a link to a cache folder. Each stage keeps a key of its inputs'
 content in `build/stamps`, so a stage runs again when the content of an input changes, not its date.

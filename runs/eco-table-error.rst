@@ -188,7 +188,7 @@ stage logs):
      - Release 2.0 ECO (S21)
    * - Cells added, removed, resized, moved (frozen check)
      - -
-     - 69, 0, 75, 0 (goals: at most 350, 69 and 0 moved)
+     - 69, 0, 75, 0 (goals in S21: at most 350 added, 69 removed, 0 moved)
    * - Nets rerouted (frozen check)
      - -
      - 130 (goal: at most 300)
@@ -232,7 +232,10 @@ stage logs):
 The frozen check kept ports, pins, pin order, outline, clock tree and
 placement: no start cell moved or was removed. Fill cells are not counted
 among the removed cells. The goal on removed cells was set to the 69 fill
-cells before the first sign-off run and is looser than the figure.
+cells before the first sign-off run; after S21 it was made at most 0, and
+``signoff run signoff/srp_eco.toml --only frozen,goals`` on S21's databases
+passed frozen and the four goals on the frozen figures with it (the other
+three goals need figures that such a run does not measure).
 
 6 Picture
 =========
@@ -252,7 +255,8 @@ their registers.
 
 - Sign-off's equiv leaves the points of section 4 undecided; the own
   check proves them. The revision is not signed off.
-- The goal on removed cells is looser than the figure (section 5).
+- The goal on removed cells was looser than the figure in S21; it is now
+  0 (section 5).
 - The ECO's gate-level runs are sign-off's gatesim on its final netlist
   and the synthesis of the patched RTL (24 items passed in S21); the
   project's own scan-shift simulation passed on the ECO's netlist.

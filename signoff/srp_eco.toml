@@ -23,7 +23,8 @@ gds   = "build/srp_eco/7_final.gds"
 # either side, and fills the rest of each site run again with up to four
 # fill cells. Its 130 changed nets are routed, and the router may move
 # neighbours while it clears its violations. The threshold pass swaps
-# flavours, which counts as resizing.
+# flavours, which counts as resizing. Fill cells taken out are not counted
+# as removed cells, so no start cell may be removed.
 [frozen]
 start  = "build/srp/7_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -35,7 +36,7 @@ max = 350
 
 [[goal]]
 figure = "cells_removed"
-max = 69
+max = 0
 
 [[goal]]
 figure = "cells_moved"

@@ -101,8 +101,10 @@ section), so release 2.0 is not signed off. `signoff/pending` also keeps two row
 that no sign-off check judges (`eco_repair`, `placed_overflow`), each with its latest figure. Besides those,
 the following weaknesses are known:
 
-- The ECO's goal on removed cells (at most 69, set to the fill cells that it takes out before the first
-  sign-off run) is looser than the figure, 0: sign-off does not count fill cells.
+- The ECO's goal on removed cells was at most 69 (the fill cells that it takes out) in S21, whose figure
+  was 0, since sign-off does not count fill cells. It is now at most 0; with it, the frozen check and
+  the four goals on the frozen figures passed again on S21's databases (`--only frozen,goals`; the
+  other goals need figures that such a run does not measure).
 - S21 ran its stages and its sign-off at two commits in one build folder (no stage input differs between
   them); a single `make signoff` of both designs from a clean clone has not been run since the ECO landed.
 

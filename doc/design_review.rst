@@ -273,7 +273,7 @@ checks those of the ECO's sign-off configuration, ``signoff/srp_eco.toml``.
        specification, section 6.2)
      - Bench run ecc of the revised bench (hit beside an error on lookup A,
        clean miss on lookup B: code 0 with the flag set). Passes in release
-       run S21 (bench check of ``srp_eco``)
+       runs S21 and S22 (bench check of ``srp_eco``)
    * - Code 3 leaving the queue as code 1
      - Synthesis merged the last gate of result-code bit 1 into the load
        multiplexer of the queue's two head registers. An ECO that ORs the
@@ -286,8 +286,8 @@ checks those of the ECO's sign-off configuration, ``signoff/srp_eco.toml``.
      - The project's own equivalence check of the ECO's netlist with the
        synthesis of the revised RTL (every compare point, the head registers
        among them), sign-off's rtl check and gate-level runs of the revised
-       bench. Pass in release run S21; sign-off's equiv leaves other points
-       undecided there (pending rows ``srp_eco:equiv:*``)
+       bench. Pass in release runs S21 and S22; sign-off's equiv leaves
+       other points undecided there (pending rows ``srp_eco:equiv:*``)
    * - Combinational loop through the new code bits
      - Moving every load of code bits 0 and 1 to the new OR gates also
        moved the inputs of the gates that form each other's set term, so
@@ -295,4 +295,4 @@ checks those of the ECO's sign-off configuration, ``signoff/srp_eco.toml``.
      - High
      - The new cells keep their inputs; only the old cells' pins move.
        The code 3 term is formed from registers alone
-     - Sign-off's structure check. Passes in release run S21
+     - Sign-off's structure check. Passes in release runs S21 and S22

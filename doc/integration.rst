@@ -619,7 +619,7 @@ ECO"). For the chip:
   Their area and many arc values differ from release 1.4's by small
   amounts, since the ECO adds cells and its threshold pass swaps 85 cells
   to another threshold; the chip times release 2.0 with these models.
-- Sign-off figures of release run S21: setup +5.1 ps at SS (release 1.4:
+- Sign-off figures of release runs S21 and S22 (equal): setup +5.1 ps at SS (release 1.4:
   +5.2 ps), hold +7.8 ps at FF and +10.5 ps at SS, port registers 42.1 ps
   from the mean ``clk`` arrival at SS against 47.15 ps, drop 19.03 mV on
   VDD. The ECO stage read +8.3 ps of shift-mode hold.

@@ -12,25 +12,27 @@ error) in place of code 0, and the ID register reads revision 2, 0x5352_0204
 with four ways (interface specification, sections 6.2, 6.4 and 8.2). Ports,
 pins, outline, abstract and clock tree are unchanged.
 
-Release 2.0 is **not signed off**. Release run S21 built both designs at
-eight threads from a clean clone of commit cc62672 with an empty build
-folder, then ran ``make signoff RECORD=1`` in that build at commit ed08a7e,
-which added the ECO's views and changed no stage input. The frozen design
-``srp`` ended with SIGNOFF PASS and release 1.4's figures. The ECO
+Release 2.0 is **not signed off**. Release run S22 was one ``make signoff
+RECORD=1`` at eight threads from a clean clone of commit 633a9cf with an
+empty build folder: it built both designs from synthesis and ran the
+sign-off command and every own check on both, in 3 h 18 min. The frozen
+design ``srp`` ended with SIGNOFF PASS and release 1.4's figures. The ECO
 ``srp_eco`` ended with SIGNOFF OPEN: equiv leaves 428 registers and 20
 macro inputs fed by the error-correcting code's parity trees undecided
 (pending rows whose reasons start with 'tool:'), and the project's own
 equivalence check proves all 9,312 compare points. The hand-off set is
 ``build/srp_eco/handoff`` (``make eco-handoff``), with its views in
-``views/eco/``; ``runs/signoff.csv`` holds S21's ``srp_eco`` figures.
+``views/eco/``; ``runs/signoff.csv`` holds the ``srp_eco`` figures, which
+S22 recorded again unchanged. S22's final databases, netlists and GDS of
+both designs equal those of release run S21 byte for byte.
 
 .. list-table::
    :header-rows: 1
 
-   * - Result (``srp_eco``, S21)
+   * - Result (``srp_eco``, S22)
      - Checks
    * - Passed
-     - 28 checks: design, bench, coverage, mutants, gatesim, rtl,
+     - 29 checks: lock, design, bench, coverage, mutants, gatesim, rtl,
        structure, crossings, frozen, placement, macros, grid, routing,
        power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
        sdc, constrained, exceptions, rebuilt, goals and size
@@ -38,15 +40,12 @@ equivalence check proves all 9,312 compare points. The hand-off set is
      - equiv (pending rows ``srp_eco:equiv:registers`` and
        ``srp_eco:equiv:macros``)
    * - Not applicable
-     - lock (none beside the release clone; passed from the project's
-       checkout), antenna, levels, faults, record
+     - antenna, levels, faults, record
 
 Figures: 69 cells added, none moved or removed, 130 nets rerouted; setup
 +5.1 ps at SS after 85 threshold swaps (-28.3 ps before them), hold +7.8 ps
-at FF; drop 19.03 mV on VDD. Own checks on the ECO: all passed but the
-verdict check (OPEN) and the four-state run, whose bench expected the
-released ID in S21; after its fix in commit d37f206 that run passed in
-S21's build.
+at FF; drop 19.03 mV on VDD. Own checks of ``make signoff`` on the ECO: all
+passed but the verdict check, which fails because the verdict is OPEN.
 
 Release 1.4
 ===========

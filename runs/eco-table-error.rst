@@ -125,25 +125,26 @@ place of 4 it ended after 2,124 s with the same points undecided. In
 release run S21 (signoff 1.6d, patience 4) it left 428 of 7,040 registers
 (420 way word bits and the four ways' corrected and uncorrectable flags)
 and 20 of 1,840 macro inputs (write data bits 105 to 108 and 112 of each
-way) undecided after 2,591 s. These are the two pending rows
+way) undecided after 2,591 s, and in release run S22 the same points after
+2,544 s. These are the two pending rows
 ``srp_eco:equiv:registers`` and ``srp_eco:equiv:macros``, whose reasons
 start with 'tool:'. Sign-off's rtl check, which compares the final
-netlist with the patched RTL, passed in S21; it notes that 444 of 23,315
+netlist with the patched RTL, passed in S21 and S22; it notes that 444 of 23,315
 compare points rest on 20,000 random cycles.
 
 ``tests/eco/run.sh`` stands in for those points. It builds a miter of the two
 netlists with every flop, clock gate and macro cut, under ``scan_en`` = 0,
 sweeps it with SAT and decides the rest with BDDs. In S21 it proved all
 9,312 compare points of the final netlist against the synthesis of the
-patched RTL (check ``eco_equiv`` of ``make signoff``). On the released
+patched RTL (check ``eco_equiv`` of ``make signoff``), and again in S22. On the released
 netlist against the new synthesis it found exactly the 18 registers that
 the change alters (the queue's code bits 0 and 1 and read data bits 8 and
 9; trial on E5's build), and with one new OR2 made an AND2 it fails
 (``tests/cases/eco_equivalence_planted.sh``; in S21 it reported 6 points,
 the queue entries' bit 161).
 
-5 Release run S21
-=================
+5 Release runs S21 and S22
+==========================
 
 S21 is the release build and sign-off of both designs:
 
@@ -237,6 +238,30 @@ cells before the first sign-off run; after S21 it was made at most 0, and
 passed frozen and the four goals on the frozen figures with it (the other
 three goals need figures that such a run does not measure).
 
+Release run S22 is the single run that the release asks for: ``make
+signoff RECORD=1 THREADS=8`` from a clean clone of commit 633a9cf with an
+empty build folder, in a folder with the lock beside it, from 07:01 to
+10:19 (3 h 18 min). Every stage of both designs ran from synthesis, then
+the ECO's synthesis, ECO, routing, threshold pass, final stage, GDS, views
+and hand-off (1 h 48 min, to 08:49), then the sign-off command and every
+own check on both designs (1 h 30 min; ``srp`` 11 min, ``srp_eco`` 42
+min, equiv alone 2,544 s of it).
+
+- ``srp``: SIGNOFF PASS, 29 checks passed, lock among them (frozen,
+  antenna, levels, faults and record not applicable); every figure equals
+  S20's.
+- ``srp_eco``: SIGNOFF OPEN, 29 checks passed, lock, frozen and goals
+  among them (8 of 8 goals), and equiv open on its two 'tool:' pending rows
+  with the same 428 registers and 20 macro inputs as S21. The revision is
+  not signed off.
+- Own checks: every check of ``make signoff`` passed on both designs but
+  ``eco_verdict``, which fails because the ECO's verdict is OPEN, not PASS
+  (the four-state run of the ECO passed with revision 2). ``make signoff``
+  therefore ended with an error, as it must while an own check fails.
+- The final databases, netlists and GDS of both designs equal S21's byte
+  for byte, and so does every figure of the table above; the
+  ``runs/signoff.csv`` that S22 recorded equals the committed one.
+
 6 Picture
 =========
 
@@ -256,10 +281,10 @@ their registers.
 - Sign-off's equiv leaves the points of section 4 undecided; the own
   check proves them. The revision is not signed off.
 - The goal on removed cells was looser than the figure in S21; it is now
-  0 (section 5).
+  0 and passed in S22 (section 5).
 - The ECO's gate-level runs are sign-off's gatesim on its final netlist
-  and the synthesis of the patched RTL (24 items passed in S21); the
+  and the synthesis of the patched RTL (24 items passed in S21 and in S22); the
   project's own scan-shift simulation passed on the ECO's netlist.
-- A full ``make signoff`` of both designs from a clean clone in one
-  command was not run: S21's stages and sign-off ran at two commits in one
-  build folder (section 5).
+- The full ``make signoff`` of both designs from a clean clone, run once
+  as S22, takes about 3 h 18 min at eight threads; CI runs the shorter
+  list of checks that the README names.

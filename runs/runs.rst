@@ -1308,3 +1308,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,064.9 and 6,071.5
      - 50.78 and 50.80
      - Table-error ECO, section 5
+   * - S22, release run
+     - 3144274, and 3144274 with ``eco/table_error``
+     - One ``make signoff RECORD=1`` at eight threads from a clean clone of 633a9cf with an empty build folder: stages of both designs (1 h 48 min), sign-off and own checks of both (1 h 30 min), 3 h 18 min in all. ``srp``: SIGNOFF PASS, 29 checks pass, every figure as S20. ``srp_eco``: SIGNOFF OPEN, 29 checks pass, equiv open on its 'tool:' rows (428 registers, 20 macro inputs, 2,544 s); every own check passes but ``eco_verdict`` (verdict OPEN). Final databases, netlists and GDS equal S21's byte for byte
+     - ``srp`` +5.2 (sign-off); ``srp_eco`` -28.3 (routed ECO), +5.1 (threshold pass and sign-off)
+     - 0 (sign-off)
+     - ``srp`` +7.9 at FF; ``srp_eco`` +7.8 at FF, +10.5 at SS
+     - 0
+     - no router-check marker, LVS clean, no deck class beyond a stock block's in both; drop 19.03 mV (VDD) in both
+     - 6,064.9 and 6,071.5
+     - 50.78 and 50.80
+     - Table-error ECO, section 5

@@ -21,10 +21,10 @@ ran from synthesis, and it took 2 h 2 min. It ended with SIGNOFF PASS (29 checks
 antenna, levels, faults and record not applicable), and every own check of `make signoff` passed.
 The `runs/signoff.csv` that it recorded equals the committed one (first recorded by run S19), and
 `views/` equal the views that it wrote. Later commits leave the frozen design's RTL, bench and stage
-inputs as they were: release run S21 rebuilt every stage from a clean clone of cc62672 and `srp` again
-ended with SIGNOFF PASS and S20's figures (28 checks passed; lock not applicable in that clone, and
-passed on its own from the project's checkout). They add release 2.0, the table-error ECO, which is not
-signed off (next section).
+inputs as they were: release run S22, `make signoff RECORD=1` at eight threads from a clean clone of
+633a9cf with an empty build folder, rebuilt every stage and `srp` again ended with SIGNOFF PASS (29
+checks passed) and S20's figures; its final database, netlist and GDS equal release run S21's byte for
+byte. They add release 2.0, the table-error ECO, which is not signed off (next section).
 
 Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had
 passed sign-off before S20 with the same figures; S20 repeated its routing, ECO and threshold pass
@@ -46,28 +46,30 @@ design's RTL, bench and flow stay as released, so `make` still rebuilds that dat
 | Abstract and timing models | `views/eco/` |
 | Own equivalence check of the ECO's netlist with the patched RTL's synthesis | `tests/eco/run.sh` |
 
-**Release 2.0 is not signed off.** Release run S21 built both designs at eight threads from a clean clone of
-commit cc62672 with an empty build folder (2 h 4 min) and then ran `make signoff RECORD=1` in that build at
-commit ed08a7e, which added only the ECO's views (1 h 27 min; nothing was rebuilt). `srp` ended with SIGNOFF
-PASS and every figure of S20. `srp_eco` ended with **SIGNOFF OPEN**: 28 checks passed, frozen among them
-(69 cells added, 0 moved or removed, 130 nets rerouted), and equiv stays open on two pending rows whose
-reasons start with 'tool:': the check leaves 428 registers and 20 macro inputs fed by the error-correcting
-code's parity trees undecided, since the ECO keeps the released synthesis' mapping of those trees and the
-synthesis of the patched RTL maps them anew. Three runs of it (patience 4 and 40 on trial E1's netlist, and
-signoff 1.6d in S21) left them undecided. The project's own equivalence check (`tests/eco/run.sh`) stands
-in and proves all 9,312 compare points on S21's netlist. Every own check on the ECO passed except
-`eco_verdict` (the verdict is OPEN) and `eco_fourstate`, whose bench expected the released ID; commit
-d37f206 fixed the bench, and that check then passed in S21's build. The run record is
-`runs/eco-table-error.rst`, with a close-up of the new cells in `runs/eco-table-error.png`.
+**Release 2.0 is not signed off.** Release run S22 was one `make signoff RECORD=1` at eight threads from a
+clean clone of commit 633a9cf with an empty build folder: it built both designs from synthesis (1 h 48
+min) and ran the sign-off command and every own check on both (1 h 30 min), 3 h 18 min in all. `srp`
+ended with SIGNOFF PASS and every figure of S20. `srp_eco` ended with **SIGNOFF OPEN**: 29 checks passed,
+frozen among them (69 cells added, 0 moved or removed, 130 nets rerouted), and equiv stays open on two
+pending rows whose reasons start with 'tool:': the check leaves 428 registers and 20 macro inputs fed by
+the error-correcting code's parity trees undecided, since the ECO keeps the released synthesis' mapping of
+those trees and the synthesis of the patched RTL maps them anew. Four runs of it (patience 4 and 40 on
+trial E1's netlist, signoff 1.6d in release runs S21 and S22) left them undecided. The project's own
+equivalence check (`tests/eco/run.sh`) stands in and proves all 9,312 compare points on S22's netlist.
+Every own check of `make signoff` passed on both designs except `eco_verdict`, which fails because the
+ECO's verdict is OPEN, not PASS. The `runs/signoff.csv` that S22 recorded equals the committed one, and
+the final databases, netlists and GDS of both designs equal those of release run S21 (stages from
+cc62672, sign-off at ed08a7e) byte for byte. The run record is `runs/eco-table-error.rst`, with a
+close-up of the new cells in `runs/eco-table-error.png`.
 
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, for
 release 1.4 from release run S20 (commit d353e31) unless another run is named, and for release 2.0, the
-table-error ECO, from release run S21 (stages from commit cc62672, sign-off at ed08a7e; `runs/runs.rst`).
+table-error ECO, from release run S22 (commit 633a9cf; `runs/runs.rst`), whose figures equal S21's.
 Timing is on extracted parasitics.
 
-| Target | Specification | Release 1.4, measured | Run | Release 2.0 (S21) |
+| Target | Specification | Release 1.4, measured | Run | Release 2.0 (S22) |
 |---|---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S20 | met, +5.1 ps (-28.3 ps after the ECO's routing, before its threshold pass) |
 | Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S20 | met (+7.8 ps at FF, +10.5 ps at SS) |
@@ -102,11 +104,7 @@ that no sign-off check judges (`eco_repair`, `placed_overflow`), each with its l
 the following weaknesses are known:
 
 - The ECO's goal on removed cells was at most 69 (the fill cells that it takes out) in S21, whose figure
-  was 0, since sign-off does not count fill cells. It is now at most 0; with it, the frozen check and
-  the four goals on the frozen figures passed again on S21's databases (`--only frozen,goals`; the
-  other goals need figures that such a run does not measure).
-- S21 ran its stages and its sign-off at two commits in one build folder (no stage input differs between
-  them); a single `make signoff` of both designs from a clean clone has not been run since the ECO landed.
+  was 0, since sign-off does not count fill cells. It is now at most 0 and passed in release run S22.
 
 - One mutant survives the bench: the core reset term of the slot scheduler's tracking clock gate
   inverted. The registers behind that gate that have a reset also keep it open, so the term makes no

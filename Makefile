@@ -15,13 +15,31 @@ THREADS  ?= 4
 NUM_WAYS ?= 4
 KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
+# DESIGN names the implementation that the stage targets build: srp, the
+# 943 ps block, or srp_1120, the 893 ps speed grade of release 2.0's RTL.
+# Each has its own results folder, stage keys and constraints.
+DESIGN   ?= srp
+DESIGNS  := srp srp_1120
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN must be one of $(DESIGNS))
+endif
+
 BUILD    := build
 PLATFORM := $(BUILD)/platform/asap7_m7
-SRP      := $(BUILD)/srp
+KEYS     := $(BUILD)/stamps
+SRP      := $(BUILD)/$(DESIGN)
 LOGS     := $(SRP)/logs
-STAMPS   := $(BUILD)/stamps
+ifeq ($(DESIGN),srp)
+STAMPS   := $(KEYS)
 ORFS     := $(abspath $(BUILD)/orfs)
+else
+STAMPS   := $(KEYS)/$(DESIGN)
+ORFS     := $(abspath $(BUILD)/orfs_$(DESIGN))
+endif
 CI       := $(BUILD)/ci
+
+# The released block, which the ECO starts from
+SRP_BLOCK := $(BUILD)/srp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF  := signoff
@@ -53,15 +71,15 @@ PLATFORM_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 setup: $(PLATFORM_LEF)
 
-$(STAMPS)/setup.key: $(SETUP_SCRIPT) FORCE
-	@mkdir -p $(STAMPS)
+$(KEYS)/setup.key: $(SETUP_SCRIPT) FORCE
+	@mkdir -p $(KEYS)
 	@{ sha256sum $(SETUP_SCRIPT); cd $(KIT_DIR) && find . \( -type f -o -type l \) -print | LC_ALL=C sort | xargs sha256sum; } \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 
 # The derived files keep the kit's dates, so the LEF is touched to stand for
 # the whole platform.
-$(PLATFORM_LEF): $(STAMPS)/setup.key
+$(PLATFORM_LEF): $(KEYS)/setup.key
 	tclsh $(SETUP_SCRIPT) $(KIT_DIR) $(PLATFORM)
 	touch $@
 
@@ -74,8 +92,20 @@ check-setup:
 # ------------------------------------------------------------------------------
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
-SYNTH_SDC   := constraints/srp_func.sdc
-SYNTH_FILES := $(RTL_FILES) $(SYNTH_SDC) flow/config.mk $(STAMPS)/setup.key
+SYNTH_SDC   := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
+
+# The speed grade synthesizes release 2.0's RTL, the patched copy that
+# eco-source writes, so its key holds the released RTL and the patches.
+ifeq ($(DESIGN),srp)
+SYNTH_CONFIG := flow/config.mk
+SYNTH_FILES  := $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_CONFIG) $(KEYS)/setup.key
+SYNTH_SOURCE :=
+else
+SYNTH_CONFIG := flow/$(DESIGN).mk
+SYNTH_FILES  := $(RTL_FILES) eco/table_error/rtl.patch $(SYNTH_SDC) flow/config.mk $(SYNTH_CONFIG) $(KEYS)/setup.key
+SYNTH_SOURCE := build/eco/table_error/rtl/srp.sv
+endif
 
 # DFFHQx4 has no scan twin, so it joins the platform's list. The platform
 # assigns the list itself, and only a value on ORFS' command line wins.
@@ -89,17 +119,17 @@ $(STAMPS)/synth.key: $(SYNTH_FILES) FORCE
 	$(call update_key,$(SYNTH_FILES),NUM_WAYS=$(NUM_WAYS) DONT_USE=$(SYNTH_DONT_USE))
 
 # ORFS decides by dates, so its work folder is cleared and every run is whole.
-$(SRP)/1_synth.v $(SRP)/1_synth.sdc &: $(STAMPS)/synth.key $(PLATFORM_LEF)
+$(SRP)/1_synth.v $(SRP)/1_synth.sdc &: $(STAMPS)/synth.key $(PLATFORM_LEF) $(SYNTH_SOURCE)
 	@mkdir -p $(LOGS)
 	rm -rf $(ORFS)/results/asap7/srp $(ORFS)/logs/asap7/srp $(ORFS)/objects/asap7/srp $(ORFS)/reports/asap7/srp
 	start=$$(date +%s); \
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
 	    WORK_HOME=$(ORFS) NUM_CORES=$(THREADS) NUM_WAYS=$(NUM_WAYS) \
 	    DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(LOGS)/1_synth.log; \
 	echo "synthesis: $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/1_synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(SRP)/1_synth.v
 	cp $(ORFS_RESULTS)/1_2_yosys.sdc $(SRP)/1_synth.sdc
-	$(OPENROAD) flow/scripts/synth_report.tcl 2>&1 | tee $(LOGS)/1_synth_report.log
+	FLOW_DESIGN=$(DESIGN) RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/synth_report.tcl 2>&1 | tee $(LOGS)/1_synth_report.log
 
 # ------------------------------------------------------------------------------
 # Floorplan, power grid and placement
@@ -107,8 +137,8 @@ $(SRP)/1_synth.v $(SRP)/1_synth.sdc &: $(STAMPS)/synth.key $(PLATFORM_LEF)
 
 # Each stage reads and writes the results folder $(SRP), which reaches the
 # scripts as RESULTS_DIR.
-STAGE        := RESULTS_DIR=$(abspath $(SRP)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
-STAGE_FILES  := flow/scripts/common.tcl $(SYNTH_SDC) $(STAMPS)/setup.key
+STAGE        := FLOW_DESIGN=$(DESIGN) RESULTS_DIR=$(abspath $(SRP)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
+STAGE_FILES  := flow/scripts/common.tcl $(SYNTH_SDC) $(KEYS)/setup.key
 
 floorplan: $(SRP)/2_floorplan.odb
 pdn:       $(SRP)/3_pdn.odb
@@ -174,7 +204,7 @@ CTS_FILES   := $(SRP)/4_1_scan.odb flow/scripts/cts.tcl flow/scripts/clock_arriv
 ROUTE_FILES := $(SRP)/5_cts.odb flow/scripts/route_input.tcl flow/scripts/route.tcl flow/scripts/picture.tcl \
                flow/scripts/picture.py $(STAGE_FILES)
 ECO_FILES   := $(SRP)/6_route.odb flow/scripts/eco.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl \
-               flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl flow/scripts/extraction.tcl flow/scripts/extract_def.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc \
+               flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl flow/scripts/extraction.tcl flow/scripts/extract_def.tcl flow/scripts/clock_arrival.tcl $(SHIFT_SDC) \
                $(STAGE_FILES)
 
 $(STAMPS)/scan.key: $(SCAN_FILES) FORCE
@@ -257,9 +287,9 @@ gds:   $(SRP)/7_final.gds
 views: $(SRP)/views/srp.lef
 
 FINAL_FILES := $(SRP)/6_eco.odb flow/scripts/final.tcl flow/scripts/extraction.tcl $(STAGE_FILES)
-GDS_FILES   := $(SRP)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(STAMPS)/setup.key
+GDS_FILES   := $(SRP)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(KEYS)/setup.key
 VIEW_FILES  := $(SRP)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl \
-               flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(STAGE_FILES)
+               flow/scripts/mode_constraints.tcl $(SHIFT_SDC) $(STAGE_FILES)
 
 $(STAMPS)/final.key: $(FINAL_FILES) FORCE
 	$(call update_key,$(FINAL_FILES))
@@ -281,7 +311,7 @@ $(SRP)/7_final.gds: $(STAMPS)/gds.key
 # The abstract, a Liberty model for each corner and the constraints of each
 # mode as applied, in build/srp/views
 $(SRP)/views/srp.lef: $(STAMPS)/views.key
-	RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/8_views.log
+	FLOW_DESIGN=$(DESIGN) RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/8_views.log
 
 # The abstract and the Liberty models are committed under views/, which the
 # sign-off compares with the ones just built. After a full run they are
@@ -316,7 +346,7 @@ $(HANDOFF)/SHA256SUMS: $(SRP)/views/srp.lef $(SRP)/7_final.gds $(SRP)/4_1_scan_c
 	for corner in SS TT FF; do cp $(SRP)/7_final.spef $(HANDOFF)/srp_$$corner.spef; done
 	cp $(SRP)/4_1_scan_chains.tsv $(HANDOFF)/srp_scan_chains.tsv
 	for mode in func shift; do \
-	    HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_check.tcl || exit 1; \
+	    FLOW_DESIGN=$(DESIGN) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_check.tcl || exit 1; \
 	done 2>&1 | tee -a $(LOGS)/9_handoff.log
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
@@ -332,7 +362,11 @@ check-views: $(SRP)/views/srp.lef
 
 # The frozen design's RTL and testbench stay as released. The ECO's changes
 # are patches that are applied to a copy in build/eco/table_error, which
-# the ECO's synthesis and its sign-off configuration read.
+# the ECO's synthesis and its sign-off configuration read. The ECO's keys
+# take the released block's inputs whatever DESIGN names.
+SRP_SYNTH_FILES := $(RTL_FILES) constraints/srp_func.sdc flow/config.mk $(KEYS)/setup.key
+SRP_STAGE_FILES := flow/scripts/common.tcl constraints/srp_func.sdc $(KEYS)/setup.key
+
 ECO_NAME    := table_error
 ECO_DIR     := eco/$(ECO_NAME)
 ECO_COPY    := $(BUILD)/eco/$(ECO_NAME)
@@ -343,10 +377,10 @@ ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
 .PHONY: eco-source eco-synth
 eco-source: $(ECO_COPY)/rtl/srp.sv
 
-$(STAMPS)/eco_source.key: $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) FORCE
+$(KEYS)/eco_source.key: $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) FORCE
 	$(call update_key,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES))
 
-$(ECO_COPY)/rtl/srp.sv: $(STAMPS)/eco_source.key
+$(ECO_COPY)/rtl/srp.sv: $(KEYS)/eco_source.key
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb $(ECO_COPY)/
@@ -356,14 +390,14 @@ $(ECO_COPY)/rtl/srp.sv: $(STAMPS)/eco_source.key
 # Synthesis of the patched RTL with the frozen design's settings, for the
 # ECO's equivalence check. Its netlist is not laid out.
 ECO_ORFS    := $(abspath $(BUILD)/orfs_eco)
-ECO_SYNTH_FILES := $(ECO_COPY)/rtl/srp.sv $(ECO_DIR)/config.mk $(SYNTH_FILES)
+ECO_SYNTH_FILES := $(ECO_COPY)/rtl/srp.sv $(ECO_DIR)/config.mk $(SRP_SYNTH_FILES)
 
 eco-synth: $(SRP_ECO)/1_synth.v
 
-$(STAMPS)/eco_synth.key: $(ECO_SYNTH_FILES) FORCE
+$(KEYS)/eco_synth.key: $(ECO_SYNTH_FILES) FORCE
 	$(call update_key,$(ECO_SYNTH_FILES) $(wildcard $(ECO_COPY)/rtl/*.sv),NUM_WAYS=$(NUM_WAYS) DONT_USE=$(SYNTH_DONT_USE))
 
-$(SRP_ECO)/1_synth.v: $(STAMPS)/eco_synth.key $(PLATFORM_LEF)
+$(SRP_ECO)/1_synth.v: $(KEYS)/eco_synth.key $(PLATFORM_LEF)
 	@mkdir -p $(SRP_ECO)/logs
 	rm -rf $(ECO_ORFS)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath $(ECO_DIR)/config.mk) \
@@ -376,7 +410,7 @@ $(SRP_ECO)/1_synth.v: $(STAMPS)/eco_synth.key $(PLATFORM_LEF)
 # are the frozen design's own stages, run in build/srp_eco: the routing of
 # the changed nets with its restarts, extraction and the threshold pass,
 # the final stage, GDS and views.
-STAGE_ECO   := RESULTS_DIR=$(abspath $(SRP_ECO)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
+STAGE_ECO   := FLOW_DESIGN=srp RESULTS_DIR=$(abspath $(SRP_ECO)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
 ECO_LOGS    := $(SRP_ECO)/logs
 
 .PHONY: eco-layout eco-final eco-gds eco-views eco-views-update
@@ -385,32 +419,32 @@ eco-final:  $(SRP_ECO)/7_final.odb
 eco-gds:    $(SRP_ECO)/7_final.gds
 eco-views:  $(SRP_ECO)/views/srp.lef
 
-ECO_LAYOUT_FILES := $(SRP)/7_final.def $(SRP)/route_tech.lef $(SRP)/floorplan_areas.tcl $(SRP)/4_1_scan_chains.tsv \
+ECO_LAYOUT_FILES := $(SRP_BLOCK)/7_final.def $(SRP_BLOCK)/route_tech.lef $(SRP_BLOCK)/floorplan_areas.tcl $(SRP_BLOCK)/4_1_scan_chains.tsv \
                     $(ECO_DIR)/eco.tcl \
                     flow/scripts/eco_route.tcl flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl \
-                    flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc $(STAGE_FILES)
-ECO_FINAL_FILES  := $(SRP_ECO)/6_eco.odb flow/scripts/final.tcl flow/scripts/extraction.tcl $(STAGE_FILES)
-ECO_GDS_FILES    := $(SRP_ECO)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(STAMPS)/setup.key
+                    flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc $(SRP_STAGE_FILES)
+ECO_FINAL_FILES  := $(SRP_ECO)/6_eco.odb flow/scripts/final.tcl flow/scripts/extraction.tcl $(SRP_STAGE_FILES)
+ECO_GDS_FILES    := $(SRP_ECO)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(KEYS)/setup.key
 ECO_VIEW_FILES   := $(SRP_ECO)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl \
-                    flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(STAGE_FILES)
+                    flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(SRP_STAGE_FILES)
 
-$(STAMPS)/eco_layout.key: $(ECO_LAYOUT_FILES) FORCE
+$(KEYS)/eco_layout.key: $(ECO_LAYOUT_FILES) FORCE
 	$(call update_key,$(ECO_LAYOUT_FILES),THREADS=$(THREADS))
 
-$(STAMPS)/eco_final.key: $(ECO_FINAL_FILES) FORCE
+$(KEYS)/eco_final.key: $(ECO_FINAL_FILES) FORCE
 	$(call update_key,$(ECO_FINAL_FILES))
 
-$(STAMPS)/eco_gds.key: $(ECO_GDS_FILES) FORCE
+$(KEYS)/eco_gds.key: $(ECO_GDS_FILES) FORCE
 	$(call update_key,$(ECO_GDS_FILES))
 
-$(STAMPS)/eco_views.key: $(ECO_VIEW_FILES) FORCE
+$(KEYS)/eco_views.key: $(ECO_VIEW_FILES) FORCE
 	$(call update_key,$(ECO_VIEW_FILES))
 
-$(SRP_ECO)/6_eco.odb: $(STAMPS)/eco_layout.key
+$(SRP_ECO)/6_eco.odb: $(KEYS)/eco_layout.key
 	@mkdir -p $(ECO_LOGS)
 	rm -f $(SRP_ECO)/6_eco*.odb $(SRP_ECO)/6_eco*.def $(SRP_ECO)/6_eco_reroute.txt $(SRP_ECO)/6_eco_threshold_swaps.txt
-	cp $(SRP)/7_final.def $(SRP_ECO)/0_start.def
-	cp $(SRP)/route_tech.lef $(SRP)/floorplan_areas.tcl $(SRP)/4_1_scan_chains.tsv $(SRP_ECO)/
+	cp $(SRP_BLOCK)/7_final.def $(SRP_ECO)/0_start.def
+	cp $(SRP_BLOCK)/route_tech.lef $(SRP_BLOCK)/floorplan_areas.tcl $(SRP_BLOCK)/4_1_scan_chains.tsv $(SRP_ECO)/
 	$(STAGE_ECO) $(ECO_DIR)/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_table.log
 	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	    status=0; \
@@ -425,15 +459,15 @@ $(SRP_ECO)/6_eco.odb: $(STAMPS)/eco_layout.key
 	$(STAGE_ECO) flow/scripts/eco_threshold_apply.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold_apply.log
 	test -f $(SRP_ECO)/6_eco.odb
 
-$(SRP_ECO)/7_final.odb: $(STAMPS)/eco_final.key
+$(SRP_ECO)/7_final.odb: $(KEYS)/eco_final.key
 	$(STAGE_ECO) flow/scripts/final.tcl 2>&1 | tee $(ECO_LOGS)/7_final.log
 
-$(SRP_ECO)/7_final.gds: $(STAMPS)/eco_gds.key
+$(SRP_ECO)/7_final.gds: $(KEYS)/eco_gds.key
 	RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(ECO_LOGS)/7_final_gds.log
 	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SRP_ECO)/7_final.gds $(SRP_ECO)/reports/7_final.png
 
-$(SRP_ECO)/views/srp.lef: $(STAMPS)/eco_views.key
-	RESULTS_DIR=$(abspath $(SRP_ECO)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_LOGS)/8_views.log
+$(SRP_ECO)/views/srp.lef: $(KEYS)/eco_views.key
+	FLOW_DESIGN=srp RESULTS_DIR=$(abspath $(SRP_ECO)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_LOGS)/8_views.log
 
 eco-views-update: $(SRP_ECO)/views/srp.lef
 	mkdir -p views/eco
@@ -478,7 +512,29 @@ $(ECO_HANDOFF)/SHA256SUMS: $(SRP_ECO)/views/srp.lef $(SRP_ECO)/7_final.gds flow/
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
 OWN := $(BUILD)/signoff/own.txt
 
-signoff: handoff eco-source $(SRP_ECO)/1_synth.v eco-handoff
+# The speed grade's stages run beside those of the released block and its
+# ECO, each at its own pinned thread count, and write their log to
+# build/srp_1120/logs/make.log. The platform and release 2.0's RTL copy,
+# which both read, are made first.
+SRP_1120     := $(BUILD)/srp_1120
+THREADS_1120 ?= 6
+STAGE_1120   := FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
+
+.PHONY: layouts speed-grade
+speed-grade:
+	$(MAKE) --no-print-directory DESIGN=srp_1120 THREADS=$(THREADS_1120) handoff
+
+layouts:
+	@[ "$(DESIGN)" = srp ] || { echo "make $@ builds every design: leave DESIGN unset"; exit 2; }
+	$(MAKE) --no-print-directory setup eco-source
+	@mkdir -p $(SRP_1120)/logs
+	status=0; \
+	$(MAKE) --no-print-directory speed-grade > $(SRP_1120)/logs/make.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory handoff eco-synth eco-handoff || status=1; \
+	wait $$grade || { echo "speed grade: make failed, see $(SRP_1120)/logs/make.log"; status=1; }; \
+	exit $$status
+
+signoff: layouts
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(OWN)
 	@own() { \
@@ -527,6 +583,22 @@ signoff: handoff eco-source $(SRP_ECO)/1_synth.v eco-handoff
 	                     THREADS=$(THREADS) tests/targets/idle_power.sh; \
 	own eco_clocks   env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_ECO) flow/scripts/clock_report.tcl; \
 	own eco_views    env THREADS=$(THREADS) tests/views/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_views; \
+	own grade_sources env FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
+	own grade_signoff $(SIGNOFF) run signoff/srp_1120.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_1120; \
+	own grade_verdict grep -q '^SIGNOFF PASS' $(BUILD)/signoff/grade_signoff.log; \
+	own grade_scan   env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_1120) $(BUILD)/signoff/grade_scan; \
+	own grade_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/grade_fourstate; \
+	own grade_floorplan $(MAKE) --no-print-directory DESIGN=srp_1120 check-floorplan; \
+	own grade_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_1120)/7_final.gds; \
+	own grade_round_trip env RESULTS_DIR=$(abspath $(SRP_1120)) $(PYTHON_EXE) tests/check_round_trip.py; \
+	own grade_slvt   env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
+	own grade_gating env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
+	own grade_utilization env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
+	own grade_idle_power env FLOW_DESIGN=srp_1120 SIGNOFF_CONFIG=signoff/srp_1120.toml ODB=$(SRP_1120)/7_final.odb \
+	                     BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/grade_targets THREADS=$(THREADS) \
+	                     tests/targets/idle_power.sh; \
+	own grade_clocks env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_1120) flow/scripts/clock_report.tcl; \
+	own grade_views  env FLOW_DESIGN=srp_1120 THREADS=$(THREADS) tests/views/run.sh $(SRP_1120) $(BUILD)/signoff/grade_views; \
 	cat $(OWN); \
 	! grep -q FAIL $(OWN)
 
@@ -549,6 +621,7 @@ ci:
 	step bench     $(SIGNOFF) run signoff/srp.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/bench; \
 	step eco_source $(MAKE) --no-print-directory eco-source; \
 	step eco_bench $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/eco_bench; \
+	step grade_bench $(SIGNOFF) run signoff/srp_1120.toml -j $(THREADS) --only lock,design,bench --out $(CI)/grade_bench; \
 	step fourstate tests/fourstate/run.sh; \
 	step planted   tests/cases/fourstate_planted.sh; \
 	step setup     $(MAKE) --no-print-directory setup; \

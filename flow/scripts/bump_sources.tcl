@@ -53,8 +53,9 @@ foreach net_name {VDD VSS} {
 # Sign-off configuration
 # ------------------------------------------------------------------------------
 
-# The lines between the two markers of signoff/srp.toml are replaced.
-set toml_file $project_dir/signoff/srp.toml
+# The lines between the two markers of the design's configuration
+# (signoff/srp.toml, or the one that FLOW_DESIGN names) are replaced.
+set toml_file $project_dir/signoff/$flow_design.toml
 set stream [open $toml_file]
 set text [read $stream]
 close $stream

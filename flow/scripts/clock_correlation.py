@@ -6,7 +6,10 @@
 import statistics
 import sys
 
-LIMIT = 47.15
+# Port registers within 5% of the clock period (ps, second argument) of the
+# mean arrival
+PERIOD = float(sys.argv[2]) if len(sys.argv) > 2 else 943.0
+LIMIT = 0.05 * PERIOD
 
 rows = [line.rstrip("\n").split("\t") for line in open(sys.argv[1])]
 header, rows = (rows[0], rows[1:]) if rows else ([], [])

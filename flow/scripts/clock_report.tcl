@@ -13,6 +13,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set corners {SS TT FF}
 set limit_ps 25.0
+
+# Port registers within 5% of the core clock's period of the mean arrival
+set port_limit_ps [expr {0.05 * [get_property [get_clocks clk] period]}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set report_file $report_dir/[file rootname $input]_clocks.rpt
@@ -78,9 +81,12 @@ foreach clock {clk axi_clk} {
 # ------------------------------------------------------------------------------
 
 set failed 0
+set port_failed 0
 set lines {}
 lappend lines "Clock trees of $input ($parasitics)"
 lappend lines "Arrivals in ps at the rising edge, midway between early and late."
+lappend lines [format "Port registers within %.2f ps (5%% of %.0f ps) of the mean register arrival." \
+    $port_limit_ps [get_property [get_clocks clk] period]]
 lappend lines ""
 lappend lines [format "%-8s %-6s %-22s %6s %8s %8s %8s %10s" clock corner sinks count min mean max "off mean"]
 
@@ -97,9 +103,14 @@ foreach corner $corners {
         }
         if {[llength $port_pins($clock)] > 0} {
             lassign [spread $port_pins($clock) $corner] low middle high
-            lappend lines [format "%-8s %-6s %-22s %6d %8.1f %8.1f %8.1f %10.1f" \
-                $clock $corner "port registers" [llength $port_pins($clock)] $low $middle $high \
-                [expr {max(abs($low - $mean($clock,$corner)), abs($high - $mean($clock,$corner)))}]]
+            set off [expr {max(abs($low - $mean($clock,$corner)), abs($high - $mean($clock,$corner)))}]
+            set verdict ok
+            if {$off > $port_limit_ps} {
+                set verdict FAIL
+                set port_failed 1
+            }
+            lappend lines [format "%-8s %-6s %-22s %6d %8.1f %8.1f %8.1f %10.1f  %s" \
+                $clock $corner "port registers" [llength $port_pins($clock)] $low $middle $high $off $verdict]
         }
     }
 }
@@ -125,5 +136,10 @@ puts "Report: $report_file"
 
 if {$failed} {
     puts "clock_report.tcl: the insertion delays of clk and axi_clk differ by more than $limit_ps ps"
+}
+if {$port_failed} {
+    puts [format "clock_report.tcl: port registers lie more than %.2f ps from the mean arrival" $port_limit_ps]
+}
+if {$failed || $port_failed} {
     exit 1
 }

@@ -24,6 +24,37 @@ if {![file isfile $platform_dir/lef/asap7_tech_1x_201209.lef]} {
 }
 
 set design     srp
+
+# The design being built: srp at 943 ps unless FLOW_DESIGN names srp_1120,
+# the 893 ps speed grade
+set flow_design srp
+if {[info exists ::env(FLOW_DESIGN)]} {
+    set flow_design $::env(FLOW_DESIGN)
+}
+set func_sdc  $project_dir/constraints/${flow_design}_func.sdc
+set shift_sdc $project_dir/constraints/${flow_design}_shift.sdc
+
+# Settings of the speed grade's stages. srp keeps the ones that it was
+# signed off with, which these leave as they were.
+#   extra_feeders        macros and rails that take gap straps over the
+#                        way row beside those of pdn.tcl (8.5 mW a macro)
+#   place_setup_margin   setup margin of the placed repair, in ps, which
+#                        takes paths to SLVT ahead of the clock tree
+#   cts_setup_margin     the same after the clock tree
+#   route_setup_margin   the same at global route
+set extra_feeders      {}
+set place_setup_margin 0
+set cts_setup_margin   5
+set route_setup_margin 10
+if {$flow_design eq "srp_1120"} {
+    set extra_feeders {
+        u_behavior.u_ram_high    VDD
+        u_context.g_segment[3]   VDD
+    }
+    set place_setup_margin 25
+    set cts_setup_margin   30
+    set route_setup_margin 25
+}
 set macros     {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
 set lib_dir    $platform_dir/lib/NLDM
 set vt_flavors {LVT SLVT}
@@ -134,7 +165,7 @@ proc bumps {net width height} {
 # this file, and the port budgets then refer to the propagated clock. A
 # constraint that names nothing is only a warning to STA, so it stops the
 # stage here.
-tee -variable sdc_messages [list read_sdc $project_dir/constraints/srp_func.sdc]
+tee -variable sdc_messages [list read_sdc $func_sdc]
 if {[string match "*not found*" $sdc_messages]} {
     error "common.tcl: the constraints name an object that is not in the design"
 }

@@ -584,7 +584,7 @@ detailed_placement
 # The port budgets refer to the mean register arrival once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/srp_func.sdc
+read_sdc $func_sdc
 estimate_parasitics -placement
 
 # The tree before repair is kept, with its worst endpoints, so that paths
@@ -597,7 +597,7 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap 
 # Timing repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 detailed_placement

@@ -174,7 +174,7 @@ if {!$functional_met} {
 # front of an SI pin only loads its flop's output by the difference of two
 # pin capacitances.
 unset_case_analysis [get_ports scan_en]
-tee -variable sdc_messages [list read_sdc $project_dir/constraints/srp_shift.sdc]
+tee -variable sdc_messages [list read_sdc $shift_sdc]
 if {[string match "*not found*" $sdc_messages]} {
     error "eco_repair.tcl: the shift constraints name an object that is not in the design"
 }

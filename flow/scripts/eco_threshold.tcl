@@ -367,9 +367,9 @@ revert_hold $block $masters $hold_floor functional
 # over the functional ones, as in the ECO's repair. The functional
 # endpoints are taken out of this reading.
 proc shift_mode {} {
-    global project_dir
+    global shift_sdc
     unset_case_analysis [get_ports scan_en]
-    tee -variable sdc_messages [list read_sdc $project_dir/constraints/srp_shift.sdc]
+    tee -variable sdc_messages [list read_sdc $shift_sdc]
     if {[string match "*not found*" $sdc_messages]} {
         error "eco_threshold.tcl: the shift constraints name an object that is not in the design"
     }

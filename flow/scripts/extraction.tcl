@@ -69,11 +69,11 @@ proc extract_def_to_spef {def spef} {
 # constraints took a register at 519.8 ps and the path read -2.6 ps
 # (trial T19).
 proc read_parasitics {spef} {
-    global project_dir
+    global func_sdc
     foreach corner {SS TT FF} {
         read_spef -corner $corner $spef
     }
-    tee -variable messages [list read_sdc $project_dir/constraints/srp_func.sdc]
+    tee -variable messages [list read_sdc $func_sdc]
     if {[string match "*not found*" $messages]} {
         error "extraction.tcl: the constraints name an object that is not in the design"
     }

@@ -34,7 +34,22 @@ if {$unplaced > 0} {
 
 set supply      0.70
 set limit_pct   3.0
-set macro_power 0.008
+
+# Power of each macro type from the design's limits file, in W
+set limits_file $project_dir/signoff/$flow_design.limits.toml
+set stream [open $limits_file]
+set limits_text [read $stream]
+close $stream
+if {![regexp -line {^macro_mw\s*=\s*\{(.*)\}} $limits_text -> macro_entries]} {
+  error "ir_estimate.tcl: no macro_mw in $limits_file"
+}
+set macro_power [dict create]
+foreach entry [split $macro_entries ,] {
+  if {![regexp {^\s*(\S+)\s*=\s*([0-9.]+)\s*$} $entry -> name milliwatts]} {
+    error "ir_estimate.tcl: cannot read macro power entry '$entry' in $limits_file"
+  }
+  dict set macro_power $name [expr {$milliwatts / 1000.0}]
+}
 
 # Typical corner, as sign-off takes it for power
 set corner TT
@@ -43,7 +58,7 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # PSM adds a power set for an instance to the one that STA gives it. Each
-# macro is therefore set to the specification's 8 mW, which comes on top of
+# macro is therefore set to the specification's figure, which comes on top of
 # its Liberty power as in sign-off. The cells' total at the default activity
 # is spread over them by area, so each cell is set to its share less its
 # own. Before buffering, a few drivers of long nets take up to a hundred
@@ -60,8 +75,12 @@ foreach inst [$block getInsts] {
   if {$sta_inst eq "NULL" || $sta_inst eq ""} { error "ir_estimate.tcl: no timing instance for [$inst getName]" }
   set power [lindex [sta::instance_power $sta_inst $scene] 3]
   if {[$master isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power -corner $corner
-    set macro_total [expr {$macro_total + $power + $macro_power}]
+    if {![dict exists $macro_power [$master getName]]} {
+      error "ir_estimate.tcl: no power for macro [$master getName] in $limits_file"
+    }
+    set power_set [dict get $macro_power [$master getName]]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power_set -corner $corner
+    set macro_total [expr {$macro_total + $power + $power_set}]
     incr macro_count
   } elseif {[$master getType] eq "CORE"} {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -163,5 +182,6 @@ puts [join $summary "\n"]
 puts [format "  %d VDD and %d VSS bumps on a %.0f um pitch, fed at %d and %d points on the straps" \
   [llength [bumps VDD $width $height]] [llength [bumps VSS $width $height]] $bump_pitch \
   [dict get $feed_points VDD] [dict get $feed_points VSS]]
-puts [format "  %d macros at %.1f mW in all, Liberty power plus %.0f mW each; cells %.1f mW spread by area" \
-  $macro_count [expr {1000 * $macro_total}] [expr {1000 * $macro_power}] [expr {1000 * $cell_total}]]
+set macro_figures [lsort -unique -real [lmap power [dict values $macro_power] { expr {1000 * $power} }]]
+puts [format "  %d macros at %.1f mW in all, Liberty power plus %s mW each; cells %.1f mW spread by area" \
+  $macro_count [expr {1000 * $macro_total}] [join $macro_figures " or "] [expr {1000 * $cell_total}]]

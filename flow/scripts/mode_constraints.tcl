@@ -53,11 +53,15 @@ set ::clock_tree_built 1
 
 set block [ord::get_db_block]
 set view_dir $build_dir/views
-set sdc $project_dir/constraints/srp_$mode.sdc
+set flow_design srp
+if {[info exists ::env(FLOW_DESIGN)]} {
+    set flow_design $::env(FLOW_DESIGN)
+}
+set sdc $project_dir/constraints/${flow_design}_$mode.sdc
 
 tee -variable messages [list read_sdc $sdc]
 if {[string match "*not found*" $messages]} {
-    error "mode_constraints.tcl: constraints/srp_$mode.sdc names an object that is not in the design"
+    error "mode_constraints.tcl: constraints/${flow_design}_$mode.sdc names an object that is not in the design"
 }
 
 # ------------------------------------------------------------------------------
@@ -101,7 +105,7 @@ foreach name [lsort -unique $pins] {
 }
 
 set stream [open $view_dir/srp_$mode.sdc w]
-puts $stream "# srp_$mode.sdc: constraints/srp_$mode.sdc as applied to the routed srp, written by flow/scripts/mode_constraints.tcl"
+puts $stream "# srp_$mode.sdc: constraints/${flow_design}_$mode.sdc as applied to the routed srp, written by flow/scripts/mode_constraints.tcl"
 puts $stream [join $lines "\n"]
 close $stream
 puts "Constraints of mode $mode: $view_dir/srp_$mode.sdc, [llength $lines] lines, [llength [lsort -unique $pins]] leaf pins named"

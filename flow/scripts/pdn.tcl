@@ -574,10 +574,10 @@ foreach box $small_boxes {
 # run on through the rows to the far side of the nearest pad row above and
 # below within 20 um, short of another macro, and take a V6 array on each
 # M6 strap of the rail that they cross there.
-set large_feeders {
+set large_feeders [concat {
     g_way[2]                 VDD
     u_behavior.u_ram_low     VSS
-}
+} $extra_feeders]
 set bump_rows [lsort -unique -real [lmap bump [bumps VDD $die_width $die_height] {lindex $bump 1}]]
 set core_box  [$block getCoreArea]
 foreach {prefix net_name} $large_feeders {

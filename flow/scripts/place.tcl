@@ -40,7 +40,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+set margin_args {}
+if {$place_setup_margin > 0} { set margin_args [list -setup_margin $place_setup_margin] }
+repair_timing -setup {*}$margin_args -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 
 # ------------------------------------------------------------------------------
 # Detailed placement

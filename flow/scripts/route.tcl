@@ -65,7 +65,7 @@ route_changed_nets
 
 # Routed hold came out about 10 ps worse than on global-route parasitics
 # (routing run R7), and the margins cover that.
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 route_changed_nets
 

@@ -7,6 +7,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 odb=$(realpath -m "${ODB:-$root/build/srp/7_final.odb}")
 bench_dir=$(realpath -m "${BENCH_DIR:-$root/tb}")
+config=${SIGNOFF_CONFIG:-signoff/srp.toml}
 work=$(realpath -m "${POWER_WORK:-${TARGETS_WORK:-$root/build/targets}/power}")
 platform=${PLATFORM_DIR:-$root/build/platform/asap7_m7}
 threads=${THREADS:-3}
@@ -48,11 +49,11 @@ echo "idle_power: database $odb"
 # it. The sustained window and the run are the ones that sign-off's power
 # check uses when its configuration names them, else the bench's busy
 # window of the run named workload.
-settings=$(python3 - "$root" <<'PYTHON'
+settings=$(python3 - "$root" "$config" <<'PYTHON'
 import json, sys, tomllib
-root = sys.argv[1]
-design = json.load(open(f"{root}/design.json"))
-config = tomllib.load(open(f"{root}/signoff/srp.toml", "rb"))
+root, config_file = sys.argv[1], sys.argv[2]
+config = tomllib.load(open(f"{root}/{config_file}", "rb"))
+design = json.load(open(f"{root}/{config['design']}"))
 power = config.get("power", {})
 period = design["clocks"][0]["period_ns"]
 
@@ -73,9 +74,9 @@ if names[0].endswith("_start_ns") and names[1].endswith("_end_ns") \
     print(period, names[0].removesuffix("_start_ns"), "configuration")
     print(" ".join(plusargs))
     sys.exit(0)
-sys.exit(f"the power window {start} to {end} in signoff/srp.toml is not a pair of FIGURE names")
+sys.exit(f"the power window {start} to {end} in {config_file} is not a pair of FIGURE names")
 PYTHON
-) || fail "cannot take the bench settings from design.json and signoff/srp.toml"
+) || fail "cannot take the bench settings from $config and its design description"
 {
     read -r period busy_window window_source
     read -r -a plusargs

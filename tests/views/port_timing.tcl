@@ -97,8 +97,19 @@ proc insertion {lib_file clock} {
 set latency(clk)     [insertion $model_lib clk]
 set latency(axi_clk) [insertion $model_lib axi_clk]
 
-create_clock -name clk     -period  943 -waveform {0 471.5} [get_ports clk]
-create_clock -name axi_clk -period 1886 -waveform {0 943}   [get_ports axi_clk]
+# Core clock period and the stream, recirculation and AXI4-Lite budgets of
+# each design, in ps
+set design_timing {
+    srp      {943 380 470 1040}
+    srp_1120 {893 360 446  985}
+}
+set design srp
+if {[info exists ::env(FLOW_DESIGN)]} { set design $::env(FLOW_DESIGN) }
+if {![dict exists $design_timing $design]} { error "port_timing.tcl: no timing for design $design" }
+lassign [dict get $design_timing $design] period stream_budget recirculation_budget axi_budget
+
+create_clock -name clk     -period $period             -waveform [list 0 [expr {$period / 2.0}]] [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $period}] -waveform [list 0 $period]                 [get_ports axi_clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -setup 57 [get_clocks axi_clk]
 set_clock_uncertainty -hold   8 [get_clocks {clk axi_clk}]
@@ -133,16 +144,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports $data_inputs]
 set_load 4 [all_outputs]
 
 # Budgets by interface: port pattern, clock, budget in ps
-set budgets {
-    {in_*       clk      380}
-    {rw_*       clk      380}
-    {rc_*       clk      470}
-    {s_axi_*    axi_clk 1040}
-    {rst_n      clk      470}
-    {axi_rst_n  axi_clk 1040}
-    {scan_in*   clk      470}
-    {scan_out*  clk      470}
-}
+set budgets [list \
+    [list in_*       clk     $stream_budget] \
+    [list rw_*       clk     $stream_budget] \
+    [list rc_*       clk     $recirculation_budget] \
+    [list s_axi_*    axi_clk $axi_budget] \
+    [list rst_n      clk     $recirculation_budget] \
+    [list axi_rst_n  axi_clk $axi_budget] \
+    [list scan_in*   clk     $recirculation_budget] \
+    [list scan_out*  clk     $recirculation_budget]]
 set timed {}
 foreach entry $budgets {
     lassign $entry pattern clock budget

@@ -313,14 +313,21 @@ $(SRP)/7_final.gds: $(STAMPS)/gds.key
 $(SRP)/views/srp.lef: $(STAMPS)/views.key
 	FLOW_DESIGN=$(DESIGN) RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/8_views.log
 
-# The abstract and the Liberty models are committed under views/, which the
-# sign-off compares with the ones just built. After a full run they are
-# copied there again and committed.
+# The abstract and the Liberty models are committed under views/ (the
+# speed grade's under views/srp_1120), which the sign-off compares with the
+# ones just built. After a full run they are copied there again and
+# committed.
 VIEWS_COMMITTED := srp.lef srp_SS.lib srp_TT.lib srp_FF.lib
 
+ifeq ($(DESIGN),srp)
+VIEWS_DIR := views
+else
+VIEWS_DIR := views/$(DESIGN)
+endif
+
 views-update: $(SRP)/views/srp.lef
-	mkdir -p views
-	cp $(addprefix $(SRP)/views/,$(VIEWS_COMMITTED)) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(SRP)/views/,$(VIEWS_COMMITTED)) $(VIEWS_DIR)/
 
 # ------------------------------------------------------------------------------
 # Hand-off set
@@ -353,8 +360,8 @@ $(HANDOFF)/SHA256SUMS: $(SRP)/views/srp.lef $(SRP)/7_final.gds $(SRP)/4_1_scan_c
 # The models against flat timing of the routed netlist at SS and FF, and
 # the same check on a model with one slowed arc
 check-views: $(SRP)/views/srp.lef
-	THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/views_check
-	THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/views_planted
+	FLOW_DESIGN=$(DESIGN) THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/views_check
+	FLOW_DESIGN=$(DESIGN) THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/views_planted
 
 # ------------------------------------------------------------------------------
 # Functional ECO: result code 3 (table error)

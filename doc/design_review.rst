@@ -20,11 +20,14 @@ by a run of the top-level testbench (a bench run) or of the flow.
 The following table gives one row per finding. The bench runs named in the
 last column pass at commit b69952e (``signoff run --only
 lock,design,bench,mutants``), and the flow results come from the placement
-run P1 of the run table. The last three rows are faults found in the plan
-and trials of the table-error ECO of release 2.0 (result code 3,
-``eco/table_error``). Their
-bench runs are those of the revised bench on the patched RTL, and their
-checks those of the ECO's sign-off configuration, ``signoff/srp_eco.toml``.
+run P1 of the run table. Three rows are faults found in the plan and
+trials of the table-error ECO of release 2.0 (result code 3,
+``eco/table_error``). Their bench runs are those of the revised bench on
+the patched RTL, and their checks those of the ECO's sign-off
+configuration, ``signoff/srp_eco.toml``. The last four rows are faults
+found in the limits and own checks of the 1.12 GHz speed grade
+(``srp_1120``), read against the requirements, the plan and the figures of
+the signed-off design; they are met by the speed grade's own files.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +299,50 @@ checks those of the ECO's sign-off configuration, ``signoff/srp_eco.toml``.
      - The new cells keep their inputs; only the old cells' pins move.
        The code 3 term is formed from registers alone
      - Sign-off's structure check. Passes in release runs S21 and S22
+   * - Port registers held to the 943 ps figure
+     - The clock report held port registers to a fixed 47.15 ps from the
+       mean arrival. At 893 ps the limit is 44.65 ps, so a register 46 ps
+       from the mean passed the report and failed sign-off. Routed trees of
+       ``srp`` read 48.2 and 49.7 ps before the threshold pass
+     - Medium
+     - Every own check takes its limit from the design's period: the clock
+       report judges port registers at 5% of the ``clk`` period of the
+       constraints it reads, the timing-model check takes the period and
+       budgets of the design it is given. The speed grade's tree aims about
+       5 ps inside 44.65 ps
+     - Clock report on the speed grade's final database (``make signoff``,
+       check grade_clocks), and the planted case
+       ``tests/cases/clock_report_planted.sh``, which must fail
+   * - Configuration port entries left at 943 ps
+     - The shift-mode interface budgets (380, 470 and 1,040 ps), ``rst_n``
+       and the functional ``scan_*`` budget (470 ps) of the configuration
+       were not scaled. A shift-mode constraint set that keeps the
+       functional 360 ps then fails the configuration's 380 ps entry, and
+       ``rst_n`` at 470 ps is no longer the core domain's longest budget
+     - Medium
+     - ``signoff/srp_1120.toml`` and the speed grade's constraints use 360,
+       446 and 985 ps in shift mode, 446 ps for ``rst_n`` and the
+       functional ``scan_*`` ports, and 985 ps for ``axi_rst_n``. The
+       shift-mode ``scan_*`` budget stays 3 ns of the unchanged 10 ns
+       tester cycle
+     - Sign-off sdc and slack checks of ``srp_1120`` in both modes
+   * - Drop estimate at a fixed 8 mW
+     - At 8.5 mW a macro and the cell power of a faster design, the
+       estimate of the grid stage, which took 8 mW as a fixed figure, read
+       below the limit where the grid was over it
+     - Medium
+     - The estimate takes each macro's power from the design's limits file.
+       On the unchanged grid it read 21.8 mV on VDD at the behavior-table
+       macro ``u_behavior.u_ram_high``, so that macro and the context-segment
+       macro ``u_context.g_segment[3]`` take VDD gap straps over the way row
+       before placement (section 12 of the plan)
+     - Drop estimate of the speed grade's grid stage, and sign-off ir of
+       ``srp_1120``
+   * - Cell count called a ceiling
+     - The limits file called 60,000 cells a ceiling, but the command takes
+       ``cells`` as the planned size and lets synthesis hold 1.5 times that
+     - Medium
+     - The speed grade's limits file calls 60,000 the planned size, twice
+       trial synthesis. The 1.06 GHz file keeps its value and comment,
+       since the signed-off release is judged against it
+     - Sign-off size check of ``srp_1120``

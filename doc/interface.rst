@@ -48,6 +48,36 @@ The following table lists the clock and reset inputs.
 
 Each reset acts on its own domain only. Their effects are given in section 9.
 
+The block is made in two speed grades, which share the ports, the outline,
+the pin sides and every rule of this document. The faster grade has the
+function of release 2.0 (result code 3 and ID revision 2, sections 6.4 and
+8.2). The following table gives what differs between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``srp``, releases 1.4 and 2.0
+     - ``srp_1120``, release 3.0
+   * - ``clk`` period
+     - 943 ps (1.06 GHz)
+     - 893 ps (1.12 GHz)
+   * - ``axi_clk`` period
+     - 1,886 ps
+     - 1,786 ps
+   * - External delay, parser stream and rewrite result
+     - 380 ps
+     - 360 ps
+   * - External delay, recirculation request
+     - 470 ps
+     - 446 ps
+   * - External delay, AXI4-Lite
+     - 1,040 ps
+     - 985 ps
+   * - Power of each SRAM macro for the static drop
+     - 8 mW
+     - 8.5 mW
+
 3 Parser stream input
 =====================
 

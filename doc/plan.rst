@@ -773,3 +773,108 @@ so no figure is measured.
      - Limit
      - Power of the workload run's busy and idle windows
      - Not run
+
+12 Speed grade
+==============
+
+12.1 Budgets
+------------
+
+The 1.12 GHz speed grade ``srp_1120`` (release 3.0) is a new implementation
+of release 2.0's RTL, the copy that ``make eco-source`` writes, from
+synthesis at 893 ps. It keeps the outline, the stack, the macro places, the
+pin sides and the bumps of ``srp``. Its stages are those of ``srp``, run
+with ``make DESIGN=srp_1120`` into ``build/srp_1120``, with the constraints
+``constraints/srp_1120_*.sdc`` and the few settings of its own that
+``flow/scripts/common.tcl`` gives. The following table gives the budgets of
+section 11 at 893 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Parser stream and rewrite result
+     - 893 - 360 - 28 = 505 ps to the first or from the last flop
+   * - Recirculation request, ``rst_n`` and functional ``scan_*``
+     - 893 - 446 - 28 = 419 ps
+   * - AXI4-Lite and ``axi_rst_n``
+     - 1,786 - 985 - 57 = 744 ps
+   * - Between ``clk`` and ``axi_clk``
+     - 893 - 28 - 25 = 840 ps into ``clk``, 893 - 57 - 25 = 811 ps into
+       ``axi_clk``
+   * - Macro read to the corrected-word register
+     - 893 - 28 - 240 = 625 ps for wire, SEC-DED decode and setup
+   * - Descriptor to slot A
+     - 893 - 28 - 240 - 50 = 575 ps for the 4:1 select, mask, hash and wire
+       to the way row
+   * - Port registers
+     - Within 5% of 893 ps (44.65 ps) of the mean ``clk`` arrival
+   * - Static drop
+     - 21 mV on each rail at 8.5 mW a macro
+   * - Cells, Vt mix, idle power, clock gating
+     - As for ``srp``: 60,000 planned, SLVT at most 28%, idle at most 15%,
+       at least 90% of flops gated
+
+12.2 Where the 943 ps layout misses
+-----------------------------------
+
+The final database of release run S22 (equal to S20's) was timed with the
+speed grade's constraints at SS on its own extraction
+(``flow/scripts/retime.tcl``, ``FLOW_DESIGN=srp_1120``). Setup missed by
+44.8 ps, with a total of -18.1 ns over 847 endpoints. Hold stayed at
++7.9 ps at FF. The following table gives the worst endpoint of each kind of
+path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 893 ps
+     - Where the time goes
+   * - Scheduler's decision tag to the output queue heads
+     - -44.8 ps (over 500 endpoints)
+     - The launching register hangs below three delay buffers of a gated
+       branch and is clocked 71 ps after the capturing head register.
+       The data path is 836 ps: an OR3 fanout of 90 ps and a 95 ps wire to
+       the east queues, then seven gates of the head's load multiplexer
+   * - Descriptor's list pointer to the way address
+     - -44.8 ps
+     - The SRAMs are clocked 35 ps ahead of the register mean for their
+       50 ps hold, and on the separate macro branch, so 5% OCV falls on the
+       whole of both insertion delays (about 46 ps). The select, hash and
+       wire take 702 ps from the register's clock pin
+   * - Compare to the behavior table's address
+     - -22.1 ps
+     - The same clock terms into an SRAM, with 542 ps of logic
+   * - Parser stream to the context registers
+     - -21.5 ps
+     - The input budget is 20 ps shorter, and the registers are clocked
+       after the mean
+   * - SRAM read through SEC-DED to the corrected-word register
+     - +23.4 ps at the worst way
+     - Met: the macro's early clock is in this path's favour
+
+Most of the missing time is clock. The register tree's mean arrival is
+about 485 ps at SS, and every branch that two registers do not share takes
+5% of its delay on each side. The logic paths themselves need little more
+than at 943 ps.
+
+12.3 Levers
+-----------
+
+Each lever below is judged at placement or global route before a run goes
+on to detailed routing (run record "Speed grade").
+
+- Synthesis at 893 ps (ABC's target period), which leaves 105 ps of slack
+  at SS with ideal clocks and no wires, against 197 ps for ``srp`` at
+  943 ps.
+- A Vt plan before routing: the placed repair, the repair after the clock
+  tree and the one at global route work to setup margins of 25, 30 and
+  25 ps, so that paths move to SLVT ahead of the tree and the routing. SLVT
+  stays within 28% of cells, and idle power, whose leakage it raises,
+  within 15% of the workload.
+- The grid: at 8.5 mW the grid-stage estimate read 21.8 mV on VDD at the
+  behavior-table macro ``u_behavior.u_ram_high`` and 21.8 mV at the
+  context-segment macro ``u_context.g_segment[3]``. Both take VDD gap
+  straps over the way row, as ``g_way[2]`` does, before placement.

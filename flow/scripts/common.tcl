@@ -42,10 +42,19 @@ set shift_sdc $project_dir/constraints/${flow_design}_shift.sdc
 #                        takes paths to SLVT ahead of the clock tree
 #   cts_setup_margin     the same after the clock tree
 #   route_setup_margin   the same at global route
+#   macro_lead           lead of the SRAM clock pins on the register mean, in ps
+#   macro_tap            where the SRAM branch joins clk: the clock port
+#                        (port) or the register tree's root net (root)
+#   port_trim_registers_only
+#                        lengthen an early port-register leaf in front of its
+#                        registers where the leaf also drives buffers
 set extra_feeders      {}
 set place_setup_margin 0
 set cts_setup_margin   5
 set route_setup_margin 10
+set macro_lead         35.0
+set macro_tap          port
+set port_trim_registers_only 0
 if {$flow_design eq "srp_1120"} {
     set extra_feeders {
         u_behavior.u_ram_high    VDD
@@ -53,7 +62,10 @@ if {$flow_design eq "srp_1120"} {
     }
     set place_setup_margin 25
     set cts_setup_margin   30
-    set route_setup_margin 25
+    set route_setup_margin 40
+    set macro_lead         20.0
+    set macro_tap          root
+    set port_trim_registers_only 1
 }
 set macros     {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
 set lib_dir    $platform_dir/lib/NLDM

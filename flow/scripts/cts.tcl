@@ -491,8 +491,22 @@ puts [format "Late gated branches: %d delay buffers removed, %d of them below fo
 # rest is left to hold repair, because every picosecond of lead is lost by
 # the setup paths into the SRAMs. Clocked with the registers, the first run
 # needed over 7,000 hold buffers, most of them on SRAM inputs.
-set macro_lead 35.0
-[$macro_root findITerm A] connect [$block findNet clk]
+# With macro_tap set to root, the branch hangs from the net that the
+# register tree's root buffer drives rather than from the clock port, so
+# the SRAMs and the registers share the tree's first levels and their
+# paths lose no OCV there.
+set macro_source [$block findNet clk]
+if {$macro_tap eq "root"} {
+    while {1} {
+        set loads [lmap iterm [$macro_source getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { break }
+        set load_inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$load_inst getMaster] getName]]} { break }
+        set macro_source [[$load_inst findITerm Y] getNet]
+    }
+}
+puts "Macro branch source: [$macro_source getName]"
+[$macro_root findITerm A] connect $macro_source
 estimate_parasitics -placement
 
 # The branch loads the clock input, which moves the registers by about 20 ps
@@ -540,7 +554,11 @@ puts [format "axi_clk root: %d delay buffers, mean arrival %.1f ps against %.1f 
 # the input stage and of the output heads up to 60 ps early (clock tree run
 # C4), so each leaf whose port registers are early by more than port_trim is
 # lengthened at its driver's input, or in front of its sinks where a clock
-# gate drives it.
+# gate drives it. With port_trim_registers_only set, a leaf that also
+# drives clock buffers is lengthened in front of its registers alone: in
+# the speed grade's run G2, three delay buffers at such a driver's input
+# made the registers of u_input.held_segments, below a split buffer of the
+# same leaf, 83 ps late.
 source [file join [file dirname [info script]] port_registers.tcl]
 set port_trim 15.0
 set port_cells [port_cells]
@@ -564,10 +582,14 @@ dict for {key pins} $leaves {
     if {[mean_arrival $pins SS] >= [dict get $targets $clock] - $port_trim} { continue }
     set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
     set driver_cell [get_cells -of_objects $driver]
-    if {[string match BUF* [get_property $driver_cell ref_name]]} {
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set registers [lmap pin $loads { expr {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin} }]
+    if {$port_trim_registers_only && [llength $registers] < [llength $loads]} {
+        set head $registers
+    } elseif {[string match BUF* [get_property $driver_cell ref_name]]} {
         set head [get_pins -of_objects $driver_cell -filter "direction == input"]
     } else {
-        set head [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+        set head $loads
     }
     lassign [lengthen port_trim_$trimmed $head $pins $target] added arrival
     incr trimmed

@@ -215,14 +215,15 @@ proc port_offsets {pins corner bound} {
     list $worst $late
 }
 
-# The cell that drives a pin's net
-proc driver_of {block pin_name} {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_threshold.tcl: no net at $pin_name" }
+# The cell that drives the net of a pin (a database pin). Pins are taken
+# from the timer by object, since a name with brackets is escaped in the
+# database.
+proc driver_of {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_threshold.tcl: no net at [$iterm getName]" }
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { return $other }
     }
-    error "eco_threshold.tcl: the net at $pin_name has no driver"
+    error "eco_threshold.tcl: the net at [$iterm getName] has no driver"
 }
 
 set clock_swaps 0
@@ -241,7 +242,7 @@ foreach clock {clk axi_clk} {
         set changed 0
         set attempted 0
         foreach pin $late {
-            set driver [driver_of $block [get_full_name $pin]]
+            set driver [driver_of [sta::sta_to_db_pin $pin]]
             # Up the tree past SLVT buffers, at most three levels
             for {set level 0} {$level < 3} {incr level} {
                 set master [[[$driver getInst] getMaster] getName]
@@ -251,7 +252,7 @@ foreach clock {clk axi_clk} {
                     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input $iterm }
                 }
                 if {[llength $input] != 1} { break }
-                set driver [driver_of $block [[lindex $input 0] getName]]
+                set driver [driver_of [lindex $input 0]]
             }
             set inst [$driver getInst]
             set name [$inst getName]

@@ -56,10 +56,12 @@ all: place
 # Each stage keeps a key of its inputs' content and settings in build/stamps.
 # The key file is rewritten only when that content changes, so a stage runs
 # again after a real change and never for a new date alone.
+# The speed grade's stages run beside those of srp (make layouts), and both
+# look at the shared keys, so each design writes its own temporary file.
 define update_key
-	@mkdir -p $(STAMPS)
-	@{ echo '$(2)'; yosys -V; openroad -version 2>&1; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; yosys -V; openroad -version 2>&1; sha256sum $(1); } | sha256sum > $@.$(DESIGN).new
+	@if cmp -s $@.$(DESIGN).new $@; then rm -f $@.$(DESIGN).new; else mv -f $@.$(DESIGN).new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # ------------------------------------------------------------------------------
@@ -74,8 +76,8 @@ setup: $(PLATFORM_LEF)
 $(KEYS)/setup.key: $(SETUP_SCRIPT) FORCE
 	@mkdir -p $(KEYS)
 	@{ sha256sum $(SETUP_SCRIPT); cd $(KIT_DIR) && find . \( -type f -o -type l \) -print | LC_ALL=C sort | xargs sha256sum; } \
-	    | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	    | sha256sum > $@.$(DESIGN).new
+	@if cmp -s $@.$(DESIGN).new $@; then rm -f $@.$(DESIGN).new; else mv -f $@.$(DESIGN).new $@; echo "$(notdir $@): inputs changed"; fi
 
 # The derived files keep the kit's dates, so the LEF is touched to stand for
 # the whole platform.

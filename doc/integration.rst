@@ -626,3 +626,38 @@ ECO"). For the chip:
 - Release 2.0 is not signed off: sign-off's equiv leaves points of the
   error-correcting code's parity trees undecided, which the project's own
   equivalence check proves (run record "Table-error ECO", section 4).
+
+13 Release 3.0: speed grade at 1.12 GHz
+=======================================
+
+Release 3.0 is the block built again from synthesis for the chip's faster
+part, as the design ``srp_1120``. It has release 2.0's function (result
+code 3, ID revision 2) and keeps the outline, the pin names, sides, layers
+and order, the macro places and the bump grid of ``srp``, so it fits the
+same slot. For the chip:
+
+- ``clk`` runs at 893 ps and ``axi_clk`` at 1,786 ps, still ``clk``
+  divided by two with rising edges within 25 ps of each other at the pins.
+  Uncertainties and the shift-mode clocks are unchanged (section 2).
+- The external delays are 360 ps on the parser stream and the rewrite
+  result, 446 ps on the recirculation request, ``rst_n`` and the functional
+  ``scan_*`` ports, and 985 ps on the AXI4-Lite slave and ``axi_rst_n``
+  (interface specification, section 2). The chip's paths to and from the
+  block must fit the rest of the 893 ps cycle.
+- The static drop is judged with 8.5 mW for each SRAM macro, the
+  specification's figure scaled by the access rate.
+- The hand-off set is built by ``make DESIGN=srp_1120 handoff`` into
+  ``build/srp_1120/handoff``, with the same files and checks as the 943 ps
+  block's (section 7). The timing models and the abstract are committed
+  under ``views/srp_1120/``. The abstract equals release 1.4's byte for
+  byte (run G4). The cell and pin names are those of ``srp``, so the two
+  grades' views must not be loaded together.
+- The clock insertion delay is shorter than the 943 ps block's: the mean
+  ``clk`` arrival at SS is 461.2 ps and the ``axi_clk`` mean 463.9 ps
+  (run G4), against 485.4 and 490.0 ps for release 1.4. The timing models
+  state both.
+- Release 3.0 is not signed off. On run G4's final database the sign-off
+  command fails hold at one endpoint (``in_data[464]`` into the write data
+  of ``u_context.g_segment[1]``, -11.3 ps at FF) and one M6 spacing marker
+  at the pin edge of ``u_context.g_segment[3]`` (run record "Speed grade",
+  section 4). The views in ``views/srp_1120/`` come from that database.

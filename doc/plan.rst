@@ -863,18 +863,39 @@ than at 943 ps.
 12.3 Levers
 -----------
 
-Each lever below is judged at placement or global route before a run goes
-on to detailed routing (run record "Speed grade").
+Each lever below was judged at the clock tree or global route before the
+run went on to detailed routing (run record "Speed grade", runs G1 to G4).
+The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
+``srp`` keeps its own.
 
-- Synthesis at 893 ps (ABC's target period), which leaves 105 ps of slack
-  at SS with ideal clocks and no wires, against 197 ps for ``srp`` at
-  943 ps.
+- Synthesis at 893 ps (ABC's target period) leaves 105 ps of slack at SS
+  with ideal clocks and no wires, against 197 ps for ``srp`` at 943 ps, and
+  the placed design met 893 ps with ideal clocks.
 - A Vt plan before routing: the placed repair, the repair after the clock
   tree and the one at global route work to setup margins of 25, 30 and
-  25 ps, so that paths move to SLVT ahead of the tree and the routing. SLVT
-  stays within 28% of cells, and idle power, whose leakage it raises,
-  within 15% of the workload.
-- The grid: at 8.5 mW the grid-stage estimate read 21.8 mV on VDD at the
-  behavior-table macro ``u_behavior.u_ram_high`` and 21.8 mV at the
+  40 ps, so that paths move to SLVT and larger cells ahead of the tree and
+  the routing rather than only in the threshold pass after it. SLVT stays
+  within 28% of cells, and idle power, whose leakage it raises, within 15%
+  of the workload.
+- The SRAM clock branch hangs from the net of the register tree's root
+  buffer rather than from the clock port, so SRAMs and registers share the
+  first levels of the tree and paths between them lose no OCV there. The
+  SRAMs lead the register mean by 20 ps in place of 35 ps, which the paths
+  into their address pins need more than the paths out of them. Before
+  repair the built tree's worst path into an SRAM improved from -99.9 to
+  -75.6 ps, and the routed database read +0.4 ps where the port-tapped
+  branch read -26.1 ps.
+- Port registers: an early leaf that also drives clock buffers is
+  lengthened in front of its own registers, never at its driver, which
+  would delay the split branches below it. At the driver the registers of
+  ``u_input.held_segments`` came 83 to 91 ps after the mean.
+- The grid: at 8.5 mW a macro the grid-stage estimate read 21.8 mV on VDD
+  at the behavior-table macro ``u_behavior.u_ram_high`` and at the
   context-segment macro ``u_context.g_segment[3]``. Both take VDD gap
-  straps over the way row, as ``g_way[2]`` does, before placement.
+  straps over the way row before placement, as ``g_way[2]`` does, and the
+  estimate then reads 21.1 mV on VDD at ``u_context.u_state_ram0`` and
+  21.0 mV on VSS at the west row ends. The estimate read 1.6 mV above
+  sign-off's ir on ``srp`` (20.6 against 19.0 mV), and sign-off's ir
+  judges the grade's drop.
+- No RTL change was needed: no path that the reports show is left without
+  a lever in the flow.

@@ -2,6 +2,49 @@
 Simeulue-SRP release notes
 ==============================
 
+Release 3.0
+===========
+
+Release 3.0 is the 1.12 GHz speed grade ``srp_1120``: release 2.0's
+function (result code 3, ID revision 2) built again from synthesis with
+``clk`` at 893 ps and ``axi_clk`` at 1,786 ps, port budgets of 360, 446 and
+985 ps, and 8.5 mW per SRAM for the drop, in the outline, stack, pin sides
+and bump grid of release 1.4 (interface specification, section 2; plan,
+section 12). Its abstract equals release 1.4's. The 943 ps block and its
+ECO keep their inputs as released.
+
+Release 3.0 is **not signed off**. Its best routed database is run G4
+(run record "Speed grade"). The sign-off command, run in full on G4's final
+database outside ``make signoff``, passed 25 checks and failed slack (hold
+at one endpoint, -11.3 ps at FF), routing (one M6 spacing marker at the pin
+edge of ``u_context.g_segment[3]``) and record (no row in
+``runs/signoff.csv``). Power and ir, which first stopped on a workload name
+of the configuration, passed when run again after its fix, with a drop of
+20.0 mV on VSS and 18.1 mV on VDD at 8.5 mW per SRAM (run record, section
+4). No release run of the three designs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result (``srp_1120``, run G4)
+     - Checks
+   * - Passed
+     - 25 checks: lock, rebuilt, grid, placement, size, structure, design,
+       crossings, parasitics, equiv, electrical, corners, lvs, coverage,
+       bench, rtl, macros, drc, gatesim, exceptions, clocks, constrained,
+       sdc, mutants and goals; power and ir on the run after the fix
+   * - Failed, on pending rows
+     - slack (``srp_1120:slack:hold/*``), routing
+       (``srp_1120:routing:rules/Metal_Spacing/M6``), record
+       (``srp_1120:record``)
+   * - Not applicable
+     - frozen, antenna, levels, faults
+
+Figures: setup +8.6 ps at SS; hold -11.3 ps at FF at one endpoint; port
+registers 40.1 ps from the mean ``clk`` arrival at SS against 44.65 ps;
+clock-pin slew 52.1 ps at TT; SLVT 6.41% of cells; 99.26% of flops gated;
+30,275 cells at synthesis.
+
 Release 2.0
 ===========
 

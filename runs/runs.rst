@@ -1319,3 +1319,47 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,064.9 and 6,071.5
      - 50.78 and 50.80
      - Table-error ECO, section 5
+   * - G1, speed grade
+     - 3144274 with ``eco/table_error``
+     - ``srp_1120`` at six threads: synthesis at 893 ps, setup margins 25, 30 and 25 ps, VDD gap straps over two more macros; to the ECO stage, whose threshold pass stopped on a bracketed register name
+     - +25.8 (placed, ideal clocks), +16.9 (global route), -26.1 (routed), +5.8 (routed ECO)
+     - -
+     - -12.4 (routed), +8.0 (routed ECO)
+     - 0
+     - 1 router violation after detailed routing
+     - 5,779.2 (placed)
+     - 49.66 (placed)
+     - Speed grade, section 3
+   * - G2, speed grade
+     - 3144274 with ``eco/table_error``
+     - G1 with the SRAM clock branch from the register tree's root net and a 20 ps SRAM lead; stopped in the threshold pass (port registers 91.0 ps from the mean)
+     - -75.6 (clock tree before repair), +4.3 (global route), +0.4 (routed), +6.8 (routed ECO)
+     - -
+     - +12.0 (global route), -13.6 (routed), -3.1 (routed ECO)
+     - 0
+     - 7 router violations after detailed routing
+     - -
+     - -
+     - Speed grade, section 3
+   * - G3, speed grade
+     - 3144274 with ``eco/table_error``
+     - G2 with gap straps kept off the pin edges; the grid stage stopped on a script fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Speed grade, section 3
+   * - G4, speed grade
+     - 3144274 with ``eco/table_error``
+     - G2 with early port-register leaves lengthened in front of their registers and a 40 ps margin at global route; through hand-off, then the sign-off command in full: 25 checks pass, slack (one hold endpoint), routing (one M6 marker) and record fail
+     - +1.3 (global route), -6.5 (routed), +8.6 (routed ECO, threshold pass, final stage and sign-off)
+     - 0 (sign-off)
+     - -11.3 at FF, -4.4 at SS (sign-off)
+     - 0
+     - 1 router violation (M6 spacing at ``u_context.g_segment[3]``'s pin edge)
+     - 6,091.6
+     - 50.85
+     - Speed grade, section 4

@@ -1,0 +1,243 @@
+===========
+Speed grade
+===========
+
+1 Start
+=======
+
+The speed grade ``srp_1120`` runs the core clock at 893 ps (1.12 GHz) with
+release 2.0's function, in the outline, stack and pin sides of ``srp``
+(plan, section 12). It is built from synthesis by ``make DESIGN=srp_1120``
+into ``build/srp_1120``, at six threads, with the constraints
+``constraints/srp_1120_*.sdc`` and the grade's settings in
+``flow/scripts/common.tcl``. The 943 ps block and its ECO keep their inputs
+as released.
+
+Before any run, the final database of release run S22 was timed with the
+grade's constraints (``flow/scripts/retime.tcl``):
+
+.. code-block:: text
+
+   Constraints srp_1120_func.sdc on srp/7_final.odb
+     setup WNS at SS      -44.8 ps
+     setup TNS at SS   -18121.6 ps
+     failing endpoints      847
+     hold WNS at FF         7.9 ps
+
+The worst paths ran from the scheduler's decision tag into the output queue
+heads and from the descriptor's list pointer into the way address. In both,
+the clock took most of the missing time: the tag register sat below three
+delay buffers of a gated branch, 71 ps after the head register that
+captured it, and the SRAMs were clocked 35 ps ahead of the register mean on
+a branch of their own, so 5% OCV fell on both whole insertion delays:
+
+.. code-block:: text
+
+   1.3  528.8 ^ u_scheduler.decide_tag[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+   ...
+   0.2 1350.9 ^ u_rw_queue.g_head[1].held[38]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        -44.8   slack (VIOLATED)
+
+   0.4  534.4 ^ u_input.descriptor_list_pointer[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+   ...
+   2.7 1335.2 ^ g_way[3].u_way.u_ram.u_macro/clk (fakeram_256x128)
+        -44.8   slack (VIOLATED)
+
+2 Grid
+======
+
+The grid-stage estimate takes each macro's power from the limits file. On
+``srp``'s grid at 8.5 mW a macro it read:
+
+.. code-block:: text
+
+   Static drop estimate at TT against 21.0 mV (3 % of 0.70 V)
+     VDD  worst  21.8 mV at u_behavior.u_ram_high.u_macro
+     VSS  worst  21.0 mV at PHY_EDGE_ROW_346_1_Left_526
+     12 macros at 139.7 mW in all, Liberty power plus 8.5 mW each; cells 30.4 mW spread by area
+
+The VDD points over 20.5 mV were ``u_behavior.u_ram_high`` (21.84 mV),
+``u_context.g_segment[3]`` (21.80 mV), ``g_way[2]`` (21.21 mV) and
+``u_context.u_state_ram0`` (21.15 mV). The first two take VDD gap straps
+over the way row as ``g_way[2]`` does, which brought the estimate to:
+
+.. code-block:: text
+
+     VDD  worst  21.1 mV at u_context.u_state_ram0.u_macro
+     VSS  worst  21.0 mV at PHY_EDGE_ROW_346_1_Left_526
+     fed at 134 and 129 points on the straps
+
+3 Runs
+======
+
+Every run started from the same synthesis at 893 ps (30,275 cells, 9.0%
+SLVT, +105.3 ps at SS with ideal clocks and no wires) and ran at six
+threads. Setup is at SS and hold at FF. The placed and clock-tree figures
+are on placement parasitics, the global-route ones on global-route
+parasitics, and the routed ones on the flow's extraction of the routed
+database. The following table gives what each run changed and where it
+stood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed
+     - Clock tree (before and after repair)
+     - Global route (before and after repair)
+     - Routed, extracted
+     - ECO stage
+   * - G1
+     - Synthesis at 893 ps; setup margins of 25, 30 and 25 ps at placement,
+       clock tree and global route; VDD gap straps over
+       ``u_behavior.u_ram_high`` and ``u_context.g_segment[3]``
+     - +25.8, 3.9% SLVT
+     - -99.9, then +8.1 (hold -17.2)
+     - -38.5, then +16.9 (hold +3.3); 1 router violation
+     - -26.1 (hold -12.4)
+     - +5.8 (hold +8.0) after repair; port registers 88.2 ps from the mean;
+       the threshold pass stopped on a register name with brackets
+   * - G2
+     - G1, with the SRAM branch hung from the register tree's root net in
+       place of the clock port, and the SRAM lead on the register mean cut
+       from 35 to 20 ps
+     - as G1
+     - -75.6, then +2.7 (hold +7.7)
+     - -34.6, then +4.3 (hold +12.0); 7 router violations
+     - +0.4 (hold -13.6)
+     - +6.8 (hold -3.1) after repair; port registers 91.0 ps from the mean
+   * - G3
+     - G2, with the gap straps kept 2 um off a macro's pin edge
+     - stopped in the grid stage: the new lines overwrote the feeder count
+       with a flag, and the stage found two macros under ``g_way[2]``
+     -
+     -
+     -
+     -
+   * - G4
+     - G2, with early port-register leaves lengthened in front of their
+       registers where the leaf also drives clock buffers, and a setup
+       margin of 40 ps at global route
+     - as G1
+     - -75.6, then +2.7 (hold +7.7); no port register more than 35 ps
+       from the mean
+     - -41.3, then +1.3 (hold +11.4); 2 router violations
+     - -6.5 (hold -7.5)
+     - +8.6 (hold -11.8) after repair and routing; port registers 49.1 ps
+       from the mean before the threshold pass
+
+G1 and G2 read the same placement, since the SRAM branch is built in the
+clock tree stage. Hung from the register tree's root net (G2), the branch
+shares the tree's root buffer and the wire buffer ahead of it with every
+register, and the worst path into an SRAM read 24 ps better before repair.
+On the routed database the difference was 26.5 ps (-26.1 against +0.4 ps).
+
+The routed port registers of G1 and G2 were 88 and 91 ps from the mean.
+The registers of ``u_input.held_segments`` hung below a leaf split buffer
+on a leaf whose own port registers the clock tree stage found early, and
+the stage had lengthened that leaf at its driver's input by three delay
+buffers (71 ps), which delayed the split branch as well:
+
+.. code-block:: text
+
+  26.4 1248.7 ^ clkbuf_0_u_input.input_clk/Y (BUFx12_ASAP7_75t_L)
+  34.3 1283.0 ^ port_trim_7_delay_215994/Y (BUFx4_ASAP7_75t_L)
+  23.3 1306.3 ^ port_trim_7_delay_115993/Y (BUFx4_ASAP7_75t_L)
+  23.9 1330.2 ^ port_trim_7_delay_015992/Y (BUFx4_ASAP7_75t_L)
+  30.5 1360.7 ^ clkbuf_2_0_0_u_input.input_clk/Y (BUFx12_ASAP7_75t_L)
+  51.0 1411.7 ^ clock_leaf_split_215923/Y (BUFx4_ASAP7_75t_L)
+  35.1 1446.8 ^ clkbuf_leaf_3_u_input.input_clk/Y (BUFx8_ASAP7_75t_L)
+   0.2 1447.0 ^ u_input.held_segments[35]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+G4 lengthens such a leaf in front of its registers only, and no port
+register of its clock tree stage lay more than 35 ps from the mean. G1's
+threshold pass also stopped on ``u_input.beat[0]``, whose name the
+database escapes; the pass now takes pins from the timer by object.
+
+4 Run G4 to the end
+===================
+
+G4 went on through the ECO stage, the final stage, GDS, views and hand-off
+(``make DESIGN=srp_1120 handoff`` at six threads). Its ECO stage repaired
+setup and hold on the routed database, routed the 319 changed nets again,
+and its threshold pass swapped two clock buffers of port-register leaves to
+SLVT:
+
+.. code-block:: text
+
+   Routed ECO: setup 8.6 ps at SS, functional hold -11.8 ps
+   Port registers of clk: worst offset 49.1 ps at SS, 34.6 at TT, 26.8 at FF (limit 44.65 ps)
+   Port registers of clk: clock_leaf_split_015921 swapped to BUFx4_ASAP7_75t_SL
+   Port registers of clk: clkbuf_2_1_0_clk_regs swapped to BUFx12_ASAP7_75t_SL
+   Port registers of clk after: worst offset 40.1 ps at SS, 27.8 at TT, 22.5 at FF
+   ECO: 0 nets routed again for lost pin access, 1 router violations left
+
+The final stage read setup +8.6 ps at SS and hold -11.8 ps at FF on one
+endpoint, the write data of a context-segment SRAM straight from the parser
+stream. The abstract equals ``views/srp.lef`` byte for byte.
+
+The sign-off command was run in full on G4's final database
+(``signoff run signoff/srp_1120.toml``), outside ``make signoff``:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 36 items passed, 130 s
+           fail hold/func/FF: -0.011323 ns (at least 0), in_data[464] to
+           u_context.g_segment[1].u_ram.u_macro/wd_in[208]; 1 of 15988 endpoints miss
+   FAIL  routing      6 of 7 items passed, 412 s
+           fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: VDD and
+           u_context.g_segment[3].u_ram.rdata[130] at 82.064 47.841 um
+   ERROR power        0 of 1 items passed, 81 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=workload,period_ns=0.893, ...
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL srp_1120 (not signed off): 25 passed; failed: routing, power, ir, slack, record
+
+Power and ir stopped because the configuration named the workload run as
+``test=workload``, and the grade's bench runs carry the period in their
+names. With ``test=workload,period_ns=0.893`` the two checks were run
+again on the same database (``--only power,ir``):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 152 s
+   PASS  ir           2 of 2 items passed, 253 s
+   figures: power_mw=158.87
+
+The drop was 18.1 mV on VDD at ``u_context.u_state_ram0`` and 20.0 mV on
+VSS at the west row ends (2.4, 96.1 um), the spots that the grid-stage
+estimate showed, with the feed points of ``srp``'s grid (126 on VDD) and
+again with the grade's own 134 that ``flow/scripts/bump_sources.tcl``
+writes from its grid.
+
+The project's own checks on G4's final database: clock report PASS (port
+registers 40.1 ps at SS against 44.65 ps, ``axi_clk`` mean 2.7 ps after
+``clk``), SLVT 6.41% PASS, gated flops 99.26% PASS, utilization PASS,
+floorplan PASS, no shape above M7 PASS, scan shift through all 16 chains
+PASS, idle power 8.01% of the workload PASS. The views check and the four-state run were not run on
+G4; the four-state run passes on the same RTL in ``make signoff``
+(``eco_fourstate``).
+
+5 What is open
+==============
+
+- Hold at one endpoint (pending row ``srp_1120:slack:hold/*``). The ECO
+  stage repairs hold on the routed database with wire-less estimates for
+  its new buffers; the routing of its changed nets left
+  ``in_data[464]`` into ``u_context.g_segment[1]``'s write data at
+  -11.8 ps, and the threshold pass repairs setup only. The next run needs
+  hold repair on the extracted result of the ECO's routing.
+- One M6 spacing marker at ``u_context.g_segment[3]``'s pin edge (pending
+  row ``srp_1120:routing:rules/Metal_Spacing/M6``), where the grade's VDD
+  gap straps over that macro reach within 0.4 um of the edge. Run G3 kept
+  them 2 um off the edge but stopped on a script fault in the grid stage,
+  so that change was not judged.
+- No release run of the three designs (``make signoff``) has been made,
+  so ``runs/signoff.csv`` has no ``srp_1120`` rows (pending row
+  ``srp_1120:record``), and ``srp``'s final database has not yet been
+  shown equal to S22's after the flow's changes; its placed database was
+  (build from a clean clone of commit f1d4955 at eight threads, byte for
+  byte).
+- The grid-stage estimate reads 21.1 mV on VDD at
+  ``u_context.u_state_ram0`` and 21.0 mV on VSS at the west row ends, at
+  the limit; sign-off's ir judges the drop.

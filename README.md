@@ -24,7 +24,12 @@ The `runs/signoff.csv` that it recorded equals the committed one (first recorded
 inputs as they were: release run S22, `make signoff RECORD=1` at eight threads from a clean clone of
 633a9cf with an empty build folder, rebuilt every stage and `srp` again ended with SIGNOFF PASS (29
 checks passed) and S20's figures; its final database, netlist and GDS equal release run S21's byte for
-byte. They add release 2.0, the table-error ECO, which is not signed off (next section).
+byte. They add release 2.0, the table-error ECO, which is not signed off (next section). Commits
+since f1d4955 add the 1.12 GHz speed grade (release 3.0, not signed off, section below) through
+settings of the shared stage scripts, in which `srp` keeps the values it was signed off with. Built
+from a clean clone of f1d4955 at eight threads, `srp`'s placed database equals S22's byte for byte; its
+later stages have not been rebuilt since those commits, which the next release run of the three designs
+does.
 
 Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had
 passed sign-off before S20 with the same figures; S20 repeated its routing, ECO and threshold pass
@@ -62,33 +67,55 @@ the final databases, netlists and GDS of both designs equal those of release run
 cc62672, sign-off at ed08a7e) byte for byte. The run record is `runs/eco-table-error.rst`, with a
 close-up of the new cells in `runs/eco-table-error.png`.
 
+## Release 3.0: speed grade at 1.12 GHz
+
+Release 3.0 is the block for the chip's faster part, the design `srp_1120`: release 2.0's function
+(result code 3, ID revision 2) built again from synthesis at 893 ps (1.12 GHz) in the same outline, stack,
+pin sides and bump grid, with port budgets of 360, 446 and 985 ps and 8.5 mW per SRAM for the drop
+(`doc/interface.rst` section 2, `doc/plan.rst` section 12). `make DESIGN=srp_1120 TARGET` builds it
+into `build/srp_1120` with `constraints/srp_1120_*.sdc`; the grade's own stage settings are in
+`flow/scripts/common.tcl`, and its sign-off configuration is `signoff/srp_1120.toml`. The 943 ps block
+and its ECO keep their inputs as released.
+
+**Release 3.0 is not signed off.** Its best routed database is run G4 (scripts of the commit that
+records it, six threads; `runs/speed-grade.rst`). The sign-off command, run in full on G4's final
+database outside `make signoff`, fails on two items: hold at one endpoint, `in_data[464]` into the write
+data of `u_context.g_segment[1]` (-11.3 ps at FF, -4.4 ps at SS), and one M6 spacing marker between a
+VDD gap strap of the grade's grid and a read-data wire at the pin edge of `u_context.g_segment[3]`.
+Power and ir first stopped on the configuration's name of the workload run and passed once it was
+fixed (drop 20.0 mV on VSS at 8.5 mW per SRAM); the 25 other checks pass, setup among them (+8.6 ps at
+SS). No release run of the three designs has been made yet, so `runs/signoff.csv` holds no `srp_1120`
+rows.
+
 ## Targets
 
 The following table gives each target of the specification against the latest measured figure, for
 release 1.4 from release run S20 (commit d353e31) unless another run is named, and for release 2.0, the
-table-error ECO, from release run S22 (commit 633a9cf; `runs/runs.rst`), whose figures equal S21's.
-Timing is on extracted parasitics.
+table-error ECO, from release run S22 (commit 633a9cf; `runs/runs.rst`), whose figures equal S21's,
+and for release 3.0, the 1.12 GHz speed grade, from the sign-off command and the own checks run on the
+final database of run G4 (`runs/speed-grade.rst`), whose limits are those of `signoff/srp_1120.limits.toml`
+(893 ps, port registers within 44.65 ps, 8.5 mW per SRAM). Timing is on extracted parasitics.
 
-| Target | Specification | Release 1.4, measured | Run | Release 2.0 (S22) |
-|---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S20 | met, +5.1 ps (-28.3 ps after the ECO's routing, before its threshold pass) |
-| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S20 | met (+7.8 ps at FF, +10.5 ps at SS) |
-| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S20 | met (electrical check passes) |
-| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S20 | met; mean arrivals 4.6 ps apart at SS (485.6 and 490.1 ps) |
-| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S20 | met, 42.1 ps at SS (30.3 ps at TT; own clock report) |
-| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S20 | met, 53.1 ps |
-| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S20 | 16 chains, shift simulation passes on the final netlist |
-| Latency, active segments to decision | at most 11 cycles | 11 | S20 | 11 |
-| Pass rate, sustained workload | 100% | 100% | S20 | 100% |
-| SLVT share of cells | at most 28% | 5.93% (own check) | S20 | 6.14% (own check) |
-| Flops behind clock gates | at least 90% | 99.26% (own check) | S20 | 99.26% (own check) |
-| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S20 | 8.11% (own check) |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S20 | the same die and outline (frozen check) |
-| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S20 | no shape above M7 in the GDS (own check) |
-| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S20 | VDD 19.03 mV (2.72%) |
-| SRAM macros | 12 | 12 | S20 | 12 |
-| Line and branch coverage | at least 90% | 97.4% and 97.3% | S20 | 97.4% and 97.3% (patched bench and RTL) |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S20 | 30 of 30, 19 of 20 (patched RTL) |
+| Target | Specification | Release 1.4, measured | Run | Release 2.0 (S22) | Release 3.0, `srp_1120` (run G4, not signed off) |
+|---|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | 943 ps, slack at least 0 | met, +5.2 ps (-43.2 ps on the routed database before the ECO, -2.2 ps after the ECO's routing) | S20 | met, +5.1 ps (-28.3 ps after the ECO's routing, before its threshold pass) | met at 893 ps, +8.6 ps |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.9 ps at FF, +10.3 ps at SS) | S20 | met (+7.8 ps at FF, +10.5 ps at SS) | **missed** at one endpoint, `in_data[464]` into the write data of `u_context.g_segment[1]`: -11.3 ps at FF, -4.4 ps at SS, in both modes |
+| Slew and capacitance at every corner | at most 320 ps | met (306.6 ps at FF, 17.4 fF against 23.0 fF) | S20 | met (electrical check passes) | met (electrical check passes) |
+| AXI4-Lite clock | 1,886 ps, `clk` divided by two | met; mean arrivals 4.6 ps apart at SS against 25 ps (sign-off's means 485.4 and 490.0 ps) | S20 | met; mean arrivals 4.6 ps apart at SS (485.6 and 490.1 ps) | 1,786 ps: met; mean arrivals 2.7 ps apart at SS (461.2 and 463.9 ps) |
+| Port registers against the mean clock arrival | within 5% of the period (47.15 ps) | met, 41.8 ps at SS (30.0 ps at TT) | S20 | met, 42.1 ps at SS (30.3 ps at TT; own clock report) | 44.65 ps: met, 40.1 ps at SS (27.8 ps at TT; own clock report) |
+| Clock-pin slew at TT | at most 60 ps | met, 53.3 ps | S20 | met, 53.1 ps | met, 52.1 ps |
+| Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | S20 | 16 chains, shift simulation passes on the final netlist | 16 chains, shift simulation passes on the final netlist |
+| Latency, active segments to decision | at most 11 cycles | 11 | S20 | 11 | 11 (bench at 0.893 ns) |
+| Pass rate, sustained workload | 100% | 100% | S20 | 100% | 100% |
+| SLVT share of cells | at most 28% | 5.93% (own check) | S20 | 6.14% (own check) | 6.41% (own check) |
+| Flops behind clock gates | at least 90% | 99.26% (own check) | S20 | 99.26% (own check) | 99.26% (own check) |
+| Idle standard-cell power against the workload | at most 15% | 8.11% (own check) | S20 | 8.11% (own check) | 8.01% (own check) |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), fixed at the freeze outline (own check passes) | S20 | the same die and outline (frozen check) | the same die and outline (own check passes) |
+| Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | S20 | no shape above M7 in the GDS (own check) | no shape above M7 in the GDS (own check) |
+| Static IR drop, 8 mW per SRAM, fed from the bumps | at most 3% (21 mV) per rail | VDD 19.0 mV (2.72%), VSS 18.6 mV (2.66%) | S20 | VDD 19.03 mV (2.72%) | 8.5 mW per SRAM: VDD 18.1 mV (2.59%), VSS 20.0 mV (2.85%) |
+| SRAM macros | 12 | 12 | S20 | 12 | 12 |
+| Line and branch coverage | at least 90% | 97.4% and 97.3% | S20 | 97.4% and 97.3% (patched bench and RTL) | 97.4% and 97.3% (patched bench and RTL) |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | S20 | 30 of 30, 19 of 20 (patched RTL) | 30 of 30, 19 of 20 (patched RTL) |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
 and 12 macros in 30,219 cells at synthesis (S20). Five or six ways were not taken: trial synthesis gave
@@ -97,7 +124,9 @@ fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs
 
 ## Open items
 
-No sign-off check of `srp` fails. For the table-error ECO, equiv stays open on the pending rows
+No sign-off check of `srp` fails. The speed grade `srp_1120` fails hold at one endpoint and one M6
+spacing marker on run G4's database, and has no `runs/signoff.csv` rows yet (pending rows
+`srp_1120:*`; release 3.0 section above and `runs/speed-grade.rst`, section 5). For the table-error ECO, equiv stays open on the pending rows
 `srp_eco:equiv:registers` and `srp_eco:equiv:macros` (reasons start with 'tool:'; see the release 2.0
 section), so release 2.0 is not signed off. `signoff/pending` also keeps two rows for weaknesses of the flow
 that no sign-off check judges (`eco_repair`, `placed_overflow`), each with its latest figure. Besides those,
@@ -155,7 +184,7 @@ The project needs these installed tools:
 
 | Tool | Use |
 |---|---|
-| `signoff` | the project's sign-off command, configured in `signoff/srp.toml` and, for the table-error ECO, `signoff/srp_eco.toml`, both with the locked limits in `signoff/srp.limits.toml` |
+| `signoff` | the project's sign-off command, configured in `signoff/srp.toml` and, for the table-error ECO, `signoff/srp_eco.toml`, both with the locked limits in `signoff/srp.limits.toml`, and for the 1.12 GHz speed grade in `signoff/srp_1120.toml` with `signoff/srp_1120.limits.toml` |
 | ABC (`yosys-abc`) | the ECO's own equivalence check (`tests/eco/run.sh`) |
 | Verilator | testbench (built by `signoff`), power simulation |
 | Icarus Verilog | four-state simulation after reset, scan shift simulation |
@@ -171,7 +200,7 @@ under it.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, mutants and coverage checks of `srp` and of the ECO's patched copy (`srp_eco`), four-state run, set-up rebuild test, flow through placement and scan stitching, early sign-off, floorplan and scan checks, scan shift simulation |
+| `.ci/run` | the test command: lock, design, bench, mutants and coverage checks of `srp` and of the ECO's patched copy (`srp_eco`), lock, design and bench checks of the speed grade (`srp_1120`, bench at 0.893 ns), four-state run, set-up rebuild test, flow through placement and scan stitching, early sign-off, floorplan and scan checks, scan shift simulation |
 | `make setup` | seven-layer platform in `build/platform/asap7_m7`, derived from the installed ASAP7 platform |
 | `make synth` | synthesized netlist `build/srp/1_synth.v` |
 | `make place` | floorplan, power grid, placed database and trial global route in `build/srp` |
@@ -184,7 +213,8 @@ under it.
 | `make handoff` | the hand-off set in `build/srp/handoff`: GDS, abstract, timing models, netlists, SPEF for each corner, constraints of each mode and scan chains, with checksums |
 | `make check-views` | the timing models against flat timing of the routed netlist at the ports, at SS and FF, and the same check on a planted model |
 | `make views-update` | copies the rebuilt abstract and timing models into `views/`, to be committed after each full run |
-| `make signoff` | every stage from a clean checkout, the table-error ECO included, `signoff run` in full on `signoff/srp.toml` and `signoff/srp_eco.toml`, and the project's own checks on both final databases |
+| `make signoff` | every stage of the three designs from a clean checkout (`make layouts`: `srp` and its ECO at `THREADS`, the speed grade beside them at `THREADS_1120`, default 6), `signoff run` in full on `signoff/srp.toml`, `signoff/srp_eco.toml` and `signoff/srp_1120.toml`, and the project's own checks on the three final databases |
+| `make DESIGN=srp_1120 TARGET` | any stage target above (`synth` to `handoff`, `views-update`, `check-views`) for the 1.12 GHz speed grade, in `build/srp_1120` with its own keys; `make speed-grade` builds its hand-off set at `THREADS_1120` |
 | `make early` | `signoff run --early` on the placed database |
 | `make eco-source`, `make eco-synth` | the patched copy of RTL and bench in `build/eco/table_error`, and its synthesis `build/srp_eco/1_synth.v` |
 | `make eco-layout`, `eco-final`, `eco-gds`, `eco-views`, `eco-handoff` | the table-error ECO on the frozen design's final database and its later stages, in `build/srp_eco` |

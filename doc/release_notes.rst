@@ -11,7 +11,7 @@ function (result code 3, ID revision 2) built again from synthesis with
 985 ps, and 8.5 mW per SRAM for the drop, in the outline, stack, pin sides
 and bump grid of release 1.4 (interface specification, section 2; plan,
 section 12). Its abstract equals release 1.4's. The 943 ps block and its
-ECO keep their inputs as released.
+ECO keep their settings as released.
 
 Release 3.0 is **not signed off**. Its best routed database is run G4
 (run record "Speed grade"). The sign-off command, run in full on G4's final

@@ -10,7 +10,7 @@ release 2.0's function, in the outline, stack and pin sides of ``srp``
 (plan, section 12). It is built from synthesis by ``make DESIGN=srp_1120``
 into ``build/srp_1120``, at six threads, with the constraints
 ``constraints/srp_1120_*.sdc`` and the grade's settings in
-``flow/scripts/common.tcl``. The 943 ps block and its ECO keep their inputs
+``flow/scripts/common.tcl``. The 943 ps block and its ECO keep their settings
 as released.
 
 Before any run, the final database of release run S22 was timed with the

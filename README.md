@@ -75,7 +75,7 @@ pin sides and bump grid, with port budgets of 360, 446 and 985 ps and 8.5 mW per
 (`doc/interface.rst` section 2, `doc/plan.rst` section 12). `make DESIGN=srp_1120 TARGET` builds it
 into `build/srp_1120` with `constraints/srp_1120_*.sdc`; the grade's own stage settings are in
 `flow/scripts/common.tcl`, and its sign-off configuration is `signoff/srp_1120.toml`. The 943 ps block
-and its ECO keep their inputs as released.
+and its ECO keep their settings as released.
 
 **Release 3.0 is not signed off.** Its best routed database is run G4 (scripts of the commit that
 records it, six threads; `runs/speed-grade.rst`). The sign-off command, run in full on G4's final

@@ -252,11 +252,16 @@ $(SRP)/6_route.odb: $(STAMPS)/route.key
 # times (run S8 needed five restarts on one SRAM's read bus). The threshold
 # pass then times the routed result on its own extraction and repairs setup
 # by threshold swaps, which change no wire (eco_threshold.tcl).
+#
+# The hold round (eco_repair.tcl with ECO_ROUND=2, where the design's
+# settings take it) then repairs the hold misses of that extraction, its
+# changed nets are routed in the same way, and the result is extracted
+# again for the threshold pass.
 $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	@mkdir -p $(LOGS)
 	rm -f $(SRP)/6_eco.odb $(SRP)/6_eco.def $(SRP)/6_eco_routed.odb $(SRP)/6_eco_routed.def $(SRP)/6_eco_threshold_swaps.txt
 	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
-	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_reroute.txt
+	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_hold_repaired.odb $(SRP)/6_eco_reroute.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
 	if [ -f $(SRP)/6_eco_repaired.odb ]; then \
 	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \
@@ -270,6 +275,19 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	fi
 	test -f $(SRP)/6_eco_routed.odb
 	ECO_STEP=extract $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_threshold_extract.log
+	rm -f $(SRP)/6_eco_reroute.txt
+	ECO_ROUND=2 $(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_hold.log
+	if [ -f $(SRP)/6_eco_hold_repaired.odb ]; then \
+	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	        status=0; \
+	        ECO_ROUND=2 $(STAGE) flow/scripts/eco_route.tcl > $(LOGS)/6_eco_hold_route_$$attempt.log 2>&1 || status=$$?; \
+	        tail -1 $(LOGS)/6_eco_hold_route_$$attempt.log; \
+	        [ $$status -eq 3 ] || break; \
+	    done; \
+	    [ $$status -ne 3 ] || { echo "ECO: pin access lost on ten nets"; exit 1; }; \
+	    [ $$status -eq 0 ] || exit $$status; \
+	    ECO_STEP=extract $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_hold_extract.log; \
+	fi
 	ECO_STEP=repair $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_threshold.log
 	$(STAGE) flow/scripts/eco_threshold_apply.tcl 2>&1 | tee $(LOGS)/6_eco_threshold_apply.log
 	test -f $(SRP)/6_eco.odb
@@ -520,6 +538,7 @@ $(ECO_HANDOFF)/SHA256SUMS: $(SRP_ECO)/views/srp.lef $(SRP_ECO)/7_final.gds flow/
 # end if any of them failed, so that one miss hides no other. The command
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
 OWN := $(BUILD)/signoff/own.txt
+OWN_GRADE := $(BUILD)/signoff/own_grade.txt
 
 # The speed grade's stages run beside those of the released block and its
 # ECO, each at its own pinned thread count, and write their log to
@@ -543,15 +562,38 @@ layouts:
 	wait $$grade || { echo "speed grade: make failed, see $(SRP_1120)/logs/make.log"; status=1; }; \
 	exit $$status
 
+# The speed grade's sign-off and own checks run beside those of srp and
+# srp_eco, at the speed grade's thread count, and write their log to
+# build/signoff/grade.log and their results to own_grade.txt.
 signoff: layouts
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(OWN)
+	@rm -f $(OWN) $(OWN_GRADE)
 	@own() { \
 	    local name=$$1; shift; \
 	    if "$$@" > $(BUILD)/signoff/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    tail -3 $(BUILD)/signoff/$$name.log; \
-	    printf '%-16s %s\n' "$$name" "$$result" | tee -a $(OWN); \
+	    printf '%-16s %s\n' "$$name" "$$result" | tee -a $$own_file; \
 	}; \
+	own_file=$(OWN_GRADE); \
+	{ \
+	    own grade_sources env FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
+	    own grade_signoff $(SIGNOFF) run signoff/srp_1120.toml -j $(THREADS_1120) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_1120; \
+	    own grade_verdict grep -q '^SIGNOFF PASS' $(BUILD)/signoff/grade_signoff.log; \
+	    own grade_scan   env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_1120) $(BUILD)/signoff/grade_scan; \
+	    own grade_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/grade_fourstate; \
+	    own grade_floorplan $(MAKE) --no-print-directory DESIGN=srp_1120 check-floorplan; \
+	    own grade_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_1120)/7_final.gds; \
+	    own grade_round_trip env RESULTS_DIR=$(abspath $(SRP_1120)) $(PYTHON_EXE) tests/check_round_trip.py; \
+	    own grade_slvt   env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
+	    own grade_gating env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
+	    own grade_utilization env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
+	    own grade_idle_power env FLOW_DESIGN=srp_1120 SIGNOFF_CONFIG=signoff/srp_1120.toml ODB=$(SRP_1120)/7_final.odb \
+	                         BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/grade_targets THREADS=$(THREADS_1120) \
+	                         tests/targets/idle_power.sh; \
+	    own grade_clocks env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_1120) flow/scripts/clock_report.tcl; \
+	    own grade_views  env FLOW_DESIGN=srp_1120 THREADS=$(THREADS_1120) tests/views/run.sh $(SRP_1120) $(BUILD)/signoff/grade_views; \
+	} > $(BUILD)/signoff/grade.log 2>&1 & grade=$$!; \
+	own_file=$(OWN); \
 	own sources     env RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
 	own signoff     $(SIGNOFF) run signoff/srp.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp; \
 	own verdict     grep -q '^SIGNOFF PASS' $(BUILD)/signoff/signoff.log; \
@@ -592,24 +634,9 @@ signoff: layouts
 	                     THREADS=$(THREADS) tests/targets/idle_power.sh; \
 	own eco_clocks   env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_ECO) flow/scripts/clock_report.tcl; \
 	own eco_views    env THREADS=$(THREADS) tests/views/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_views; \
-	own grade_sources env FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
-	own grade_signoff $(SIGNOFF) run signoff/srp_1120.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_1120; \
-	own grade_verdict grep -q '^SIGNOFF PASS' $(BUILD)/signoff/grade_signoff.log; \
-	own grade_scan   env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_1120) $(BUILD)/signoff/grade_scan; \
-	own grade_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/grade_fourstate; \
-	own grade_floorplan $(MAKE) --no-print-directory DESIGN=srp_1120 check-floorplan; \
-	own grade_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_1120)/7_final.gds; \
-	own grade_round_trip env RESULTS_DIR=$(abspath $(SRP_1120)) $(PYTHON_EXE) tests/check_round_trip.py; \
-	own grade_slvt   env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
-	own grade_gating env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
-	own grade_utilization env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
-	own grade_idle_power env FLOW_DESIGN=srp_1120 SIGNOFF_CONFIG=signoff/srp_1120.toml ODB=$(SRP_1120)/7_final.odb \
-	                     BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/grade_targets THREADS=$(THREADS) \
-	                     tests/targets/idle_power.sh; \
-	own grade_clocks env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_1120) flow/scripts/clock_report.tcl; \
-	own grade_views  env FLOW_DESIGN=srp_1120 THREADS=$(THREADS) tests/views/run.sh $(SRP_1120) $(BUILD)/signoff/grade_views; \
-	cat $(OWN); \
-	! grep -q FAIL $(OWN)
+	wait $$grade; \
+	cat $(OWN) $(OWN_GRADE); \
+	! grep -q FAIL $(OWN) $(OWN_GRADE)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -48,6 +48,10 @@ set shift_sdc $project_dir/constraints/${flow_design}_shift.sdc
 #   port_trim_registers_only
 #                        lengthen an early port-register leaf in front of its
 #                        registers where the leaf also drives buffers
+#   gap_pin_keepout      distance in um from a macro's pin edge within
+#                        which no gap strap stacks into its stripes
+#   eco_hold_round       after the ECO's routing, repair hold misses of the
+#                        extracted result and route the changed nets again
 set extra_feeders      {}
 set place_setup_margin 0
 set cts_setup_margin   5
@@ -55,6 +59,8 @@ set route_setup_margin 10
 set macro_lead         35.0
 set macro_tap          port
 set port_trim_registers_only 0
+set gap_pin_keepout    0.0
+set eco_hold_round     0
 if {$flow_design eq "srp_1120"} {
     set extra_feeders {
         u_behavior.u_ram_high    VDD
@@ -66,6 +72,8 @@ if {$flow_design eq "srp_1120"} {
     set macro_lead         20.0
     set macro_tap          root
     set port_trim_registers_only 1
+    set gap_pin_keepout    2.0
+    set eco_hold_round     1
 }
 set macros     {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
 set lib_dir    $platform_dir/lib/NLDM

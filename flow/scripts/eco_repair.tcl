@@ -2,17 +2,40 @@
 # eco_repair.tcl : timing repair on the routed database
 # ------------------------------------------------------------------------------
 
+# With ECO_ROUND set to 2 the session is the hold round: it reads the
+# routed result of the first round (6_eco_routed.odb) with its extraction
+# (6_eco_routed.spef), repairs functional hold only, and writes
+# 6_eco_hold_repaired.odb, which eco_route.tcl routes. The first round times
+# the nets that it changes without their new wires. In the speed grade's
+# run G4 its hold buffers on the far branch of in_data[464] shortened the
+# port's own net (25.3 to 15.0 fF), and the routed result missed hold by
+# 11.8 ps at FF into u_context.g_segment[1]'s write data, where the first
+# round had read +9.6 ps. The round runs where eco_hold_round (common.tcl)
+# asks for it.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+    set eco_round $::env(ECO_ROUND)
+}
+if {$eco_round ni {1 2}} {
+    error "eco_repair.tcl: ECO_ROUND is 1 or 2, not $eco_round"
+}
 set ::clock_tree_built 1
-set input 6_route.odb
+set input [expr {$eco_round == 2 ? "6_eco_routed.odb" : "6_route.odb"}]
 source [file join [file dirname [info script]] common.tcl]
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+if {$eco_round == 2 && !$eco_hold_round} {
+    puts "ECO hold round: not taken by $flow_design"
+    exit
+}
+
 # The parasitics come from the extraction of eco.tcl. This session reads
 # the routed database again, since extraction drops the router's patches.
-set spef $build_dir/6_eco_before.spef
+# The hold round reads the extraction of eco_threshold.tcl's first step.
+set spef $build_dir/[expr {$eco_round == 2 ? "6_eco_routed.spef" : "6_eco_before.spef"}]
 source [file join [file dirname [info script]] extraction.tcl]
 read_parasitics $spef
 
@@ -23,6 +46,94 @@ proc slack_figures {} {
 }
 lassign [slack_figures] setup_before hold_before
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# ------------------------------------------------------------------------------
+# Connections, locks and the nets to route again
+# ------------------------------------------------------------------------------
+
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} { continue }
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Only the cells that repair adds or resizes may move in legalization.
+proc lock_placed {block} {
+    set locked [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            dict set locked [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $locked
+}
+
+# A cell that repair resized keeps its place but may now overlap its
+# neighbours, so it is legalized with the new cells. Run S5 stopped at the
+# placement check with two such overlaps when the resized cells stayed
+# locked. Every net whose pins, cells or places changed then loses its
+# wires and is routed again; the others keep theirs.
+proc legalize_and_open {block locked before} {
+    dict for {name master} $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} { $inst setPlacementStatus PLACED }
+    }
+    detailed_placement
+    dict for {name master} $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    set after [net_pins $block]
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} { continue }
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} { continue }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr changed
+    }
+    puts "ECO: $changed nets to route again"
+}
+
+# ------------------------------------------------------------------------------
+# Hold round
+# ------------------------------------------------------------------------------
+
+# Functional hold at every corner, setup as before. Setup repair is left to
+# the threshold pass, which follows, and the hold buffers here may not
+# take setup below its margin (no -allow_setup_violations).
+if {$eco_round == 2} {
+    proc functional_hold {} {
+        tcl::mathfunc::min {*}[lmap corner {SS TT FF} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]} }]
+    }
+    set hold_round_before [functional_hold]
+    puts [format "ECO hold round: functional hold %.1f ps at the worst corner" $hold_round_before]
+    if {$hold_round_before >= 0.0} {
+        puts "ECO hold round: hold met, nothing repaired"
+        exit
+    }
+    remove_fillers
+    set before [net_pins $block]
+    set locked [lock_placed $block]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+    lassign [slack_figures] setup_after hold_after
+    puts [format "ECO hold round: setup %.1f ps, hold %.1f ps at FF, functional hold %.1f ps at the worst corner, before routing" \
+        $setup_after $hold_after [functional_hold]]
+    legalize_and_open $block $locked $before
+    global_route -end_incremental
+    write_db $build_dir/6_eco_hold_repaired.odb
+    exit
+}
 
 source [file join [file dirname [info script]] clock_arrival.tcl]
 proc clock_difference {} {
@@ -40,31 +151,9 @@ set functional_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0 && abs($di
 # Connections before repair
 # ------------------------------------------------------------------------------
 
-proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} { continue }
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
 remove_fillers
 set before [net_pins $block]
-
-# Only the cells that repair adds or resizes may move in legalization.
-set locked [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        dict set locked [$inst getName] [[$inst getMaster] getName]
-    }
-}
+set locked [lock_placed $block]
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -202,32 +291,7 @@ if {$functional_met && $shift_hold_before >= 0.0} {
 }
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 puts [format "ECO: shift-mode hold %.1f ps" [shift_hold]]
-# A cell that repair resized keeps its place but may now overlap its
-# neighbours, so it is legalized with the new cells. Run S5 stopped at the
-# placement check with two such overlaps when the resized cells stayed
-# locked.
-dict for {name master} $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} { $inst setPlacementStatus PLACED }
-}
-detailed_placement
-dict for {name master} $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# Every net whose pins, cells or places changed loses its wires and is
-# routed again; the others keep theirs.
-set after [net_pins $block]
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} { continue }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr changed
-}
-puts "ECO: $changed nets to route again"
+legalize_and_open $block $locked $before
 global_route -end_incremental
 
 # The detailed routing is a step of its own (eco_route.tcl), so that it can

@@ -4,6 +4,11 @@
 
 set ::clock_tree_built 1
 set input 6_eco_repaired.odb
+# The hold round (eco_repair.tcl with ECO_ROUND set to 2) routes its own
+# repair of the routed result.
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "2"} {
+    set input 6_eco_hold_repaired.odb
+}
 source [file join [file dirname [info script]] common.tcl]
 
 set block [ord::get_db_block]

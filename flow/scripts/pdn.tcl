@@ -481,12 +481,38 @@ set gap_v5 [cut_array via5_6_46_54_1_1 V5 24 32 54 1 1 {11 11 11 11}]
 set gap_v6 [cut_array via6_7_416_96_1_2 V6 32 32 46 1 2 {11 0 153 11}]
 set gap_pads [list $m5_layer 51 27 $m6_layer 66 27]
 
-# Supply stripes of the macros without M6 straps
+# Supply stripes of the macros without M6 straps, and the x range over
+# each that takes stacks: 0.1 um inside its edges and, over a macro of
+# extra_feeders, gap_pin_keepout (common.tcl) off the edge that holds its
+# signal pins, which the clock pin marks. In run G4 of the speed grade a
+# stack 0.6 um from u_context.g_segment[3]'s pin edge left an M6 spacing
+# marker against a read-data wire that leaves the pin upwards. The macros
+# of srp's own feeders keep their stacks: taken off all macros, the
+# keepout raised the grid-stage estimate at g_way[2] from under 21.1 to
+# 21.5 mV.
 set stripe_macros {}
+set keepout [expr {round($gap_pin_keepout * $dbu)}]
+set keepout_prefixes [lmap {prefix net_name} $extra_feeders {set prefix}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getHeight] < 10 * $dbu} { continue }
-  lappend stripe_macros [list [$inst getBBox] [macro_stripes $inst]]
+  set box [$inst getBBox]
+  set stack_low  [expr {[$box xMin] + 100}]
+  set stack_high [expr {[$box xMax] - 100}]
+  set keepout_macro 0
+  foreach prefix $keepout_prefixes {
+    if {[string first "$prefix." [string map {\\ {}} [$inst getName]]] == 0} { set keepout_macro 1 }
+  }
+  if {$keepout > 0 && $keepout_macro} {
+    set clock_box [[$inst findITerm clk] getBBox]
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+    if {$clock_x - [$box xMin] < [$box xMax] - $clock_x} {
+      set stack_low [expr {[$box xMin] + $keepout}]
+    } else {
+      set stack_high [expr {[$box xMax] - $keepout}]
+    }
+  }
+  lappend stripe_macros [list $stack_low $stack_high [macro_stripes $inst]]
 }
 
 # Draws a gap strap of net at x from low to high, with a V6 array on each
@@ -503,8 +529,8 @@ proc gap_strap {net x low high} {
   }
   set stripes {}
   foreach entry $stripe_macros {
-    lassign $entry box by_net
-    if {$x - $half < [$box xMin] + 100 || $x + $half > [$box xMax] - 100} { continue }
+    lassign $entry stack_low stack_high by_net
+    if {$x - $half < $stack_low || $x + $half > $stack_high} { continue }
     foreach y [dict get $by_net [$net getName]] {
       if {$y > $low + 100 && $y < $high - 100} { lappend stripes $y }
     }

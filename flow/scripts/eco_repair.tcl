@@ -108,27 +108,68 @@ proc legalize_and_open {block locked before} {
 # Hold round
 # ------------------------------------------------------------------------------
 
-# Functional hold at every corner, setup as before. Setup repair is left to
-# the threshold pass, which follows, and the hold buffers here may not
-# take setup below its margin (no -allow_setup_violations).
+# Functional hold at every corner. Each endpoint under 4 ps (sign-off read
+# hold up to 3.4 ps worse than the flow's extracted timing, in run S4)
+# takes delay buffers in front of its pin, one at a time, until its slack
+# reaches the margin of 8 ps or four stand there, and only while its setup
+# slack stays above twice the margin. repair_timing -hold is not used here: on run G4's
+# routed result it tried in_data[464], kept no buffer there, and left that
+# port's net on a placement estimate (27.0 fF against the extracted
+# 15.0 fF), so that it reported the endpoint met at +10.5 ps, and the
+# routed result still missed it by 11.0 ps. insert_buffer changes only the
+# net of the endpoint's pin, whose extracted wires stay on its driver's
+# side, and the new net to the pin is timed without wires, which makes it
+# only later once routed.
 if {$eco_round == 2} {
     proc functional_hold {} {
         tcl::mathfunc::min {*}[lmap corner {SS TT FF} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]} }]
     }
+    set hold_margin 8.0
+    set hold_floor  4.0
+    set dbu [$block getDbUnitsPerMicron]
     set hold_round_before [functional_hold]
     puts [format "ECO hold round: functional hold %.1f ps at the worst corner" $hold_round_before]
-    if {$hold_round_before >= 0.0} {
-        puts "ECO hold round: hold met, nothing repaired"
+    if {$hold_round_before >= $hold_floor} {
+        puts "ECO hold round: hold at least $hold_floor ps, nothing repaired"
         exit
     }
     remove_fillers
     set before [net_pins $block]
     set locked [lock_placed $block]
     global_route -start_incremental
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 1
+    set ends [lmap path_end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 \
+        -endpoint_path_count 1 -sort_by_slack] { get_property $path_end endpoint }]
+    set added 0
+    foreach pin $ends {
+        set name [get_full_name $pin]
+        set start_slack [get_property $pin slack_min]
+        set count 0
+        while {[get_property $pin slack_min] < $hold_margin && $count < 4} {
+            if {[get_property $pin slack_max] < 2 * $hold_margin} {
+                puts [format "ECO hold round: %s keeps %.1f ps of setup, no further buffer" $name [get_property $pin slack_max]]
+                break
+            }
+            # At the net's driving cell, or at the pin where a port drives
+            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            if {$driver ne ""} {
+                lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+            } else {
+                set box [[sta::sta_to_db_pin $pin] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            incr count
+            incr added
+        }
+        puts [format "ECO hold round: %s from %.1f to %.1f ps with %d buffers, before routing" \
+            $name $start_slack [get_property $pin slack_min] $count]
+    }
     lassign [slack_figures] setup_after hold_after
-    puts [format "ECO hold round: setup %.1f ps, hold %.1f ps at FF, functional hold %.1f ps at the worst corner, before routing" \
-        $setup_after $hold_after [functional_hold]]
+    puts [format "ECO hold round: %d buffers at %d endpoints; setup %.1f ps, hold %.1f ps at FF, functional hold %.1f ps at the worst corner, before routing" \
+        $added [llength $ends] $setup_after $hold_after [functional_hold]]
     legalize_and_open $block $locked $before
     global_route -end_incremental
     write_db $build_dir/6_eco_hold_repaired.odb

@@ -248,8 +248,9 @@ $(SRP)/6_route.odb: $(STAMPS)/route.key
 # changed nets. The output is removed first, so that a run that is stopped
 # before the routing has ended leaves no database under the stage's name.
 # eco_route.tcl exits with 3 when a pin has lost its access point, and is
-# then run again with that pin's net listed to be routed anew, up to ten
-# times (run S8 needed five restarts on one SRAM's read bus). The threshold
+# then run again with that pin's net listed to be routed anew, up to 30
+# times (run S8 needed five restarts on one SRAM's read bus, and the speed
+# grade's run S23 more than ten on u_context.g_segment[3]'s). The threshold
 # pass then times the routed result on its own extraction and repairs setup
 # by threshold swaps, which change no wire (eco_threshold.tcl).
 #
@@ -264,13 +265,13 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	rm -f $(SRP)/6_eco_repaired.odb $(SRP)/6_eco_hold_repaired.odb $(SRP)/6_eco_reroute.txt
 	$(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_repair.log
 	if [ -f $(SRP)/6_eco_repaired.odb ]; then \
-	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	    for attempt in $$(seq 30); do \
 	        status=0; \
 	        $(STAGE) flow/scripts/eco_route.tcl > $(LOGS)/6_eco_route_$$attempt.log 2>&1 || status=$$?; \
 	        tail -1 $(LOGS)/6_eco_route_$$attempt.log; \
 	        [ $$status -eq 3 ] || break; \
 	    done; \
-	    [ $$status -ne 3 ] || { echo "ECO: pin access lost on ten nets"; exit 1; }; \
+	    [ $$status -ne 3 ] || { echo "ECO: pin access lost on thirty nets"; exit 1; }; \
 	    [ $$status -eq 0 ] || exit $$status; \
 	fi
 	test -f $(SRP)/6_eco_routed.odb
@@ -278,13 +279,13 @@ $(SRP)/6_eco.odb: $(STAMPS)/eco.key
 	rm -f $(SRP)/6_eco_reroute.txt
 	ECO_ROUND=2 $(STAGE) flow/scripts/eco_repair.tcl 2>&1 | tee $(LOGS)/6_eco_hold.log
 	if [ -f $(SRP)/6_eco_hold_repaired.odb ]; then \
-	    for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	    for attempt in $$(seq 30); do \
 	        status=0; \
 	        ECO_ROUND=2 $(STAGE) flow/scripts/eco_route.tcl > $(LOGS)/6_eco_hold_route_$$attempt.log 2>&1 || status=$$?; \
 	        tail -1 $(LOGS)/6_eco_hold_route_$$attempt.log; \
 	        [ $$status -eq 3 ] || break; \
 	    done; \
-	    [ $$status -ne 3 ] || { echo "ECO: pin access lost on ten nets"; exit 1; }; \
+	    [ $$status -ne 3 ] || { echo "ECO: pin access lost on thirty nets"; exit 1; }; \
 	    [ $$status -eq 0 ] || exit $$status; \
 	    ECO_STEP=extract $(STAGE) flow/scripts/eco_threshold.tcl 2>&1 | tee $(LOGS)/6_eco_hold_extract.log; \
 	fi
@@ -473,13 +474,13 @@ $(SRP_ECO)/6_eco.odb: $(KEYS)/eco_layout.key
 	cp $(SRP_BLOCK)/7_final.def $(SRP_ECO)/0_start.def
 	cp $(SRP_BLOCK)/route_tech.lef $(SRP_BLOCK)/floorplan_areas.tcl $(SRP_BLOCK)/4_1_scan_chains.tsv $(SRP_ECO)/
 	$(STAGE_ECO) $(ECO_DIR)/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_table.log
-	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	for attempt in $$(seq 30); do \
 	    status=0; \
 	    $(STAGE_ECO) flow/scripts/eco_route.tcl > $(ECO_LOGS)/6_eco_route_$$attempt.log 2>&1 || status=$$?; \
 	    tail -1 $(ECO_LOGS)/6_eco_route_$$attempt.log; \
 	    [ $$status -eq 3 ] || break; \
 	done; \
-	[ $$status -ne 3 ] || { echo "ECO: pin access lost on ten nets"; exit 1; }; \
+	[ $$status -ne 3 ] || { echo "ECO: pin access lost on thirty nets"; exit 1; }; \
 	[ $$status -eq 0 ] || exit $$status
 	ECO_STEP=extract $(STAGE_ECO) flow/scripts/eco_threshold.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold_extract.log
 	ECO_STEP=repair $(STAGE_ECO) flow/scripts/eco_threshold.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold.log
@@ -538,7 +539,11 @@ $(ECO_HANDOFF)/SHA256SUMS: $(SRP_ECO)/views/srp.lef $(SRP_ECO)/7_final.gds flow/
 # end if any of them failed, so that one miss hides no other. The command
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
 OWN := $(BUILD)/signoff/own.txt
+OWN_ECO   := $(BUILD)/signoff/own_eco.txt
 OWN_GRADE := $(BUILD)/signoff/own_grade.txt
+# Thread count of srp_eco's sign-off and own checks, which run beside
+# those of srp (at THREADS) and the speed grade (at THREADS_1120)
+THREADS_ECO_SIGNOFF ?= 4
 
 # The speed grade's stages run beside those of the released block and its
 # ECO, each at its own pinned thread count, and write their log to
@@ -562,18 +567,40 @@ layouts:
 	wait $$grade || { echo "speed grade: make failed, see $(SRP_1120)/logs/make.log"; status=1; }; \
 	exit $$status
 
-# The speed grade's sign-off and own checks run beside those of srp and
-# srp_eco, at the speed grade's thread count, and write their log to
-# build/signoff/grade.log and their results to own_grade.txt.
+# The bump sources of srp are written first. The sign-off and own checks
+# of srp_eco and of the speed grade then run beside those of srp, each
+# group at its own thread count, with their logs in build/signoff/eco.log
+# and grade.log and their results in own_eco.txt and own_grade.txt.
 signoff: layouts
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(OWN) $(OWN_GRADE)
+	@rm -f $(OWN) $(OWN_ECO) $(OWN_GRADE)
 	@own() { \
 	    local name=$$1; shift; \
 	    if "$$@" > $(BUILD)/signoff/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    tail -3 $(BUILD)/signoff/$$name.log; \
 	    printf '%-16s %s\n' "$$name" "$$result" | tee -a $$own_file; \
 	}; \
+	own sources     env RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
+	own_file=$(OWN_ECO); \
+	{ \
+	    own eco_sources  diff <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp.toml) \
+	                          <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp_eco.toml); \
+	    own eco_signoff  $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS_ECO_SIGNOFF) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_eco; \
+	    own eco_verdict  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco_signoff.log; \
+	    own eco_equiv    tests/eco/run.sh $(SRP_ECO)/7_final.v $(SRP_ECO)/1_synth.v $(BUILD)/signoff/eco_equivalence; \
+	    own eco_equiv_bad tests/cases/eco_equivalence_planted.sh $(SRP_ECO) $(BUILD)/signoff/eco_equivalence_planted; \
+	    own eco_scan     env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_scan; \
+	    own eco_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
+	    own eco_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_ECO)/7_final.gds; \
+	    own eco_round_trip env RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) tests/check_round_trip.py; \
+	    own eco_slvt     env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
+	    own eco_gating   env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
+	    own eco_utilization env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
+	    own eco_idle_power env ODB=$(SRP_ECO)/7_final.odb BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/eco_targets \
+	                         THREADS=$(THREADS_ECO_SIGNOFF) tests/targets/idle_power.sh; \
+	    own eco_clocks   env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_ECO) flow/scripts/clock_report.tcl; \
+	    own eco_views    env THREADS=$(THREADS_ECO_SIGNOFF) tests/views/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_views; \
+	} > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
 	own_file=$(OWN_GRADE); \
 	{ \
 	    own grade_sources env FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
@@ -594,7 +621,6 @@ signoff: layouts
 	    own grade_views  env FLOW_DESIGN=srp_1120 THREADS=$(THREADS_1120) tests/views/run.sh $(SRP_1120) $(BUILD)/signoff/grade_views; \
 	} > $(BUILD)/signoff/grade.log 2>&1 & grade=$$!; \
 	own_file=$(OWN); \
-	own sources     env RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
 	own signoff     $(SIGNOFF) run signoff/srp.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp; \
 	own verdict     grep -q '^SIGNOFF PASS' $(BUILD)/signoff/signoff.log; \
 	own scan        env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP) $(BUILD)/signoff/scan; \
@@ -617,26 +643,10 @@ signoff: layouts
 	own clocks      env CLOCK_REPORT_INPUT=7_final.odb $(STAGE) flow/scripts/clock_report.tcl; \
 	own views       env THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/signoff/views; \
 	own views_bad   env THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/signoff/views_planted; \
-	own eco_sources  diff <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp.toml) \
-	                      <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp_eco.toml); \
-	own eco_signoff  $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_eco; \
-	own eco_verdict  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco_signoff.log; \
-	own eco_equiv    tests/eco/run.sh $(SRP_ECO)/7_final.v $(SRP_ECO)/1_synth.v $(BUILD)/signoff/eco_equivalence; \
-	own eco_equiv_bad tests/cases/eco_equivalence_planted.sh $(SRP_ECO) $(BUILD)/signoff/eco_equivalence_planted; \
-	own eco_scan     env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_scan; \
-	own eco_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
-	own eco_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_ECO)/7_final.gds; \
-	own eco_round_trip env RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) tests/check_round_trip.py; \
-	own eco_slvt     env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
-	own eco_gating   env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
-	own eco_utilization env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
-	own eco_idle_power env ODB=$(SRP_ECO)/7_final.odb BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/eco_targets \
-	                     THREADS=$(THREADS) tests/targets/idle_power.sh; \
-	own eco_clocks   env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_ECO) flow/scripts/clock_report.tcl; \
-	own eco_views    env THREADS=$(THREADS) tests/views/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_views; \
+	wait $$eco; \
 	wait $$grade; \
-	cat $(OWN) $(OWN_GRADE); \
-	! grep -q FAIL $(OWN) $(OWN_GRADE)
+	cat $(OWN) $(OWN_ECO) $(OWN_GRADE); \
+	! grep -q FAIL $(OWN) $(OWN_ECO) $(OWN_GRADE)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

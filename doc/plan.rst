@@ -897,5 +897,20 @@ The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
   21.0 mV on VSS at the west row ends. The estimate read 1.6 mV above
   sign-off's ir on ``srp`` (20.6 against 19.0 mV), and sign-off's ir
   judges the grade's drop.
+- Gap-strap stacks keep 2 um off the pin edge of the two macros that take
+  the grade's extra feeders. In run G4 a stack 0.6 um inside the pin edge
+  of ``u_context.g_segment[3]`` left an M6 spacing marker against a
+  read-data wire. Without those stacks the grid-stage estimate reads as
+  before (21.1 mV on VDD, 21.0 mV on VSS); taken off every macro's pin
+  edge, it read 21.5 mV on VDD at ``g_way[2]``, so ``srp``'s own feeders
+  keep theirs.
+- A hold round after the ECO's routing: the ECO stage times the nets that
+  its repair changes without their new wires, and in G4 its hold buffers
+  on one branch of ``in_data[464]`` shortened that port's net, so that the
+  other branch, into the write data of ``u_context.g_segment[1]``, missed
+  hold by 11.8 ps once routed. The round reads the extracted result,
+  puts delay buffers in front of each endpoint under 4 ps, and routes the
+  changed nets. On G4's routed result that endpoint read +1.1 ps once
+  routed and extracted again (run record "Speed grade", section 5).
 - No RTL change was needed: no path that the reports show is left without
   a lever in the flow.

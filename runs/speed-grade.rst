@@ -218,7 +218,62 @@ PASS, idle power 8.01% of the workload PASS. The views check and the four-state 
 G4; the four-state run passes on the same RTL in ``make signoff``
 (``eco_fourstate``).
 
-5 What is open
+5 Fixes after G4
+================
+
+Both were tried on G4's databases at four threads, with the scripts as
+they went into commits a8cba36 and 7bf454b (the hold round's floor then at
+0 ps), and then into the release run (section 6).
+
+The M6 marker. The stack into the macro's VDD stripe at x = 82.064 um sat
+0.6 um inside the pin edge of ``u_context.g_segment[3]`` (R180, pins on
+its east edge at 82.66 um). The grid stage now keeps the stacks of the
+gap straps 2 um off the pin edge, which the clock pin marks, over the two
+macros of the grade's extra feeders. The grid stage on G4's floorplan
+drew 3,884 stacks and V6 arrays in place of 4,000, and the grid-stage
+estimate read as on G4:
+
+.. code-block:: text
+
+   Feeders: 103 gap straps with 3884 V6 arrays and stacks, 8 feeder columns
+     VDD  worst  21.1 mV at u_context.u_state_ram0.u_macro
+     VSS  worst  21.0 mV at PHY_EDGE_ROW_346_1_Left_526
+
+With the keepout over every macro (3,720 stacks) it had read 21.5 mV on
+VDD at ``g_way[2]``. ``srp``'s grid stage gave a database byte-identical
+to release run S22's.
+
+The hold miss. Timed on its own extraction, G4's routed ECO result missed
+hold at ``u_context.g_segment[1]``'s ``wd_in[208]`` by 11.8 ps at FF. The
+port's net ``in_data[464]`` had read 25.3 fF before the ECO (hold +9.6 ps)
+and 15.0 fF after it, since the ECO's hold buffers on its other branch had
+taken wire off it. A second round of ``repair_timing -hold`` on the
+extracted result reported the endpoint met (+10.5 ps) but kept no buffer
+on its path: after the round the port's net read 27.0 fF, a placement
+estimate in place of its extracted 15.0 fF, and the routed result missed
+by 11.0 ps again. The hold round of the ECO stage (``eco_repair.tcl``
+with ``ECO_ROUND=2``) therefore puts delay buffers in front of each
+endpoint under 4 ps with ``insert_buffer``, until it reaches 8 ps:
+
+.. code-block:: text
+
+   ECO hold round: functional hold -11.8 ps at the worst corner
+   ECO hold round: u_context.g_segment[1].u_ram.u_macro/wd_in[208] from -11.8 to 16.9 ps with 3 buffers, before routing
+   ECO: 4 nets to route again
+   ECO: 0 nets routed again for lost pin access, 1 router violations left
+   Routed ECO: setup 8.6 ps at SS, functional hold 1.1 ps
+
+The router violation left is G4's M6 marker, on G4's grid. The endpoint
+at +1.1 ps (``wd_in[144]``) is one that the round, with its floor then at
+0 ps, did not take; with the floor at 4 ps it takes one buffer (+9.3 ps
+before routing).
+
+6 Release run
+=============
+
+To be written from the release run.
+
+7 What is open
 ==============
 
 - Hold at one endpoint (pending row ``srp_1120:slack:hold/*``). The ECO

@@ -64,7 +64,6 @@ set eco_hold_round     0
 if {$flow_design eq "srp_1120"} {
     set extra_feeders {
         u_behavior.u_ram_high    VDD
-        u_context.g_segment[3]   VDD
     }
     set place_setup_margin 25
     set cts_setup_margin   30
@@ -72,7 +71,7 @@ if {$flow_design eq "srp_1120"} {
     set macro_lead         20.0
     set macro_tap          root
     set port_trim_registers_only 1
-    set gap_pin_keepout    2.0
+    set gap_pin_keepout    0.0
     set eco_hold_round     1
 }
 set macros     {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_64x28}

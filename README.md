@@ -213,7 +213,7 @@ under it.
 | `make handoff` | the hand-off set in `build/srp/handoff`: GDS, abstract, timing models, netlists, SPEF for each corner, constraints of each mode and scan chains, with checksums |
 | `make check-views` | the timing models against flat timing of the routed netlist at the ports, at SS and FF, and the same check on a planted model |
 | `make views-update` | copies the rebuilt abstract and timing models into `views/`, to be committed after each full run |
-| `make signoff` | every stage of the three designs from a clean checkout (`make layouts`: `srp` and its ECO at `THREADS`, the speed grade beside them at `THREADS_1120`, default 6), `signoff run` in full on `signoff/srp.toml`, `signoff/srp_eco.toml` and `signoff/srp_1120.toml`, and the project's own checks on the three final databases |
+| `make signoff` | every stage of the three designs from a clean checkout (`make layouts`: `srp` and its ECO at `THREADS`, the speed grade beside them at `THREADS_1120`, default 6), `signoff run` in full on `signoff/srp.toml`, `signoff/srp_eco.toml` and `signoff/srp_1120.toml`, and the project's own checks on the three final databases; the checks of `srp_eco` (at `THREADS_ECO_SIGNOFF`, default 4) and of the speed grade (at `THREADS_1120`) run beside those of `srp`, after `srp`'s bump sources are written |
 | `make DESIGN=srp_1120 TARGET` | any stage target above (`synth` to `handoff`, `views-update`, `check-views`) for the 1.12 GHz speed grade, in `build/srp_1120` with its own keys; `make speed-grade` builds its hand-off set at `THREADS_1120` |
 | `make early` | `signoff run --early` on the placed database |
 | `make eco-source`, `make eco-synth` | the patched copy of RTL and bench in `build/eco/table_error`, and its synthesis `build/srp_eco/1_synth.v` |

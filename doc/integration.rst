@@ -661,3 +661,5 @@ same slot. For the chip:
   of ``u_context.g_segment[1]``, -11.3 ps at FF) and one M6 spacing marker
   at the pin edge of ``u_context.g_segment[3]`` (run record "Speed grade",
   section 4). The views in ``views/srp_1120/`` come from that database.
+  Release run S23 gave no final database of the grade (run record,
+  section 6).

@@ -891,19 +891,23 @@ The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
   ``u_input.held_segments`` came 83 to 91 ps after the mean.
 - The grid: at 8.5 mW a macro the grid-stage estimate read 21.8 mV on VDD
   at the behavior-table macro ``u_behavior.u_ram_high`` and at the
-  context-segment macro ``u_context.g_segment[3]``. Both take VDD gap
-  straps over the way row before placement, as ``g_way[2]`` does, and the
-  estimate then reads 21.1 mV on VDD at ``u_context.u_state_ram0`` and
-  21.0 mV on VSS at the west row ends. The estimate read 1.6 mV above
+  context-segment macro ``u_context.g_segment[3]``. In runs G1 to S23 both
+  took VDD gap straps over the way row before placement, as ``g_way[2]``
+  does, and the estimate then read 21.1 mV on VDD at
+  ``u_context.u_state_ram0`` and 21.0 mV on VSS at the west row ends;
+  since S23 only ``u_behavior.u_ram_high`` takes them (next item). The estimate read 1.6 mV above
   sign-off's ir on ``srp`` (20.6 against 19.0 mV), and sign-off's ir
   judges the grade's drop.
-- Gap-strap stacks keep 2 um off the pin edge of the two macros that take
-  the grade's extra feeders. In run G4 a stack 0.6 um inside the pin edge
-  of ``u_context.g_segment[3]`` left an M6 spacing marker against a
-  read-data wire. Without those stacks the grid-stage estimate reads as
-  before (21.1 mV on VDD, 21.0 mV on VSS); taken off every macro's pin
-  edge, it read 21.5 mV on VDD at ``g_way[2]``, so ``srp``'s own feeders
-  keep theirs.
+- The grid at ``u_context.g_segment[3]``: in run G4 a stack of the
+  grade's VDD gap straps 0.6 um inside that macro's pin edge left an M6
+  spacing marker against a read-data wire. Keeping the stacks 2 um off
+  the pin edge left the grid-stage estimate as it was (21.1 mV on VDD,
+  21.0 mV on VSS), but in run S23 the routing left 5 violations at that
+  edge and the ECO's routing lost pin access on its read data in every
+  attempt. The settings after S23 therefore take the gap straps off that
+  macro and keep them over ``u_behavior.u_ram_high`` only, so that the
+  grid at ``u_context.g_segment[3]`` is ``srp``'s again (run record
+  "Speed grade", sections 5 and 6).
 - A hold round after the ECO's routing: the ECO stage times the nets that
   its repair changes without their new wires, and in G4 its hold buffers
   on one branch of ``in_data[464]`` shortened that port's net, so that the
@@ -911,6 +915,7 @@ The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
   hold by 11.8 ps once routed. The round reads the extracted result,
   puts delay buffers in front of each endpoint under 4 ps, and routes the
   changed nets. On G4's routed result that endpoint read +1.1 ps once
-  routed and extracted again (run record "Speed grade", section 5).
+  routed and extracted again (run record "Speed grade", section 5); no
+  complete run has used the round yet.
 - No RTL change was needed: no path that the reports show is left without
   a lever in the flow.

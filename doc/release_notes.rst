@@ -21,7 +21,14 @@ edge of ``u_context.g_segment[3]``) and record (no row in
 ``runs/signoff.csv``). Power and ir, which first stopped on a workload name
 of the configuration, passed when run again after its fix, with a drop of
 20.0 mV on VSS and 18.1 mV on VDD at 8.5 mW per SRAM (run record, section
-4). No release run of the three designs has been made yet.
+4). Release run S23 rebuilt ``srp`` and ``srp_eco`` with final databases,
+netlists and GDS equal to S22's byte for byte, and stopped in the speed
+grade's ECO routing, which lost pin access on the read data of
+``u_context.g_segment[3]`` in eleven attempts (run record, section 6).
+The ECO stage now has a hold round on the extracted result of its
+routing (the G4 endpoint read +1.1 ps after it, on G4's routed result),
+and the grade's gap straps now leave ``u_context.g_segment[3]``; no run
+with both is complete.
 
 .. list-table::
    :header-rows: 1

@@ -1363,3 +1363,25 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,091.6
      - 50.85
      - Speed grade, section 4
+   * - S23, release run of the three designs (stopped in the speed grade's ECO)
+     - 3144274, and 3144274 with ``eco/table_error``
+     - ``make layouts THREADS=8`` from a clean clone of a8cba36 (brought to 7bf454b before any ECO stage) with an empty build folder. ``srp`` and ``srp_eco``: every stage, final databases, netlists and GDS equal S22's byte for byte; the sign-off command on each by hand at four threads. Speed grade (six threads, gap-strap stacks 2 um off ``u_context.g_segment[3]``'s pin edge): through the ECO's repair; the ECO's routing lost pin access on that macro's read data in eleven attempts, one pin each, and the run was stopped
+     - ``srp`` +5.2 (sign-off); grade +16.4 (global route), -19.1 (routed), +8.1 (ECO repair, before routing)
+     - ``srp`` 0 (sign-off)
+     - ``srp`` +7.9 at FF (sign-off); grade -9.2 (routed)
+     - 0
+     - grade: 10 router violations after routing (5 at ``u_context.g_segment[3]``'s pin edge, 5 at ``u_context.u_state_ram0``'s)
+     - ``srp`` 6,064.9
+     - -
+     - Speed grade, section 6
+   * - X1, speed grade ECO routing trial
+     - 3144274 with ``eco/table_error``
+     - S23's repaired ECO database routed with all 256 read-data nets of ``u_context.g_segment[3]`` listed to be routed anew at once: the router finished
+     - -
+     - -
+     - -
+     - -
+     - 9 router violations
+     - -
+     - -
+     - Speed grade, section 6

@@ -223,7 +223,7 @@ G4; the four-state run passes on the same RTL in ``make signoff``
 
 Both were tried on G4's databases at four threads, with the scripts as
 they went into commits a8cba36 and 7bf454b (the hold round's floor then at
-0 ps), and then into the release run (section 6).
+0 ps), and then into run S23 (section 6).
 
 The M6 marker. The stack into the macro's VDD stripe at x = 82.064 um sat
 0.6 um inside the pin edge of ``u_context.g_segment[3]`` (R180, pins on
@@ -268,31 +268,78 @@ at +1.1 ps (``wd_in[144]``) is one that the round, with its floor then at
 0 ps, did not take; with the floor at 4 ps it takes one buffer (+9.3 ps
 before routing).
 
-6 Release run
-=============
+6 Run S23
+=========
 
-To be written from the release run.
+Run S23 was to be the release run of the three designs. ``make layouts
+THREADS=8`` ran from a clean clone of commit a8cba36 with an empty build
+folder; the clone was brought to commit 7bf454b, whose only change is the
+hold round's ``eco_repair.tcl``, before any stage that reads that file
+had started. ``srp`` and ``srp_eco`` ran at eight threads and the speed
+grade beside them at six.
+
+``srp`` and ``srp_eco``: every stage was built again, and the final
+databases, netlists and GDS of both equal release run S22's byte for byte
+(SHA-256 of ``7_final.odb``, ``7_final.v`` and ``7_final.gds``). The
+sign-off command was then run on each, by hand with the commands of
+``make signoff`` at four threads and ``--record``, beside the grade's
+stages: ``srp`` ended with SIGNOFF PASS (29 checks passed, S20's figures;
+``runs/signoff.csv`` unchanged). The project's own checks of
+``make signoff`` were not run on the two designs in S23.
+
+The speed grade: synthesis gave the netlist of G4 (source paths in its
+attributes aside), and the clock tree read as G4's (setup +2.7 ps, hold
++7.7 ps after repair). Its grid had the pin-edge keepout of section 5
+over ``u_behavior.u_ram_high`` and ``u_context.g_segment[3]``.
+
+.. code-block:: text
+
+   Global route  setup -32.9 ps before repair, +16.4 ps after; hold +11.6 ps
+   Routed        10 router violations (5 at u_context.g_segment[3]'s pin edge,
+                 5 at u_context.u_state_ram0's), setup -19.1 ps, hold -9.2 ps (extracted)
+   ECO repair    32 threshold swaps (setup +8.1 ps before routing), 127 hold buffers,
+                 5 shift-mode hold buffers; 371 nets to route again
+
+The ECO's routing then stopped on DRT-1231 at a read-data pin of
+``u_context.g_segment[3]`` in each attempt, one pin a time:
+``rd_out[12]``, ``[17]``, ``[20]``, ``[22]``, ``[24]``, ``[27]``,
+``[29]``, ``[32]``, ``[39]`` and ``[42]`` in the stage's ten attempts,
+and ``[100]`` in an eleventh, run by hand with the stage's commands. The
+run was stopped there: the grade has no routed ECO result, no final
+database and no sign-off in S23. G4's ECO routing, on the grid without
+the keepout, had needed no restart and left one violation.
+
+Trial X1 routed the same repaired database with all 256 read-data nets of
+``u_context.g_segment[3]`` listed to be routed anew at once: the router
+finished, with 9 violations left, so routing the whole bus is no cure
+either (run S9 had left shorts that way on ``u_context.g_segment[1]``).
+
+The settings after S23 (commit 8db458a) give up both the keepout and the
+VDD gap straps over ``u_context.g_segment[3]``: the grid there is then
+``srp``'s, on which S19 to S22 routed that macro's edge with no violation.
+The grid-stage estimate read 21.8 mV at ``u_context.g_segment[3]`` without
+them (section 2), above its 21.0 mV limit, against sign-off's 18.1 mV
+worst on VDD in G4; sign-off's ir judges it. The ECO stage's routing now
+restarts up to 30 times. No run with these settings is recorded here.
 
 7 What is open
 ==============
 
-- Hold at one endpoint (pending row ``srp_1120:slack:hold/*``). The ECO
-  stage repairs hold on the routed database with wire-less estimates for
-  its new buffers; the routing of its changed nets left
-  ``in_data[464]`` into ``u_context.g_segment[1]``'s write data at
-  -11.8 ps, and the threshold pass repairs setup only. The next run needs
-  hold repair on the extracted result of the ECO's routing.
-- One M6 spacing marker at ``u_context.g_segment[3]``'s pin edge (pending
-  row ``srp_1120:routing:rules/Metal_Spacing/M6``), where the grade's VDD
-  gap straps over that macro reach within 0.4 um of the edge. Run G3 kept
-  them 2 um off the edge but stopped on a script fault in the grid stage,
-  so that change was not judged.
-- No release run of the three designs (``make signoff``) has been made,
-  so ``runs/signoff.csv`` has no ``srp_1120`` rows (pending row
-  ``srp_1120:record``), and ``srp``'s final database has not yet been
-  shown equal to S22's after the flow's changes; its placed database was
-  (build from a clean clone of commit f1d4955 at eight threads, byte for
-  byte).
-- The grid-stage estimate reads 21.1 mV on VDD at
-  ``u_context.u_state_ram0`` and 21.0 mV on VSS at the west row ends, at
-  the limit; sign-off's ir judges the drop.
+- The speed grade has no final database from the flow as committed, and
+  no sign-off: S23's ECO routing stopped on lost pin access (section 6).
+  The next run uses the settings of commit 8db458a; G4's final database,
+  with the results of section 4, is still the grade's best.
+- Hold at one endpoint on G4's database (pending row
+  ``srp_1120:slack:hold/*``). The ECO stage's hold round (section 5)
+  repaired it on G4's routed result (+1.1 ps after routing and
+  extraction); it has not yet run inside a complete flow run.
+- One M6 spacing marker at ``u_context.g_segment[3]``'s pin edge on G4's
+  database (pending row ``srp_1120:routing:rules/Metal_Spacing/M6``). The
+  keepout of section 5 did not settle it (section 6); the settings after
+  S23 take the grade's gap straps off that macro.
+- ``runs/signoff.csv`` has no ``srp_1120`` rows (pending row
+  ``srp_1120:record``).
+- The grid-stage estimate reads at or above its 21.0 mV limit for the
+  grade (21.1 mV on VDD at ``u_context.u_state_ram0`` and 21.0 mV on VSS
+  with G4's grid, 21.8 mV on VDD at ``u_context.g_segment[3]`` without its
+  gap straps); sign-off's ir judges the drop.

@@ -26,10 +26,13 @@ inputs as they were: release run S22, `make signoff RECORD=1` at eight threads f
 checks passed) and S20's figures; its final database, netlist and GDS equal release run S21's byte for
 byte. They add release 2.0, the table-error ECO, which is not signed off (next section). Commits
 since f1d4955 add the 1.12 GHz speed grade (release 3.0, not signed off, section below) through
-settings of the shared stage scripts, in which `srp` keeps the values it was signed off with. Built
-from a clean clone of f1d4955 at eight threads, `srp`'s placed database equals S22's byte for byte; its
-later stages have not been rebuilt since those commits, which the next release run of the three designs
-does.
+settings of the shared stage scripts, in which `srp` keeps the values it was signed off with. Run S23,
+`make layouts THREADS=8` from a clean clone of a8cba36 (brought to 7bf454b, which changes only the ECO
+stage's hold round, before any stage that reads it) with an empty build folder, rebuilt every stage of
+`srp` and `srp_eco`: their final databases, netlists and GDS equal S22's byte for byte, and the sign-off
+command run on `srp` by hand ended with SIGNOFF PASS (29 checks passed, S20's figures). The own checks
+were not run again in S23. Commit 8db458a changes only settings of the speed grade and the loop and
+order of the ECO routing and `make signoff`, not `srp`'s settings; no run has been made at it.
 
 Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had
 passed sign-off before S20 with the same figures; S20 repeated its routing, ECO and threshold pass
@@ -84,8 +87,12 @@ data of `u_context.g_segment[1]` (-11.3 ps at FF, -4.4 ps at SS), and one M6 spa
 VDD gap strap of the grade's grid and a read-data wire at the pin edge of `u_context.g_segment[3]`.
 Power and ir first stopped on the configuration's name of the workload run and passed once it was
 fixed (drop 20.0 mV on VSS at 8.5 mW per SRAM); the 25 other checks pass, setup among them (+8.6 ps at
-SS). No release run of the three designs has been made yet, so `runs/signoff.csv` holds no `srp_1120`
-rows.
+SS). Since G4 the ECO stage has a hold round on the extracted result of its routing, which took that
+endpoint to +1.1 ps on G4's routed result (trial, `runs/speed-grade.rst` section 5). The release run
+S23 stopped in the grade's ECO routing, which lost pin access on the read data of
+`u_context.g_segment[3]` in eleven attempts, one pin each, with that macro's gap-strap stacks kept
+2 um off its pin edge (section 6). The grade's settings since (commit 8db458a) take the gap straps off
+that macro; no run with them is complete. `runs/signoff.csv` holds no `srp_1120` rows.
 
 ## Targets
 
@@ -124,9 +131,10 @@ fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs
 
 ## Open items
 
-No sign-off check of `srp` fails. The speed grade `srp_1120` fails hold at one endpoint and one M6
-spacing marker on run G4's database, and has no `runs/signoff.csv` rows yet (pending rows
-`srp_1120:*`; release 3.0 section above and `runs/speed-grade.rst`, section 5). For the table-error ECO, equiv stays open on the pending rows
+No sign-off check of `srp` fails (run S23). The speed grade `srp_1120` fails hold at one endpoint and one M6
+spacing marker on run G4's database, has no final database from the flow as committed (run S23 stopped in
+its ECO routing), and has no `runs/signoff.csv` rows yet (pending rows `srp_1120:*`; release 3.0 section
+above and `runs/speed-grade.rst`, sections 6 and 7). For the table-error ECO, equiv stays open on the pending rows
 `srp_eco:equiv:registers` and `srp_eco:equiv:macros` (reasons start with 'tool:'; see the release 2.0
 section), so release 2.0 is not signed off. `signoff/pending` also keeps two rows for weaknesses of the flow
 that no sign-off check judges (`eco_repair`, `placed_overflow`), each with its latest figure. Besides those,
@@ -146,10 +154,12 @@ the following weaknesses are known:
   without moving the worst slack (run G3). It did not stall in S4, but a later netlist can meet it again.
 - The ECO's detailed routing can stop with DRT-1231 on a pin of a net that repair did not touch. The
   stage then destroys that net's wires and starts the router again from the repaired database in a new
-  session, up to ten times (S8 needed five, all on one SRAM's read bus, S10 to S13 two each); started
+  session, up to 30 times (S8 needed five, all on one SRAM's read bus, S10 to S13 two each); started
   again in the same session, it routed every net anew (S6), and routing the whole bus again at once
   left shorts (S9). Routing the nets of the router's last violations again did not clear them (trial
-  T10) and added a short in S12, so the stage does not do it. S19 restarted once.
+  T10) and added a short in S12, so the stage does not do it. S19 restarted once. The speed grade's
+  run S23 lost access on a further read-data pin of `u_context.g_segment[3]` in each of eleven attempts
+  (the cap was ten then); all 256 of that bus routed again at once left 9 violations (trial X1).
 - The ECO's repair times its new and changed nets without wires, since the extracted parasitics name
   only the nets that existed (pending row `eco_repair`). It repairs setup by threshold swaps first,
   which change no wire, then by sizing and pin swaps while setup stays under its margin; its hold

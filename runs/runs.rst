@@ -1365,7 +1365,7 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - Speed grade, section 4
    * - S23, release run of the three designs (stopped in the speed grade's ECO)
      - 3144274, and 3144274 with ``eco/table_error``
-     - ``make layouts THREADS=8`` from a clean clone of a8cba36 (brought to 7bf454b before any ECO stage) with an empty build folder. ``srp`` and ``srp_eco``: every stage, final databases, netlists and GDS equal S22's byte for byte; the sign-off command on each by hand at four threads. Speed grade (six threads, gap-strap stacks 2 um off ``u_context.g_segment[3]``'s pin edge): through the ECO's repair; the ECO's routing lost pin access on that macro's read data in eleven attempts, one pin each, and the run was stopped
+     - ``make layouts THREADS=8`` from a clean clone of a8cba36 (brought to 7bf454b before any ECO stage) with an empty build folder. ``srp`` and ``srp_eco``: every stage, final databases, netlists and GDS equal S22's byte for byte; the sign-off command on each by hand at four threads: ``srp`` SIGNOFF PASS (29 checks), ``srp_eco`` SIGNOFF OPEN (equiv on its 'tool:' rows, 2,590 s). Speed grade (six threads, gap-strap stacks 2 um off ``u_context.g_segment[3]``'s pin edge): through the ECO's repair; the ECO's routing lost pin access on that macro's read data in eleven attempts, one pin each, and the run was stopped
      - ``srp`` +5.2 (sign-off); grade +16.4 (global route), -19.1 (routed), +8.1 (ECO repair, before routing)
      - ``srp`` 0 (sign-off)
      - ``srp`` +7.9 at FF (sign-off); grade -9.2 (routed)

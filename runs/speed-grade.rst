@@ -283,9 +283,11 @@ databases, netlists and GDS of both equal release run S22's byte for byte
 (SHA-256 of ``7_final.odb``, ``7_final.v`` and ``7_final.gds``). The
 sign-off command was then run on each, by hand with the commands of
 ``make signoff`` at four threads and ``--record``, beside the grade's
-stages: ``srp`` ended with SIGNOFF PASS (29 checks passed, S20's figures;
-``runs/signoff.csv`` unchanged). The project's own checks of
-``make signoff`` were not run on the two designs in S23.
+stages: ``srp`` ended with SIGNOFF PASS (29 checks passed, S20's figures),
+and ``srp_eco`` with SIGNOFF OPEN (29 checks passed; equiv open on its
+'tool:' rows, 428 registers and 20 macro inputs undecided, 2,590 s), as in
+S22; ``runs/signoff.csv`` was written again unchanged. The project's own
+checks of ``make signoff`` were not run on the two designs in S23.
 
 The speed grade: synthesis gave the netlist of G4 (source paths in its
 attributes aside), and the clock tree read as G4's (setup +2.7 ps, hold

@@ -30,8 +30,8 @@ settings of the shared stage scripts, in which `srp` keeps the values it was sig
 `make layouts THREADS=8` from a clean clone of a8cba36 (brought to 7bf454b, which changes only the ECO
 stage's hold round, before any stage that reads it) with an empty build folder, rebuilt every stage of
 `srp` and `srp_eco`: their final databases, netlists and GDS equal S22's byte for byte, and the sign-off
-command run on `srp` by hand ended with SIGNOFF PASS (29 checks passed, S20's figures). The own checks
-were not run again in S23. Commit 8db458a changes only settings of the speed grade and the loop and
+command run by hand ended with SIGNOFF PASS on `srp` (29 checks passed, S20's figures) and SIGNOFF OPEN
+on `srp_eco` (equiv open on its 'tool:' rows, as in S22). The own checks were not run again in S23. Commit 8db458a changes only settings of the speed grade and the loop and
 order of the ECO routing and `make signoff`, not `srp`'s settings; no run has been made at it.
 
 Run S19, the same flow run from a build seeded up to the floorplan with its ECO stage run again, had

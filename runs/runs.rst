@@ -1385,3 +1385,14 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Speed grade, section 6
+   * - G6, speed grade (not ended when recorded)
+     - 3144274 with ``eco/table_error``
+     - Settings of commit 8db458a: no VDD gap straps over ``u_context.g_segment[3]``, no pin-edge keepout; six threads from an empty build folder. Recorded in the ECO's routing, which had restarted twice for lost pin access on register pins
+     - +5.0 (global route), +1.0 (routed)
+     - -
+     - -9.4 (routed)
+     - 0
+     - 0 router violations after routing
+     - -
+     - -
+     - Speed grade, section 6

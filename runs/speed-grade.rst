@@ -322,15 +322,35 @@ VDD gap straps over ``u_context.g_segment[3]``: the grid there is then
 The grid-stage estimate read 21.8 mV at ``u_context.g_segment[3]`` without
 them (section 2), above its 21.0 mV limit, against sign-off's 18.1 mV
 worst on VDD in G4; sign-off's ir judges it. The ECO stage's routing now
-restarts up to 30 times. No run with these settings is recorded here.
+restarts up to 30 times.
+
+Run G6 started with these settings (commit 8db458a, six threads, empty
+build folder) while this record was written; it was still in the ECO's
+routing at the time, so only its figures up to there are given:
+
+.. code-block:: text
+
+   Grid          Feeders: 98 gap straps with 3025 V6 arrays and stacks, 7 feeder columns
+                 estimate VDD 21.8 mV at u_context.g_segment[3], VSS 21.0 mV (west row ends)
+   Clock tree    setup +2.7 ps, hold +7.7 ps after repair (as G4 and S23)
+   Global route  setup -41.5 ps before repair, +5.0 ps after; hold +11.6 ps
+   Routed        0 router violations; setup +1.0 ps, hold -9.4 ps (extracted)
+   ECO repair    3 threshold swaps, 128 hold buffers, 5 shift-mode hold buffers;
+                 261 nets to route again
+   ECO routing   restarted for lost pin access on register pins
+                 (u_record.g_entry[1].stored_record[120] D, g_way[3].u_way.word[29] SE)
+
+So the grid without the grade's gap straps over ``u_context.g_segment[3]``
+routed that macro's edge with no violation, where G4 left one marker and
+S23 five.
 
 7 What is open
 ==============
 
 - The speed grade has no final database from the flow as committed, and
-  no sign-off: S23's ECO routing stopped on lost pin access (section 6).
-  The next run uses the settings of commit 8db458a; G4's final database,
-  with the results of section 4, is still the grade's best.
+  no sign-off: S23's ECO routing stopped on lost pin access, and G6 had
+  not ended when this record was written (section 6). G4's final
+  database, with the results of section 4, is still the grade's best.
 - Hold at one endpoint on G4's database (pending row
   ``srp_1120:slack:hold/*``). The ECO stage's hold round (section 5)
   repaired it on G4's routed result (+1.1 ps after routing and
@@ -338,7 +358,8 @@ restarts up to 30 times. No run with these settings is recorded here.
 - One M6 spacing marker at ``u_context.g_segment[3]``'s pin edge on G4's
   database (pending row ``srp_1120:routing:rules/Metal_Spacing/M6``). The
   keepout of section 5 did not settle it (section 6); the settings after
-  S23 take the grade's gap straps off that macro.
+  S23 take the grade's gap straps off that macro, and G6's routing left
+  no violation there.
 - ``runs/signoff.csv`` has no ``srp_1120`` rows (pending row
   ``srp_1120:record``).
 - The grid-stage estimate reads at or above its 21.0 mV limit for the

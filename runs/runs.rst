@@ -1387,12 +1387,12 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - Speed grade, section 6
    * - G6, speed grade (not ended when recorded)
      - 3144274 with ``eco/table_error``
-     - Settings of commit 8db458a: no VDD gap straps over ``u_context.g_segment[3]``, no pin-edge keepout; six threads from an empty build folder. Recorded in the ECO's routing, which had restarted twice for lost pin access on register pins
-     - +5.0 (global route), +1.0 (routed)
+     - Settings of commit 8db458a: no VDD gap straps over ``u_context.g_segment[3]``, no pin-edge keepout; six threads from an empty build folder. Recorded in the ECO's threshold pass, after the ECO's routing (3 restarts for lost pin access) and its hold round
+     - +5.0 (global route), +1.0 (routed), +12.0 (routed ECO and hold round, extracted)
      - -
-     - -9.4 (routed)
+     - -9.4 (routed), -0.4 (routed ECO), +5.7 at the worst corner (after the hold round, extracted)
      - 0
-     - 0 router violations after routing
+     - 0 router violations after routing, after the ECO's routing and after the hold round
      - -
      - -
      - Speed grade, section 6

@@ -325,8 +325,8 @@ worst on VDD in G4; sign-off's ir judges it. The ECO stage's routing now
 restarts up to 30 times.
 
 Run G6 started with these settings (commit 8db458a, six threads, empty
-build folder) while this record was written; it was still in the ECO's
-routing at the time, so only its figures up to there are given:
+build folder) while this record was written; it was in the ECO's
+threshold pass at the time, so only its figures up to there are given:
 
 .. code-block:: text
 
@@ -337,24 +337,31 @@ routing at the time, so only its figures up to there are given:
    Routed        0 router violations; setup +1.0 ps, hold -9.4 ps (extracted)
    ECO repair    3 threshold swaps, 128 hold buffers, 5 shift-mode hold buffers;
                  261 nets to route again
-   ECO routing   restarted for lost pin access on register pins
-                 (u_record.g_entry[1].stored_record[120] D, g_way[3].u_way.word[29] SE)
+   ECO routing   3 restarts for lost pin access (u_record.g_entry[1].stored_record[120] D,
+                 g_way[3].u_way.word[29] SE, u_context.g_segment[3] rd_out[6]),
+                 0 router violations left; setup +12.0 ps, hold -0.4 ps (extracted)
+   Hold round    u_context.g_segment[1] wd_in[165] from -0.4 to +14.2 ps with 2 buffers
+                 before routing; 3 nets routed again, 0 router violations left
+   Extracted     setup +12.0 ps at SS, functional hold +5.7 ps at the worst corner
 
 So the grid without the grade's gap straps over ``u_context.g_segment[3]``
 routed that macro's edge with no violation, where G4 left one marker and
-S23 five.
+S23 five, and the hold round took the one hold miss of the ECO's routing
+to +5.7 ps in the flow's extracted timing. The threshold pass, final
+stage, views and sign-off of G6 are not recorded here.
 
 7 What is open
 ==============
 
 - The speed grade has no final database from the flow as committed, and
-  no sign-off: S23's ECO routing stopped on lost pin access, and G6 had
-  not ended when this record was written (section 6). G4's final
+  no sign-off: S23's ECO routing stopped on lost pin access, and G6 was
+  in its threshold pass when this record was written (section 6). G4's final
   database, with the results of section 4, is still the grade's best.
 - Hold at one endpoint on G4's database (pending row
   ``srp_1120:slack:hold/*``). The ECO stage's hold round (section 5)
   repaired it on G4's routed result (+1.1 ps after routing and
-  extraction); it has not yet run inside a complete flow run.
+  extraction), and in G6 took the flow's extracted hold to +5.7 ps; no
+  sign-off has judged it yet.
 - One M6 spacing marker at ``u_context.g_segment[3]``'s pin edge on G4's
   database (pending row ``srp_1120:routing:rules/Metal_Spacing/M6``). The
   keepout of section 5 did not settle it (section 6); the settings after

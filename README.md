@@ -92,8 +92,9 @@ endpoint to +1.1 ps on G4's routed result (trial, `runs/speed-grade.rst` section
 S23 stopped in the grade's ECO routing, which lost pin access on the read data of
 `u_context.g_segment[3]` in eleven attempts, one pin each, with that macro's gap-strap stacks kept
 2 um off its pin edge (section 6). The grade's settings since (commit 8db458a) take the gap straps off
-that macro; run G6 with them routed with no router violation (setup +1.0 ps, hold -9.4 ps before the
-ECO) and had not ended when it was recorded. `runs/signoff.csv` holds no `srp_1120` rows.
+that macro; run G6 with them routed with no router violation, and after the ECO and its hold round read setup
++12.0 ps and hold +5.7 ps in the flow's extracted timing, with no router violation; it had not reached its
+final stage or sign-off when it was recorded. `runs/signoff.csv` holds no `srp_1120` rows.
 
 ## Targets
 

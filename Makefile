@@ -15,9 +15,9 @@ THREADS  ?= 4
 NUM_WAYS ?= 4
 KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7
 
-# DESIGN names the implementation that the stage targets build: srp, the
-# 943 ps block, or srp_1120, the 893 ps speed grade of release 2.0's RTL.
-# Each has its own results folder, stage keys and constraints.
+# DESIGN names the implementation that the stage targets build from the one
+# RTL: srp, the 943 ps block, or srp_1120, the 893 ps speed grade. Each has
+# its own results folder, stage keys and constraints.
 DESIGN   ?= srp
 DESIGNS  := srp srp_1120
 ifeq ($(filter $(DESIGN),$(DESIGNS)),)
@@ -37,9 +37,6 @@ STAMPS   := $(KEYS)/$(DESIGN)
 ORFS     := $(abspath $(BUILD)/orfs_$(DESIGN))
 endif
 CI       := $(BUILD)/ci
-
-# The released block, which the ECO starts from
-SRP_BLOCK := $(BUILD)/srp
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 SIGNOFF  := signoff
@@ -97,16 +94,12 @@ RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC   := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC   := constraints/$(DESIGN)_shift.sdc
 
-# The speed grade synthesizes release 2.0's RTL, the patched copy that
-# eco-source writes, so its key holds the released RTL and the patches.
 ifeq ($(DESIGN),srp)
 SYNTH_CONFIG := flow/config.mk
 SYNTH_FILES  := $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_CONFIG) $(KEYS)/setup.key
-SYNTH_SOURCE :=
 else
 SYNTH_CONFIG := flow/$(DESIGN).mk
-SYNTH_FILES  := $(RTL_FILES) eco/table_error/rtl.patch $(SYNTH_SDC) flow/config.mk $(SYNTH_CONFIG) $(KEYS)/setup.key
-SYNTH_SOURCE := build/eco/table_error/rtl/srp.sv
+SYNTH_FILES  := $(RTL_FILES) $(SYNTH_SDC) flow/config.mk $(SYNTH_CONFIG) $(KEYS)/setup.key
 endif
 
 # DFFHQx4 has no scan twin, so it joins the platform's list. The platform
@@ -121,7 +114,7 @@ $(STAMPS)/synth.key: $(SYNTH_FILES) FORCE
 	$(call update_key,$(SYNTH_FILES),NUM_WAYS=$(NUM_WAYS) DONT_USE=$(SYNTH_DONT_USE))
 
 # ORFS decides by dates, so its work folder is cleared and every run is whole.
-$(SRP)/1_synth.v $(SRP)/1_synth.sdc &: $(STAMPS)/synth.key $(PLATFORM_LEF) $(SYNTH_SOURCE)
+$(SRP)/1_synth.v $(SRP)/1_synth.sdc &: $(STAMPS)/synth.key $(PLATFORM_LEF)
 	@mkdir -p $(LOGS)
 	rm -rf $(ORFS)/results/asap7/srp $(ORFS)/logs/asap7/srp $(ORFS)/objects/asap7/srp $(ORFS)/reports/asap7/srp
 	start=$$(date +%s); \
@@ -385,151 +378,6 @@ check-views: $(SRP)/views/srp.lef
 	FLOW_DESIGN=$(DESIGN) THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/views_planted
 
 # ------------------------------------------------------------------------------
-# Functional ECO: result code 3 (table error)
-# ------------------------------------------------------------------------------
-
-# The frozen design's RTL and testbench stay as released. The ECO's changes
-# are patches that are applied to a copy in build/eco/table_error, which
-# the ECO's synthesis and its sign-off configuration read. The ECO's keys
-# take the released block's inputs whatever DESIGN names.
-SRP_SYNTH_FILES := $(RTL_FILES) constraints/srp_func.sdc flow/config.mk $(KEYS)/setup.key
-SRP_STAGE_FILES := flow/scripts/common.tcl constraints/srp_func.sdc $(KEYS)/setup.key
-
-ECO_NAME    := table_error
-ECO_DIR     := eco/$(ECO_NAME)
-ECO_COPY    := $(BUILD)/eco/$(ECO_NAME)
-SRP_ECO     := $(BUILD)/srp_eco
-TB_FILES    := tb/srp_tb_pkg.sv tb/srp_tb.sv
-ECO_PATCHES := $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_COPY)/rtl/srp.sv
-
-$(KEYS)/eco_source.key: $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) FORCE
-	$(call update_key,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES))
-
-$(ECO_COPY)/rtl/srp.sv: $(KEYS)/eco_source.key
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)
-	cp -r rtl tb $(ECO_COPY)/
-	cd $(ECO_COPY) && for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch; done
-	touch $@
-
-# Synthesis of the patched RTL with the frozen design's settings, for the
-# ECO's equivalence check. Its netlist is not laid out.
-ECO_ORFS    := $(abspath $(BUILD)/orfs_eco)
-ECO_SYNTH_FILES := $(ECO_COPY)/rtl/srp.sv $(ECO_DIR)/config.mk $(SRP_SYNTH_FILES)
-
-eco-synth: $(SRP_ECO)/1_synth.v
-
-$(KEYS)/eco_synth.key: $(ECO_SYNTH_FILES) FORCE
-	$(call update_key,$(ECO_SYNTH_FILES) $(wildcard $(ECO_COPY)/rtl/*.sv),NUM_WAYS=$(NUM_WAYS) DONT_USE=$(SYNTH_DONT_USE))
-
-$(SRP_ECO)/1_synth.v: $(KEYS)/eco_synth.key $(PLATFORM_LEF)
-	@mkdir -p $(SRP_ECO)/logs
-	rm -rf $(ECO_ORFS)
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath $(ECO_DIR)/config.mk) \
-	    WORK_HOME=$(ECO_ORFS) NUM_CORES=$(THREADS) NUM_WAYS=$(NUM_WAYS) \
-	    DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth 2>&1 | tee $(SRP_ECO)/logs/1_synth.log
-	cp $(ECO_ORFS)/results/asap7/srp/base/1_2_yosys.v $(SRP_ECO)/1_synth.v
-
-# The ECO starts from the signed-off routed database, the frozen design's
-# final DEF, and routes only the nets that it changes (eco.tcl). The rest
-# are the frozen design's own stages, run in build/srp_eco: the routing of
-# the changed nets with its restarts, extraction and the threshold pass,
-# the final stage, GDS and views.
-STAGE_ECO   := FLOW_DESIGN=srp RESULTS_DIR=$(abspath $(SRP_ECO)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
-ECO_LOGS    := $(SRP_ECO)/logs
-
-.PHONY: eco-layout eco-final eco-gds eco-views eco-views-update
-eco-layout: $(SRP_ECO)/6_eco.odb
-eco-final:  $(SRP_ECO)/7_final.odb
-eco-gds:    $(SRP_ECO)/7_final.gds
-eco-views:  $(SRP_ECO)/views/srp.lef
-
-ECO_LAYOUT_FILES := $(SRP_BLOCK)/7_final.def $(SRP_BLOCK)/route_tech.lef $(SRP_BLOCK)/floorplan_areas.tcl $(SRP_BLOCK)/4_1_scan_chains.tsv \
-                    $(ECO_DIR)/eco.tcl \
-                    flow/scripts/eco_route.tcl flow/scripts/eco_threshold.tcl flow/scripts/eco_threshold_apply.tcl \
-                    flow/scripts/extraction.tcl flow/scripts/clock_arrival.tcl constraints/srp_shift.sdc $(SRP_STAGE_FILES)
-ECO_FINAL_FILES  := $(SRP_ECO)/6_eco.odb flow/scripts/final.tcl flow/scripts/extraction.tcl $(SRP_STAGE_FILES)
-ECO_GDS_FILES    := $(SRP_ECO)/7_final.odb flow/scripts/gds.py flow/scripts/gds_picture.py $(KEYS)/setup.key
-ECO_VIEW_FILES   := $(SRP_ECO)/7_final.odb flow/scripts/views.tcl flow/scripts/timing_model.tcl \
-                    flow/scripts/mode_constraints.tcl constraints/srp_shift.sdc $(SRP_STAGE_FILES)
-
-$(KEYS)/eco_layout.key: $(ECO_LAYOUT_FILES) FORCE
-	$(call update_key,$(ECO_LAYOUT_FILES),THREADS=$(THREADS))
-
-$(KEYS)/eco_final.key: $(ECO_FINAL_FILES) FORCE
-	$(call update_key,$(ECO_FINAL_FILES))
-
-$(KEYS)/eco_gds.key: $(ECO_GDS_FILES) FORCE
-	$(call update_key,$(ECO_GDS_FILES))
-
-$(KEYS)/eco_views.key: $(ECO_VIEW_FILES) FORCE
-	$(call update_key,$(ECO_VIEW_FILES))
-
-$(SRP_ECO)/6_eco.odb: $(KEYS)/eco_layout.key
-	@mkdir -p $(ECO_LOGS)
-	rm -f $(SRP_ECO)/6_eco*.odb $(SRP_ECO)/6_eco*.def $(SRP_ECO)/6_eco_reroute.txt $(SRP_ECO)/6_eco_threshold_swaps.txt
-	cp $(SRP_BLOCK)/7_final.def $(SRP_ECO)/0_start.def
-	cp $(SRP_BLOCK)/route_tech.lef $(SRP_BLOCK)/floorplan_areas.tcl $(SRP_BLOCK)/4_1_scan_chains.tsv $(SRP_ECO)/
-	$(STAGE_ECO) $(ECO_DIR)/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_table.log
-	for attempt in $$(seq 30); do \
-	    status=0; \
-	    $(STAGE_ECO) flow/scripts/eco_route.tcl > $(ECO_LOGS)/6_eco_route_$$attempt.log 2>&1 || status=$$?; \
-	    tail -1 $(ECO_LOGS)/6_eco_route_$$attempt.log; \
-	    [ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -ne 3 ] || { echo "ECO: pin access lost on thirty nets"; exit 1; }; \
-	[ $$status -eq 0 ] || exit $$status
-	ECO_STEP=extract $(STAGE_ECO) flow/scripts/eco_threshold.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold_extract.log
-	ECO_STEP=repair $(STAGE_ECO) flow/scripts/eco_threshold.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold.log
-	$(STAGE_ECO) flow/scripts/eco_threshold_apply.tcl 2>&1 | tee $(ECO_LOGS)/6_eco_threshold_apply.log
-	test -f $(SRP_ECO)/6_eco.odb
-
-$(SRP_ECO)/7_final.odb: $(KEYS)/eco_final.key
-	$(STAGE_ECO) flow/scripts/final.tcl 2>&1 | tee $(ECO_LOGS)/7_final.log
-
-$(SRP_ECO)/7_final.gds: $(KEYS)/eco_gds.key
-	RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) flow/scripts/gds.py 2>&1 | tee $(ECO_LOGS)/7_final_gds.log
-	$(PYTHON_EXE) flow/scripts/gds_picture.py $(SRP_ECO)/7_final.gds $(SRP_ECO)/reports/7_final.png
-
-$(SRP_ECO)/views/srp.lef: $(KEYS)/eco_views.key
-	FLOW_DESIGN=srp RESULTS_DIR=$(abspath $(SRP_ECO)) $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(ECO_LOGS)/8_views.log
-
-eco-views-update: $(SRP_ECO)/views/srp.lef
-	mkdir -p views/eco
-	cp $(addprefix $(SRP_ECO)/views/,$(VIEWS_COMMITTED)) views/eco/
-
-# Close-up of the ECO's cells for the run record (runs/eco-table-error.png)
-.PHONY: eco-picture
-eco-picture: $(SRP_ECO)/7_final.odb
-	RESULTS_DIR=$(abspath $(SRP_ECO)) ECO_PICTURE=$(abspath $(SRP_ECO))/reports/eco_closeup.png \
-	    $(OPENROAD) flow/scripts/eco_picture.tcl 2>&1 | tee $(ECO_LOGS)/9_picture.log
-	cp $(SRP_ECO)/reports/eco_closeup.png runs/eco-table-error.png
-
-# The revised block's hand-off set, as the frozen design's
-ECO_HANDOFF := $(SRP_ECO)/handoff
-
-.PHONY: eco-handoff
-eco-handoff: $(ECO_HANDOFF)/SHA256SUMS
-
-$(ECO_HANDOFF)/SHA256SUMS: $(SRP_ECO)/views/srp.lef $(SRP_ECO)/7_final.gds flow/scripts/handoff_check.tcl
-	rm -rf $(ECO_HANDOFF)
-	mkdir -p $(ECO_HANDOFF)
-	cp $(SRP_ECO)/7_final.gds $(ECO_HANDOFF)/srp.gds
-	$(PYTHON_EXE) tests/check_gds_layers.py $(ECO_HANDOFF)/srp.gds 2>&1 | tee $(ECO_LOGS)/9_handoff.log
-	cp $(addprefix $(SRP_ECO)/views/,$(VIEWS_COMMITTED) srp_func.sdc srp_shift.sdc) $(ECO_HANDOFF)/
-	cp $(SRP_ECO)/7_final.v $(ECO_HANDOFF)/srp.v
-	cp $(SRP_ECO)/7_final_pg.v $(ECO_HANDOFF)/srp_pg.v
-	for corner in SS TT FF; do cp $(SRP_ECO)/7_final.spef $(ECO_HANDOFF)/srp_$$corner.spef; done
-	cp $(SRP_ECO)/4_1_scan_chains.tsv $(ECO_HANDOFF)/srp_scan_chains.tsv
-	for mode in func shift; do \
-	    HANDOFF_DIR=$(abspath $(ECO_HANDOFF)) HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_check.tcl || exit 1; \
-	done 2>&1 | tee -a $(ECO_LOGS)/9_handoff.log
-	cd $(ECO_HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
-
-# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -538,17 +386,12 @@ $(ECO_HANDOFF)/SHA256SUMS: $(SRP_ECO)/views/srp.lef $(SRP_ECO)/7_final.gds flow/
 # result is written to build/signoff/own.txt, and the target fails at the
 # end if any of them failed, so that one miss hides no other. The command
 # exits 0 on SIGNOFF OPEN as well, so its verdict is a line of its own.
-OWN := $(BUILD)/signoff/own.txt
-OWN_ECO   := $(BUILD)/signoff/own_eco.txt
+OWN       := $(BUILD)/signoff/own.txt
 OWN_GRADE := $(BUILD)/signoff/own_grade.txt
-# Thread count of srp_eco's sign-off and own checks, which run beside
-# those of srp (at THREADS) and the speed grade (at THREADS_1120)
-THREADS_ECO_SIGNOFF ?= 4
 
-# The speed grade's stages run beside those of the released block and its
-# ECO, each at its own pinned thread count, and write their log to
-# build/srp_1120/logs/make.log. The platform and release 2.0's RTL copy,
-# which both read, are made first.
+# The speed grade's stages run beside those of srp, each at its own pinned
+# thread count, and write their log to build/srp_1120/logs/make.log. The
+# platform, which both read, is made first.
 SRP_1120     := $(BUILD)/srp_1120
 THREADS_1120 ?= 6
 STAGE_1120   := FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) KIT_DIR=$(abspath $(KIT_DIR)) $(OPENROAD)
@@ -559,55 +402,35 @@ speed-grade:
 
 layouts:
 	@[ "$(DESIGN)" = srp ] || { echo "make $@ builds every design: leave DESIGN unset"; exit 2; }
-	$(MAKE) --no-print-directory setup eco-source
+	$(MAKE) --no-print-directory setup
 	@mkdir -p $(SRP_1120)/logs
 	status=0; \
 	$(MAKE) --no-print-directory speed-grade > $(SRP_1120)/logs/make.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory handoff eco-synth eco-handoff || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	wait $$grade || { echo "speed grade: make failed, see $(SRP_1120)/logs/make.log"; status=1; }; \
 	exit $$status
 
 # The bump sources of srp are written first. The sign-off and own checks
-# of srp_eco and of the speed grade then run beside those of srp, each
-# group at its own thread count, with their logs in build/signoff/eco.log
-# and grade.log and their results in own_eco.txt and own_grade.txt.
+# of the speed grade then run beside those of srp, at their own thread
+# count, with their log in build/signoff/grade.log and their results in
+# own_grade.txt.
 signoff: layouts
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(OWN) $(OWN_ECO) $(OWN_GRADE)
+	@rm -f $(OWN) $(OWN_GRADE)
 	@own() { \
 	    local name=$$1; shift; \
 	    if "$$@" > $(BUILD)/signoff/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    tail -3 $(BUILD)/signoff/$$name.log; \
 	    printf '%-16s %s\n' "$$name" "$$result" | tee -a $$own_file; \
 	}; \
+	own_file=$(OWN); \
 	own sources     env RESULTS_DIR=$(abspath $(SRP)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
-	own_file=$(OWN_ECO); \
-	{ \
-	    own eco_sources  diff <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp.toml) \
-	                          <(sed -n '/^# bump sources:/,/^# end of bump sources/p' signoff/srp_eco.toml); \
-	    own eco_signoff  $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS_ECO_SIGNOFF) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_eco; \
-	    own eco_verdict  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/eco_signoff.log; \
-	    own eco_equiv    tests/eco/run.sh $(SRP_ECO)/7_final.v $(SRP_ECO)/1_synth.v $(BUILD)/signoff/eco_equivalence; \
-	    own eco_equiv_bad tests/cases/eco_equivalence_planted.sh $(SRP_ECO) $(BUILD)/signoff/eco_equivalence_planted; \
-	    own eco_scan     env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_scan; \
-	    own eco_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/eco_fourstate; \
-	    own eco_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_ECO)/7_final.gds; \
-	    own eco_round_trip env RESULTS_DIR=$(abspath $(SRP_ECO)) $(PYTHON_EXE) tests/check_round_trip.py; \
-	    own eco_slvt     env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/slvt_share.tcl; \
-	    own eco_gating   env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
-	    own eco_utilization env ODB=$(SRP_ECO)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
-	    own eco_idle_power env ODB=$(SRP_ECO)/7_final.odb BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/eco_targets \
-	                         THREADS=$(THREADS_ECO_SIGNOFF) tests/targets/idle_power.sh; \
-	    own eco_clocks   env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_ECO) flow/scripts/clock_report.tcl; \
-	    own eco_views    env THREADS=$(THREADS_ECO_SIGNOFF) tests/views/run.sh $(SRP_ECO) $(BUILD)/signoff/eco_views; \
-	} > $(BUILD)/signoff/eco.log 2>&1 & eco=$$!; \
 	own_file=$(OWN_GRADE); \
 	{ \
 	    own grade_sources env FLOW_DESIGN=srp_1120 RESULTS_DIR=$(abspath $(SRP_1120)) $(OPENROAD) flow/scripts/bump_sources.tcl; \
 	    own grade_signoff $(SIGNOFF) run signoff/srp_1120.toml -j $(THREADS_1120) $(if $(RECORD),--record) --out $(BUILD)/signoff/srp_1120; \
 	    own grade_verdict grep -q '^SIGNOFF PASS' $(BUILD)/signoff/grade_signoff.log; \
 	    own grade_scan   env SCAN_DATABASE=7_final.odb tests/scan/run.sh $(SRP_1120) $(BUILD)/signoff/grade_scan; \
-	    own grade_fourstate env FOURSTATE_ID_REVISION=2 tests/fourstate/run.sh $(ECO_COPY)/rtl $(BUILD)/signoff/grade_fourstate; \
 	    own grade_floorplan $(MAKE) --no-print-directory DESIGN=srp_1120 check-floorplan; \
 	    own grade_gds_layers $(PYTHON_EXE) tests/check_gds_layers.py $(SRP_1120)/7_final.gds; \
 	    own grade_round_trip env RESULTS_DIR=$(abspath $(SRP_1120)) $(PYTHON_EXE) tests/check_round_trip.py; \
@@ -615,7 +438,7 @@ signoff: layouts
 	    own grade_gating env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/gated_flops.tcl; \
 	    own grade_utilization env FLOW_DESIGN=srp_1120 ODB=$(SRP_1120)/7_final.odb $(OPENROAD) tests/targets/utilization.tcl; \
 	    own grade_idle_power env FLOW_DESIGN=srp_1120 SIGNOFF_CONFIG=signoff/srp_1120.toml ODB=$(SRP_1120)/7_final.odb \
-	                         BENCH_DIR=$(ECO_COPY)/tb TARGETS_WORK=$(BUILD)/signoff/grade_targets THREADS=$(THREADS_1120) \
+	                         TARGETS_WORK=$(BUILD)/signoff/grade_targets THREADS=$(THREADS_1120) \
 	                         tests/targets/idle_power.sh; \
 	    own grade_clocks env CLOCK_REPORT_INPUT=7_final.odb $(STAGE_1120) flow/scripts/clock_report.tcl; \
 	    own grade_views  env FLOW_DESIGN=srp_1120 THREADS=$(THREADS_1120) tests/views/run.sh $(SRP_1120) $(BUILD)/signoff/grade_views; \
@@ -643,10 +466,9 @@ signoff: layouts
 	own clocks      env CLOCK_REPORT_INPUT=7_final.odb $(STAGE) flow/scripts/clock_report.tcl; \
 	own views       env THREADS=$(THREADS) tests/views/run.sh $(SRP) $(BUILD)/signoff/views; \
 	own views_bad   env THREADS=$(THREADS) tests/cases/views_planted_arc.sh $(SRP) $(BUILD)/signoff/views_planted; \
-	wait $$eco; \
 	wait $$grade; \
-	cat $(OWN) $(OWN_ECO) $(OWN_GRADE); \
-	! grep -q FAIL $(OWN) $(OWN_ECO) $(OWN_GRADE)
+	cat $(OWN) $(OWN_GRADE); \
+	! grep -q FAIL $(OWN) $(OWN_GRADE)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -665,8 +487,6 @@ ci:
 	    printf '%-12s %6d s\n' "$$name" $$(( $$(date +%s) - start )) | tee -a $(CI)/times.txt; \
 	}; \
 	step bench     $(SIGNOFF) run signoff/srp.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/bench; \
-	step eco_source $(MAKE) --no-print-directory eco-source; \
-	step eco_bench $(SIGNOFF) run signoff/srp_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI)/eco_bench; \
 	step grade_bench $(SIGNOFF) run signoff/srp_1120.toml -j $(THREADS) --only lock,design,bench --out $(CI)/grade_bench; \
 	step fourstate tests/fourstate/run.sh; \
 	step planted   tests/cases/fourstate_planted.sh; \

@@ -126,6 +126,7 @@ module srp
   logic [7:0]   table_index;
   logic [127:0] table_wdata;
   logic         table_done;
+  logic         table_last_write;
   logic [127:0] table_rdata;
   logic         event_pass;
   logic         event_forward;
@@ -173,6 +174,7 @@ module srp
     .table_index         (table_index),
     .table_wdata         (table_wdata),
     .table_done          (table_done),
+    .table_last_write    (table_last_write),
     .table_rdata         (table_rdata),
     .event_pass          (event_pass),
     .event_forward       (event_forward),
@@ -610,6 +612,7 @@ module srp
     .table_index      (table_index),
     .table_wdata      (table_wdata),
     .table_done       (table_done),
+    .table_last_write (table_last_write),
     .table_rdata      (table_rdata),
     .way_request      (table_way_request),
     .behavior_request (table_behavior_request),

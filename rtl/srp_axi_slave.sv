@@ -43,12 +43,13 @@ module srp_axi_slave #(
   input  logic         core_active,
   input  logic         reply_valid,
   input  logic         reply_error,
+  input  logic         reply_written,
   input  logic [31:0]  reply_rdata,
   input  logic         reply_entry_valid,
   input  logic [127:0] reply_entry
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5352_0100 | 32'(NUM_WAYS);
+  localparam logic [31:0] ID_VALUE = 32'h5352_0300 | 32'(NUM_WAYS);
 
   typedef enum logic [1:0] {
     IDLE     = 2'd0,
@@ -329,7 +330,7 @@ module srp_axi_slave #(
 
   assign respond_local  = (start_read | start_write) & ~hit_core;
   assign respond_core   = core_finished | core_cancelled;
-  assign response_error = respond_local ? ~hit_local : (core_cancelled | reply_error);
+  assign response_error = respond_local ? ~hit_local : ((core_cancelled & ~reply_written) | reply_error);
   assign write_response = (respond_local & start_write) | (respond_core & request_write);
   assign read_response  = (respond_local & start_read) | (respond_core & ~request_write);
 

@@ -22,6 +22,7 @@ module srp_core_regs #(
   output logic         core_active,
   output logic         reply_valid,
   output logic         reply_error,
+  output logic         reply_written,
   output logic [31:0]  reply_rdata,
   output logic         reply_entry_valid,
   output logic [127:0] reply_entry,
@@ -38,6 +39,7 @@ module srp_core_regs #(
   output logic [7:0]   table_index,
   output logic [127:0] table_wdata,
   input  logic         table_done,
+  input  logic         table_last_write,
   input  logic [127:0] table_rdata,
 
   // Counter events
@@ -127,6 +129,14 @@ module srp_core_regs #(
   end
 
   assign core_active = table_busy | reply_valid;
+
+  // The tables keep their contents through a core reset, so a write or fill
+  // whose last entry is written has been performed even if the reset then
+  // takes its reply. This flag tells the slave so. It has no reset and is
+  // cleared when the slave drops the request.
+  always_ff @(posedge clk) begin
+    reply_written <= request & (reply_written | table_last_write);
+  end
 
   // ------------------------------------------------------------------------------
   // Control and key length

@@ -36,6 +36,7 @@ module srp_decision
   // ------------------------------------------------------------------------------
 
   logic           deciding_hit;
+  logic           deciding_uncorrectable;
   logic [7:0]     deciding_index;
   logic [3:0]     deciding_code;
   logic [31:0]    deciding_argument;
@@ -47,6 +48,7 @@ module srp_decision
 
   // Lookup B is made only when lookup A continued, and then it decides
   assign deciding_hit      = decide_lookup ? result_b.hit : result_a.hit;
+  assign deciding_uncorrectable = decide_lookup ? result_b.uncorrectable : result_a.uncorrectable;
   assign deciding_index    = decide_lookup ? result_b.index : result_a.index;
   assign deciding_code     = decide_lookup ? result_b.behavior.code : result_a.behavior.code;
   assign deciding_argument = decide_lookup ? result_b.behavior.argument : result_a.behavior.argument;
@@ -59,6 +61,8 @@ module srp_decision
   always_comb begin
     if (record.stale) begin
       code = CODE_STALE;
+    end else if (!deciding_hit && deciding_uncorrectable) begin
+      code = CODE_TABLE;
     end else if (!deciding_hit) begin
       code = CODE_TRANSIT;
     end else if (deciding_code != 4'd0) begin

@@ -43,6 +43,7 @@ module srp_host #(
   output logic [7:0]   table_index,
   output logic [127:0] table_wdata,
   input  logic         table_done,
+  input  logic         table_last_write,
   input  logic [127:0] table_rdata,
 
   // Counter events
@@ -69,6 +70,7 @@ module srp_host #(
   logic         core_active;
   logic         reply_valid;
   logic         reply_error;
+  logic         reply_written;
   logic [31:0]  reply_rdata;
   logic         reply_entry_valid;
   logic [127:0] reply_entry;
@@ -106,6 +108,7 @@ module srp_host #(
     .core_active       (core_active),
     .reply_valid       (reply_valid),
     .reply_error       (reply_error),
+    .reply_written     (reply_written),
     .reply_rdata       (reply_rdata),
     .reply_entry_valid (reply_entry_valid),
     .reply_entry       (reply_entry)
@@ -127,6 +130,7 @@ module srp_host #(
     .core_active         (core_active),
     .reply_valid         (reply_valid),
     .reply_error         (reply_error),
+    .reply_written       (reply_written),
     .reply_rdata         (reply_rdata),
     .reply_entry_valid   (reply_entry_valid),
     .reply_entry         (reply_entry),
@@ -139,6 +143,7 @@ module srp_host #(
     .table_index         (table_index),
     .table_wdata         (table_wdata),
     .table_done          (table_done),
+    .table_last_write    (table_last_write),
     .table_rdata         (table_rdata),
     .event_pass          (event_pass),
     .event_forward       (event_forward),

@@ -25,6 +25,7 @@ package srp_pkg;
   localparam logic [3:0] CODE_TRANSIT   = 4'd0;
   localparam logic [3:0] CODE_BEHAVIOR  = 4'd1;
   localparam logic [3:0] CODE_END       = 4'd2;
+  localparam logic [3:0] CODE_TABLE     = 4'd3;
   localparam logic [3:0] CODE_EXHAUSTED = 4'd4;
   localparam logic [3:0] CODE_STALE     = 4'd5;
 

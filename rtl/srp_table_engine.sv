@@ -21,6 +21,7 @@ module srp_table_engine
   input  logic [7:0]                  table_index,
   input  logic [127:0]                table_wdata,
   output logic                        table_done,
+  output logic                        table_last_write,
   output logic [127:0]                table_rdata,
 
   // Slots
@@ -105,6 +106,10 @@ module srp_table_engine
   );
 
   assign access_write = table_op != OP_READ;
+
+  // The macro takes the last write of the access at this edge, even when the
+  // core enters reset at the same edge.
+  assign table_last_write = grant & last & access_write;
   assign access_index = (table_op == OP_FILL) ? fill_index : table_index;
   assign way_wdata    = table_raw ? table_wdata : encoded;
 

@@ -9,9 +9,8 @@ rtl=$(realpath "${1:-$root/rtl}")
 work=$(realpath -m "${2:-$root/build/fourstate}")
 bench=$root/tests/fourstate/srp_fourstate_tb.sv
 time_limit=${FOURSTATE_TIME_LIMIT:-600}
-# The ID register's revision that the RTL must read: 1 for the frozen
-# design, 2 for the table-error ECO's patched copy.
-id_revision=${FOURSTATE_ID_REVISION:-1}
+# The ID register's revision that the RTL must read
+id_revision=${FOURSTATE_ID_REVISION:-3}
 
 fail() {
     echo "fourstate: FAIL ($*)"

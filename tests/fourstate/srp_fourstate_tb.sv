@@ -7,7 +7,7 @@
 module srp_fourstate_tb #(
   // Revision field of the ID register (interface specification, section
   // 8.2): 1 for releases 1.0 to 1.4, 2 from release 2.0 on.
-  parameter int ID_REVISION = 1
+  parameter int ID_REVISION = 3
 );
 
   localparam int NUM_WAYS = 4;

@@ -179,9 +179,11 @@ obligations for the resets and the start-up, with the reason for each.
 
 At power-up the clocks run first. Both resets are then asserted, in either
 order, for at least their shortest lengths, and released. No port accepts a
-transfer while the logic behind it is in reset: ``in_ready`` is 0, and the
-slave holds its ready signals low for core-domain addresses while ``rst_n``
-is asserted. Software then brings the block up in this order:
+transfer while the logic behind it is in reset: ``in_ready`` is 0, and a
+core-domain request that the slave takes while ``rst_n`` is asserted is held
+in the slave, which is not in reset, and handed over after the reset
+(interface specification, section 8.4). Software then brings the block up in
+this order:
 
 1. Fill every way with the table fill command, because after power-up the
    ways hold words with arbitrary check bits.

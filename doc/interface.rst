@@ -48,17 +48,16 @@ The following table lists the clock and reset inputs.
 
 Each reset acts on its own domain only. Their effects are given in section 9.
 
-The block is made in two speed grades, which share the ports, the outline,
-the pin sides and every rule of this document. The faster grade has the
-function of release 2.0 (result code 3 and ID revision 2, sections 6.4 and
-8.2). The following table gives what differs between them.
+The block is made in two speed grades, which share the RTL of release 4.0,
+the ports, the outline, the pin sides and every rule of this document. The
+following table gives what differs between them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - ``srp``, releases 1.4 and 2.0
-     - ``srp_1120``, release 3.0
+     - ``srp`` (1.06 GHz)
+     - ``srp_1120`` (1.12 GHz)
    * - ``clk`` period
      - 943 ps (1.06 GHz)
      - 893 ps (1.12 GHz)
@@ -192,8 +191,10 @@ request that the block sent since the last core reset.
 ``in_ready`` is a register, masked to 0 while the core is in reset. It is 0
 in each of these cases:
 
-- The core is in reset (section 9.1), and in every cycle until software sets
-  ``CONTROL.ADMIT`` after the reset (section 8).
+- The core is in reset (section 9.1), or ``CONTROL.ADMIT`` (section 8.2)
+  was 0 in the previous cycle and no packet is in progress. Clearing
+  ``CONTROL.ADMIT`` stops new passes only. The later beats of a packet in
+  progress are still taken.
 - ``in_valid`` was 0 in the previous cycle and no packet is in progress. A
   first beat offered after an idle cycle is therefore accepted one cycle
   later than it could be otherwise. The clock gates of the input stage open
@@ -203,18 +204,19 @@ in each of these cases:
   (one-beat packet or descriptor). The next pass therefore starts two cycles
   after a one-beat pass, two cycles after a two-beat packet and three cycles
   after a three-beat packet.
-- Either output queue might overflow: the queue's occupancy plus the passes
-  in flight plus the pass that may be accepted would exceed the queue depth
-  of 8.
+- Either output queue might overflow: the queue's occupancy and the passes
+  in flight after edge e - 2, plus the pass that may be accepted at edge e,
+  would exceed the queue depth of 8.
 - A table access has waited 16 cycles for an empty slot, and this is the
   first edge at which the next new pass could start. That pass then starts
   one cycle later than it could, which leaves its slot A free. The same
   happens to every following pass until the access has had its slot, so
   ``in_ready`` can be 1 while an access is waiting.
 
-With ``in_valid`` held at 1, both outputs ready and no table access waiting,
-a new pass is accepted at every permitted edge, which gives a pass every two
-cycles, or every three cycles for a three-beat packet.
+In every other cycle ``in_ready`` is 1. With ``in_valid`` held at 1, both
+outputs ready and no table access waiting, a new pass is accepted at every
+permitted edge, which gives a pass every two cycles, or every three cycles
+for a three-beat packet.
 
 4 Rewrite result output
 =======================
@@ -402,9 +404,9 @@ miss only. A lookup that ends with code 3 still counts as a miss and as
 uncorrectable (section 8.2), and the pass frees its context as any forward
 does.
 
-Code 3 is produced from release 2.0 on, whose ID register reads revision 2
-(section 8.2). Releases 1.0 to 1.4 (revision 1) forward such a pass with
-code 0 instead. Every other outcome is the same in both.
+Code 3 is produced from release 2.0 on (revision 2 and later, section 8.2).
+Releases 1.0 to 1.4 (revision 1) forward such a pass with code 0 instead.
+The other outcomes do not differ between releases.
 
 A descriptor is checked against the context state before its result is
 used. It is rejected when its context is not allocated, or when its list
@@ -444,7 +446,8 @@ The following table gives the result codes.
    * - 3
      - Table error
      - The deciding segment missed while a way read a word with a double-bit
-       error, so it may be local. Release 2.0 on; earlier releases give code 0
+       error, so it may be local. From release 2.0 on (revision 2 and
+       later). Earlier releases give code 0
    * - 4
      - Context exhausted
      - The packet had to recirculate but holds no context
@@ -468,7 +471,9 @@ A recirculating pass saves list pointer, pass count, N, the error flags, bits
 [13:0] of the handle and the most recent hit's behavior code, egress port and
 adjacency. A context is freed only by the forward of a pass that owns it: the
 first pass of the packet that took it, or a descriptor that passed its
-check. A context freed at an edge can be taken from the next edge on.
+check. A forward frees its context at the edge after its decision (edge
+n + L + 1 of section 6.6), and a context freed at an edge can be taken from
+the next edge on.
 
 6.6 Latency
 -----------
@@ -530,6 +535,8 @@ XOR the stored ones) and the overall parity p of word[112:0]:
 - p = 1: a single-bit error. When s names a data position, that data bit is
   corrected. When s is 0 or names a check position, the data is already
   right. When s is above 112 the word is treated as a double-bit error.
+  Every single-bit error, in a data, check or parity bit, counts as
+  corrected (result bit 208 and counter CORRECTED).
 - s not 0 and p = 0: a double-bit error. The way misses.
 
 7.2 Behavior entries
@@ -578,19 +585,24 @@ order. When a read and a write wait together, the order in which they are
 served is free. Responses are OKAY (0) or SLVERR (2). An address that the
 map does not hold gives SLVERR, and a write to it changes nothing. A write
 to a read-only register answers OKAY and changes nothing. Address bits [1:0]
-are ignored. Every writable field honours WSTRB. A request that meets the
-first or the last cycle of a core reset may end with OKAY or SLVERR. A
-core-domain write answered OKAY whose BVALID rises at or before the second
-``clk`` edge with ``rst_n`` low was performed before the reset, which then
-clears it. A write answered OKAY later than that has been performed after
-the reset and stands, and one answered SLVERR was not performed.
+are ignored. Every writable field honours WSTRB.
+
+A request that meets the first or the last cycle of a core reset may end
+with OKAY or SLVERR. A write answered SLVERR was not performed or, for a
+fill, was stopped before its last entry (section 8.4). A table write or fill
+answered OKAY was performed, and its entries stand. For the registers that
+a core reset clears (CONTROL, KEY_BITS and TABLE_CMD), a write answered OKAY
+whose BVALID rises at or before the second ``clk`` edge with ``rst_n`` low
+was performed before the reset, which then clears it. One answered OKAY
+later than that was performed after the reset and stands.
 
 8.2 Register map
 ----------------
 
 Registers below 0x0100 are in the AXI domain. The others are in the core
 domain, which the slave reaches by handing the request over to the core.
-The following table gives the map.
+Bits that the map does not define read as 0, and writes to them are
+ignored. The following table gives the map.
 
 .. list-table::
    :header-rows: 1
@@ -605,15 +617,18 @@ The following table gives the map.
      - RO
      - 0x5352_0R0W
      - [31:16] block code 0x5352. [15:8] R, the revision: 1 for releases
-       1.0 to 1.4, 2 from release 2.0 on. [7:4] 0. [3:0] W, ``NUM_WAYS``
+       1.0 to 1.4, 2 for releases 2.0 and 3.0, 3 from release 4.0 on.
+       [7:4] 0. [3:0] W, ``NUM_WAYS``
    * - 0x0004
      - STATUS
      - RO, W1C
      - 0
      - [0] BUSY: a core access is in progress. [1] CORE_RESET_SEEN: a core
-       reset has occurred since the flag was last cleared (write 1 to clear);
-       it also reads 1 after power-up when ``rst_n`` is released after
-       ``axi_rst_n``. [2] CORE_IN_RESET: the core is in reset now (section 9.1)
+       reset has occurred since the flag was last cleared (write 1 to
+       clear). It is set at every ``axi_clk`` edge at which the core is in
+       reset (section 9.1) and ``axi_rst_n`` is 1, so after power-up it
+       reads 1 when ``rst_n`` is released at the same edge as ``axi_rst_n``
+       or later. [2] CORE_IN_RESET: the core is in reset now (section 9.1)
    * - 0x0010 to 0x001C
      - DATA0 to DATA3
      - RW
@@ -634,8 +649,9 @@ The following table gives the map.
      - TABLE_CMD
      - RW
      - 0
-     - Table command, section 8.3. A read returns the last command that
-       was performed. A command answered SLVERR leaves it unchanged
+     - Table command, section 8.3. A read returns the last command
+       performed since the core was last reset, or 0 if none was. A command
+       answered SLVERR does not change it
    * - 0x010C
      - CONTEXTS_USED
      - RO
@@ -694,8 +710,10 @@ counter held between the request and the response.
 8.3 Table commands
 ------------------
 
-A write to TABLE_CMD starts a table access with the staging entry. Its
-write response comes when the access has been performed.
+A write to TABLE_CMD starts a table access with the staging entry,
+whatever its WSTRB. A field whose byte has no strobe keeps the value of the
+last command performed. The write response comes when the access has been
+performed.
 
 .. list-table::
    :header-rows: 1
@@ -709,7 +727,9 @@ write response comes when the access has been performed.
    * - ``[2]``
      - Raw
      - For a way write or fill: store DATA0 to DATA3 as they are, check bits
-       included. Otherwise bits [112:105] are computed and [127:113] are 0
+       included. With Raw at 0 a way write or fill computes bits
+       [112:105] and writes [127:113] as 0. A behavior-table write stores
+       DATA0 to DATA3 as they are and ignores Raw
    * - ``[6:4]``
      - Table
      - 0 to ``NUM_WAYS`` - 1: way; 7: behavior table
@@ -736,11 +756,17 @@ arbitrary check bits.
 
 A request to a core-domain register is held in the slave and handed over to
 the core together with the staging entry. The slave hands over nothing while
-the core is in reset or while an earlier request is still in the core, and responds
-when the core acknowledges. A request that reaches the slave during a core
-reset is handed over after the reset and performed normally. A core reset
-cancels a request that the core holds: it is not performed, or is stopped
-part-way, and ends with SLVERR.
+the core is in reset or while an earlier request is still in the core, and
+responds when the core acknowledges. A request that reaches the slave during
+a core reset is handed over after the reset and performed normally.
+
+A core reset cancels a request that the core holds. A table write or fill
+whose last entry was written ends with OKAY, and its entries stand, since
+the tables keep their contents through a core reset (section 9.1). This
+holds even when the last entry is written at the first edge at which the
+core is in reset. Every other request that a core reset cancels ends with
+SLVERR. A write or fill is then not performed, or is stopped before its last
+entry, and a table read leaves DATA0 to DATA3 unchanged.
 
 9 Resets
 ========
@@ -753,14 +779,16 @@ part-way, and ends with SLVERR.
 edge at which ``rst_n`` is 1 again, so the core enters reset one cycle after
 ``rst_n`` falls and leaves it two cycles after ``rst_n`` rises. A register
 behind a closed clock gate is cleared from the second edge of the reset on,
-which is why ``rst_n`` must last at least two cycles. In reset the core clears the pass pipeline, both output
-queues, the free list (every context free), CONTROL, KEY_BITS (to 64), the
+which is why ``rst_n`` must last at least two cycles.
+
+In reset the core clears the pass pipeline, both output queues, the free
+list (every context free), CONTROL, KEY_BITS (to 64), TABLE_CMD, the
 counters and the table engine. SRAM contents are kept. ``in_ready``,
 ``rw_valid`` and ``rc_valid`` are 0 from the first edge with ``rst_n`` at 0
-until the core leaves reset. The slave sets STATUS.CORE_RESET_SEEN and cancels any
-request held by the core with SLVERR. Packets, results and requests in
-flight are lost, so the parser, the recirculation arbiter and the rewrite
-stage must be reset with ``rst_n``.
+until the core leaves reset. The slave sets STATUS.CORE_RESET_SEEN, and a
+request that the core holds is cancelled as section 8.4 gives. Packets,
+results and requests in flight are lost, so the parser, the recirculation
+arbiter and the rewrite stage must be reset with ``rst_n``.
 
 After the reset software restores KEY_BITS and sets CONTROL.ADMIT. Until
 then ``in_ready`` stays 0, so that no packet is looked up with a cleared
@@ -771,9 +799,16 @@ configuration.
 
 While ``axi_rst_n`` is 0 the slave holds AWREADY, WREADY, ARREADY, BVALID
 and RVALID at 0, and clears DATA0 to DATA3 and STATUS.CORE_RESET_SEEN. A
-transaction in progress gets no response. A request already handed over is
-completed by the core, and the slave hands over no new request until the core
-has finished it. The core domain and its traffic are not affected.
+transaction in progress gets no response. The core domain and its traffic
+are not affected.
+
+A request is handed over at the second ``axi_clk`` edge after its last
+channel transfer, or later while the slave or the core is busy or the core
+is in reset. An AXI reset at or before that edge drops it unperformed. A
+request already handed over is completed by the core, and the slave hands
+over no new request until the core has finished it. DATA0 to DATA3 stay
+cleared when a table read that was handed over before the AXI reset
+completes after it.
 
 10 Scan and test ports
 ======================
@@ -812,7 +847,8 @@ resource.
      - Slot A is served; slot B moves one cycle (latency 11)
    * - A table access and a lookup
      - The lookup is served; the access waits for an empty slot. After 16
-       cycles admission stops until the access is performed
+       cycles each new pass starts one cycle late until the access has had
+       its slot (section 3.5). Each entry of a fill is one access
    * - A context-state write (recirculation) and a descriptor read of the
        same context in one cycle
      - The read returns the new state through the write buffer
@@ -832,6 +868,6 @@ resource.
    * - A core-domain request during ``rst_n``
      - Held, then performed after the reset
    * - A core reset while the core holds a request
-     - Cancelled, SLVERR, CORE_RESET_SEEN set
+     - Cancelled as section 8.4 gives; CORE_RESET_SEEN set
    * - An AXI reset while the core holds a request
      - The core completes it; no response; the next request waits

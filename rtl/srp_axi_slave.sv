@@ -44,6 +44,7 @@ module srp_axi_slave #(
   input  logic         reply_valid,
   input  logic         reply_error,
   input  logic         reply_written,
+  input  logic         reply_writing,
   input  logic [31:0]  reply_rdata,
   input  logic         reply_entry_valid,
   input  logic [127:0] reply_entry
@@ -330,7 +331,7 @@ module srp_axi_slave #(
 
   assign respond_local  = (start_read | start_write) & ~hit_core;
   assign respond_core   = core_finished | core_cancelled;
-  assign response_error = respond_local ? ~hit_local : ((core_cancelled & ~reply_written) | reply_error);
+  assign response_error = respond_local ? ~hit_local : ((core_cancelled & ~reply_written & ~reply_writing) | reply_error);
   assign write_response = (respond_local & start_write) | (respond_core & request_write);
   assign read_response  = (respond_local & start_read) | (respond_core & ~request_write);
 

@@ -23,6 +23,7 @@ module srp_core_regs #(
   output logic         reply_valid,
   output logic         reply_error,
   output logic         reply_written,
+  output logic         reply_writing,
   output logic [31:0]  reply_rdata,
   output logic         reply_entry_valid,
   output logic [127:0] reply_entry,
@@ -133,10 +134,14 @@ module srp_core_regs #(
   // The tables keep their contents through a core reset, so a write or fill
   // whose last entry is written has been performed even if the reset then
   // takes its reply. This flag tells the slave so. It has no reset and is
-  // cleared when the slave drops the request.
+  // cleared when the slave drops the request. The last write can fall on
+  // the first edge of the reset, at which the slave may already see the
+  // cancel, so the slave also reads the write itself (reply_writing).
   always_ff @(posedge clk) begin
     reply_written <= request & (reply_written | table_last_write);
   end
+
+  assign reply_writing = table_last_write;
 
   // ------------------------------------------------------------------------------
   // Control and key length

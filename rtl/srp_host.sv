@@ -71,6 +71,7 @@ module srp_host #(
   logic         reply_valid;
   logic         reply_error;
   logic         reply_written;
+  logic         reply_writing;
   logic [31:0]  reply_rdata;
   logic         reply_entry_valid;
   logic [127:0] reply_entry;
@@ -109,6 +110,7 @@ module srp_host #(
     .reply_valid       (reply_valid),
     .reply_error       (reply_error),
     .reply_written     (reply_written),
+    .reply_writing     (reply_writing),
     .reply_rdata       (reply_rdata),
     .reply_entry_valid (reply_entry_valid),
     .reply_entry       (reply_entry)
@@ -131,6 +133,7 @@ module srp_host #(
     .reply_valid         (reply_valid),
     .reply_error         (reply_error),
     .reply_written       (reply_written),
+    .reply_writing       (reply_writing),
     .reply_rdata         (reply_rdata),
     .reply_entry_valid   (reply_entry_valid),
     .reply_entry         (reply_entry),

@@ -348,7 +348,7 @@ module srp_tb;
     deciding = lookup_a;
     decided  = pointer;
     if (!lookup_a.hit)
-      code = CODE_TRANSIT;
+      code = miss_code(lookup_a);
     else if (lookup_code(lookup_a) != 0)
       code = CODE_BEHAVIOR;
     else if (pointer == n)
@@ -361,7 +361,7 @@ module srp_tb;
       deciding = lookup_b;
       decided  = pointer + 1;
       if (!lookup_b.hit)
-        code = CODE_TRANSIT;
+        code = miss_code(lookup_b);
       else if (lookup_code(lookup_b) != 0)
         code = CODE_BEHAVIOR;
       else if (pointer + 1 == n)
@@ -539,6 +539,7 @@ module srp_tb;
   int           latency_max;
   int           latency_count;
   int           latency_moved;
+  int           code_seen [0:15];
 
   bit           rate_window;
   longint       rate_first;
@@ -747,6 +748,7 @@ module srp_tb;
       return;
     end
     entry = rw_expected.pop_front();
+    code_seen[entry.word[163:160]]++;
     if (rw_data !== entry.word)
       fail(describe_result(entry.word, rw_data));
     if (entry.releases) begin
@@ -1780,7 +1782,7 @@ module srp_tb;
     logic [31:0] value;
     register_read(ADDR_ID, value);
     num_ways = value[3:0];
-    if (value[31:4] !== 28'h5352_010 || num_ways < 3 || num_ways > 6) begin
+    if (value[31:4] !== ID_VALUE[31:4] || num_ways < 3 || num_ways > 6) begin
       fail($sformatf("ID reads %h", value));
       stop_run();
     end
@@ -1807,6 +1809,8 @@ module srp_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("passes %0d, latency measured on %0d (largest %0d, %0d with slot B moved), contexts at most %0d",
              passes_started, latency_count, latency_max, latency_moved, contexts_peak);
+    $display("results with codes 0 to 5: %0d %0d %0d %0d %0d %0d", code_seen[0], code_seen[1],
+             code_seen[2], code_seen[3], code_seen[4], code_seen[5]);
     if (errors > 0)
       stop_run();
     $display("BENCH PASS");
@@ -2036,11 +2040,251 @@ module srp_tb;
     send(packet);
     wait_quiet();
 
+    // misses beside double-bit errors
+    table_error_cases();
+
     // traffic over clean and flawed entries
     select_catalogue(64);
     set_profile(1, 10, 75, 70, 15);
     run_traffic(1500);
     end_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: ecc, table errors
+  // --------------------------------------------------------------------------
+
+  // A transit segment whose slot is free in every way, so that its lookup
+  // reads fill words until a flaw is planted at one of them
+  function automatic logic [127:0] transit_segment();
+    logic [127:0] segment;
+    logic [95:0]  key;
+    bit           unused;
+    for (int tries = 0; tries < 1000; tries++) begin
+      segment = random128();
+      key     = segment_key(segment, key_bits);
+      unused  = 1'b1;
+      for (int w = 0; w < num_ways; w++)
+        if (slot_used[w][way_hash(key, w)])
+          unused = 1'b0;
+      if (unused && model_lookup(segment) == '0)
+        return segment;
+    end
+    fail("bench: no transit segment with a free slot in every way");
+    return segment;
+  endfunction
+
+  // Flips count distinct bits of word[112:0] at the segment's slot in a way
+  task automatic plant_flaw(input int way, input logic [127:0] segment, input int count);
+    logic [127:0] flips;
+    int           slot;
+    slot  = way_hash(segment_key(segment, key_bits), way);
+    flips = '0;
+    while ($countones(flips) < count)
+      flips[random_below(113)] = 1'b1;
+    way_store(way, slot, way_table[way][slot] ^ flips);
+  endtask
+
+  // A fresh local key with the given code in the given way (-1 for any),
+  // whose lookup meets no flawed word and whose slot in the partner way
+  // (-1 for none) is free
+  task automatic fresh_local(input int code, input int way, input int partner, output int id);
+    lookup_t lookup;
+    local_t  entry;
+    bit      found;
+    do begin
+      add_local(64, code, way, -1, id);
+      entry  = locals[id];
+      lookup = model_lookup(entry.segment);
+      found  = !lookup.corrected && !lookup.uncorrectable;
+      if (partner >= 0 && slot_used[partner][way_hash(segment_key(entry.segment, 64), partner)])
+        found = 1'b0;
+    end while (!found);
+  endtask
+
+  // Sends one packet and checks that the model forwards it with the code
+  task automatic send_expecting(input packet_t packet, input logic [3:0] code);
+    int earlier;
+    earlier = code_seen[code];
+    send(packet);
+    wait_quiet();
+    if (code_seen[code] != earlier + 1)
+      fail($sformatf("bench: case built wrongly, no result with code %0d", code));
+  endtask
+
+  task automatic table_error_cases();
+    int           id;
+    int           flawed;
+    int           code;
+    int           other;
+    int           earlier;
+    int           ends [0:2];
+    logic [127:0] transit;
+    logic [63:0]  descriptor;
+    logic [63:0]  altered;
+    packet_t      packet;
+
+    // a double-bit error in each way, on lookup A and on lookup B
+    for (int w = 0; w < num_ways; w++) begin
+      transit = transit_segment();
+      plant_flaw(w, transit, 2);
+      expect_lookup(transit, 0, 0, 1);
+      packet = new_packet(w < 5 ? 1 + 2 * w : 10);
+      put_segment(packet, 1, transit);
+      send_expecting(packet, CODE_TABLE_ERROR);
+
+      transit = transit_segment();
+      plant_flaw(w, transit, 2);
+      expect_lookup(transit, 0, 0, 1);
+      fresh_local(0, -1, -1, id);
+      packet = new_packet(w < 5 ? 2 + 2 * w : 10);
+      put_segment(packet, 1, local_segment(id));
+      put_segment(packet, 2, transit);
+      send_expecting(packet, CODE_TABLE_ERROR);
+    end
+    check_counters();
+
+    // a hit wins over a double-bit error in the next way, on either lookup
+    for (int w = 0; w < num_ways; w++) begin
+      other = (w + 1) % num_ways;
+      code  = w % 2 == 0 ? 1 + random_below(15) : 0;
+      fresh_local(code, w, other, flawed);
+      plant_flaw(other, local_segment(flawed), 2);
+      expect_lookup(local_segment(flawed), 1, 0, 1);
+      fresh_local(0, -1, -1, id);
+      packet = new_packet(1);
+      put_segment(packet, 1, local_segment(flawed));
+      send_expecting(packet, code == 0 ? CODE_END : CODE_BEHAVIOR);
+      packet = new_packet(2);
+      put_segment(packet, 1, local_segment(id));
+      put_segment(packet, 2, local_segment(flawed));
+      send_expecting(packet, code == 0 ? CODE_END : CODE_BEHAVIOR);
+    end
+
+    // a double-bit error beside a corrected single-bit error
+    transit = transit_segment();
+    plant_flaw(0, transit, 1);
+    plant_flaw(num_ways - 1, transit, 2);
+    expect_lookup(transit, 0, 1, 1);
+    packet = new_packet(1);
+    put_segment(packet, 1, transit);
+    send_expecting(packet, CODE_TABLE_ERROR);
+    transit = transit_segment();
+    plant_flaw(num_ways - 1, transit, 1);
+    plant_flaw(1, transit, 2);
+    expect_lookup(transit, 0, 1, 1);
+    fresh_local(0, -1, -1, id);
+    packet = new_packet(3);
+    put_segment(packet, 1, local_segment(id));
+    put_segment(packet, 2, transit);
+    send_expecting(packet, CODE_TABLE_ERROR);
+    fresh_local(1 + random_below(15), 1, 2, id);
+    plant_flaw(1, local_segment(id), 1);
+    plant_flaw(2, local_segment(id), 2);
+    expect_lookup(local_segment(id), 1, 1, 1);
+    packet = new_packet(1);
+    put_segment(packet, 1, local_segment(id));
+    send_expecting(packet, CODE_BEHAVIOR);
+
+    // A double-bit error beside the hit of lookup A sets the packet's flag,
+    // but lookup B then misses cleanly and stays at code 0. The End key with
+    // the error beside it is kept for the passes below.
+    fresh_local(0, 0, 1, flawed);
+    plant_flaw(1, local_segment(flawed), 2);
+    expect_lookup(local_segment(flawed), 1, 0, 1);
+    transit = transit_segment();
+    packet  = new_packet(2);
+    put_segment(packet, 1, local_segment(flawed));
+    put_segment(packet, 2, transit);
+    send_expecting(packet, CODE_TRANSIT);
+    check_counters();
+
+    // on a descriptor's pass, lookup A and lookup B
+    transit = transit_segment();
+    plant_flaw(random_below(num_ways), transit, 2);
+    for (int i = 0; i < 3; i++)
+      fresh_local(0, -1, -1, ends[i]);
+    expect_lookup(transit, 0, 0, 1);
+    packet = new_packet(5);
+    put_segment(packet, 1, local_segment(flawed));
+    put_segment(packet, 2, local_segment(ends[0]));
+    put_segment(packet, 3, transit);
+    send_expecting(packet, CODE_TABLE_ERROR);
+    packet = new_packet(6);
+    put_segment(packet, 1, local_segment(ends[0]));
+    put_segment(packet, 2, local_segment(ends[1]));
+    put_segment(packet, 3, local_segment(ends[2]));
+    put_segment(packet, 4, transit);
+    send_expecting(packet, CODE_TABLE_ERROR);
+    packet = new_packet(9);
+    for (int i = 1; i <= 6; i++)
+      put_segment(packet, i, local_segment(ends[i % 3]));
+    put_segment(packet, 7, local_segment(flawed));
+    put_segment(packet, 8, transit);
+    send_expecting(packet, CODE_TABLE_ERROR);
+
+    // Stale descriptors whose segment would give code 3 give code 5. The
+    // held descriptor then gives code 3 and frees its context, so that the
+    // same descriptor sent again is stale.
+    hold_descriptors = 1'b1;
+    packet = new_packet(5);
+    put_segment(packet, 1, local_segment(ends[0]));
+    put_segment(packet, 2, local_segment(ends[1]));
+    put_segment(packet, 3, transit);
+    send(packet);
+    wait_quiet();
+    if (held_queue.size() != 1)
+      fail($sformatf("%0d descriptors held, expected 1", held_queue.size()));
+    descriptor     = held_queue[0];
+    earlier        = code_seen[CODE_STALE];
+    altered        = descriptor;
+    altered[45:42] = descriptor[45:42] + 4'd1;
+    inject_queue.push_back(altered);
+    altered        = descriptor;
+    altered[41:38] = descriptor[41:38] + 4'd2;
+    inject_queue.push_back(altered);
+    altered        = descriptor;
+    altered[13:0]  = descriptor[13:0] ^ 14'h2;
+    inject_queue.push_back(altered);
+    wait_quiet();
+    if (code_seen[CODE_STALE] != earlier + 3)
+      fail("bench: case built wrongly, three stale descriptors expected");
+    earlier = code_seen[CODE_TABLE_ERROR];
+    release_descriptors();
+    wait_quiet();
+    if (code_seen[CODE_TABLE_ERROR] != earlier + 1)
+      fail("bench: case built wrongly, the held descriptor must give code 3");
+    earlier = code_seen[CODE_STALE];
+    inject_queue.push_back(descriptor);
+    wait_quiet();
+    if (code_seen[CODE_STALE] != earlier + 1)
+      fail("bench: case built wrongly, the finished descriptor must be stale");
+    check_counters();
+
+    // Every context is free again, so that all 64 can be held. With none
+    // left, a miss beside a double-bit error gives code 3 and a hit beside
+    // one still gives code 4.
+    hold_descriptors = 1'b1;
+    for (int p = 0; p < 64; p++) begin
+      packet = new_packet(10);
+      for (int i = 1; i <= 10; i++)
+        put_segment(packet, i, local_segment(ends[random_below(3)]));
+      send(packet);
+    end
+    wait_quiet();
+    if (held_queue.size() != 64)
+      fail($sformatf("%0d descriptors held, expected 64", held_queue.size()));
+    register_check(ADDR_CONTEXTS_USED, 64);
+    packet = new_packet(5);
+    put_segment(packet, 1, transit);
+    send_expecting(packet, CODE_TABLE_ERROR);
+    packet = new_packet(5);
+    put_segment(packet, 1, local_segment(ends[0]));
+    put_segment(packet, 2, local_segment(flawed));
+    send_expecting(packet, CODE_EXHAUSTED);
+    release_descriptors();
+    wait_quiet();
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2195,7 +2439,7 @@ module srp_tb;
     start_run(16, 6);
 
     // identity, ignored address bits and strobes
-    register_check(16'h0003, 32'h5352_0100 | num_ways);
+    register_check(16'h0003, ID_VALUE | num_ways);
     register_write(ADDR_DATA0, 32'h1122_3344);
     register_write(ADDR_DATA0, 32'hAABB_CCDD, 4'b0101);
     register_check(ADDR_DATA0, 32'h11BB_33DD);
@@ -2250,7 +2494,7 @@ module srp_tb;
     register_write(ADDR_COUNTERS, 32'h1234);
     register_write(ADDR_COUNTERS + 16'd32, 32'h1234);
     register_write(ADDR_CONTEXTS_USED, 32'h7F);
-    register_check(ADDR_ID, 32'h5352_0100 | num_ways);
+    register_check(ADDR_ID, ID_VALUE | num_ways);
     check_counters();
 
     // a read and a write waiting together
@@ -2560,6 +2804,232 @@ module srp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset over table writes and fills (run core_reset)
+  // --------------------------------------------------------------------------
+
+  // Called at the falling clk edge after the AW and W handshake, so that
+  // rst_n is first sampled low at the offset-th clk edge after that handshake
+  task automatic reset_after_handshake(input int offset, input int edges);
+    wait_cycles(offset - 1);
+    rst_n = 1'b0;
+    wait_cycles(edges);
+    rst_n = 1'b1;
+  endtask
+
+  // The model takes a table as unknown after a cut command, so the staging
+  // registers are set from what is read here, not from the model.
+  task automatic read_entry(input int table_id, input int index, output logic [127:0] word);
+    logic [31:0] value;
+    issue_command(OP_READ, 1'b0, table_id, index);
+    for (int i = 0; i < 4; i++) begin
+      register_read(ADDR_DATA0 + 16'(4 * i), value);
+      word[32 * i +: 32] = value;
+      data_shadow[i]     = value;
+      data_known[i]      = 1'b1;
+    end
+  endtask
+
+  function automatic logic [127:0] stored_word(input int table_id, input logic [127:0] word);
+    return table_id == TABLE_BEHAVIOR ? word : way_encode(word[104:0]);
+  endfunction
+
+  function automatic void set_model_entry(input int table_id, input int index,
+                                          input logic [127:0] word);
+    if (table_id == TABLE_BEHAVIOR)
+      behavior_table[index] = word;
+    else
+      way_table[table_id][index] = word;
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    if (response === RESP_OKAY)
+      return "OKAY";
+    if (response === RESP_SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  task automatic cut_table_write(input int table_id, input int index, input int offset,
+                                 input int edges, output logic [1:0] response);
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    logic [127:0] expected;
+    logic [127:0] seen;
+    logic [31:0]  command;
+    string        kind;
+
+    // old entry, then a different new word staged
+    old_word = random128();
+    new_word = random128();
+    if (table_id != TABLE_BEHAVIOR) begin
+      old_word = 128'(way_data(1'b1, old_word[95:0], old_word[103:96]));
+      new_word = 128'(way_data(1'b1, new_word[95:0], ~old_word[103:96]));
+    end else begin
+      new_word[0] = ~old_word[0];
+    end
+    table_write(table_id, index, old_word, 1'b0);
+    read_entry(table_id, index, seen);
+    if (seen !== stored_word(table_id, old_word))
+      fail($sformatf("table %0d entry %0d reads %h before the cut write, expected %h", table_id,
+                     index, seen, stored_word(table_id, old_word)));
+    stage_entry(new_word);
+
+    // write cut by the reset
+    command = table_command(OP_WRITE, 1'b0, table_id, index);
+    axi_write_request(ADDR_TABLE_CMD, command, 4'hF);
+    fork
+      reset_after_handshake(offset, edges);
+      axi_write_response(response);
+    join
+    wait_cycles(6);
+    model_register_write(ADDR_TABLE_CMD, command, 4'hF, response);
+
+    // the entry must match the response
+    read_entry(table_id, index, seen);
+    expected = stored_word(table_id, response === RESP_OKAY ? new_word : old_word);
+    kind = seen === stored_word(table_id, new_word) ? "new"
+         : seen === stored_word(table_id, old_word) ? "old" : "other";
+    $display("table write, reset at offset %0d for %0d edges: table %0d entry %0d, %s, reads %s",
+             offset, edges, table_id, index, response_name(response), kind);
+    if (response !== RESP_OKAY && response !== RESP_SLVERR)
+      fail($sformatf("table write cut by a core reset at offset %0d answered %b", offset, response));
+    else if (seen !== expected)
+      fail($sformatf("table %0d entry %0d write cut at offset %0d (%0d edges) answered %s, reads %h, old %h, new %h",
+                     table_id, index, offset, edges, response_name(response), seen,
+                     stored_word(table_id, old_word), stored_word(table_id, new_word)));
+    set_model_entry(table_id, index, seen);
+  endtask
+
+  // An offset of 0 gives a fill with no reset
+  task automatic cut_table_fill(input int table_id, input int offset, input int edges,
+                                output logic [1:0] response, output int answer_edges);
+    logic [127:0] new_word;
+    logic [127:0] old_stored;
+    logic [127:0] new_stored;
+    logic [127:0] seen;
+    logic [31:0]  command;
+    realtime      handshake_time;
+    int           index;
+    string        kind;
+
+    new_word = random128();
+    if (table_id != TABLE_BEHAVIOR)
+      new_word = 128'(way_data(1'b1, new_word[95:0], new_word[103:96]));
+    old_stored = table_id == TABLE_BEHAVIOR ? behavior_table[255] : way_table[table_id][255];
+    new_stored = stored_word(table_id, new_word);
+    if (new_stored === old_stored) begin
+      new_word[0] = ~new_word[0];
+      new_stored  = stored_word(table_id, new_word);
+    end
+    stage_entry(new_word);
+
+    // fill, with the reset counted from its handshake
+    command = table_command(OP_FILL, 1'b0, table_id, 0);
+    axi_write_request(ADDR_TABLE_CMD, command, 4'hF);
+    handshake_time = axi_edge_time;
+    fork
+      if (offset > 0)
+        reset_after_handshake(offset, edges);
+      axi_write_response(response);
+    join
+    answer_edges = $rtoi((bvalid_edge_time - handshake_time) * 1000.0 / period_ps + 0.5);
+    wait_cycles(6);
+    model_register_write(ADDR_TABLE_CMD, command, 4'hF, response);
+
+    // entry 255 first, then every entry if it already holds the new word
+    read_entry(table_id, 255, seen);
+    kind = seen === new_stored ? "new" : seen === old_stored ? "old" : "other";
+    $display("table fill, reset at offset %0d for %0d edges: table %0d, %s after %0d edges, entry 255 reads %s",
+             offset, edges, table_id, response_name(response), answer_edges, kind);
+    if (response === RESP_SLVERR) begin
+      if (offset == 0)
+        fail($sformatf("table %0d fill with no reset answered SLVERR", table_id));
+      if (seen !== old_stored && seen !== new_stored)
+        fail($sformatf("table %0d fill cut at offset %0d (%0d edges) answered SLVERR, entry 255 reads %h, old %h",
+                       table_id, offset, edges, seen, old_stored));
+      set_model_entry(table_id, 255, seen);
+      if (seen === new_stored) begin
+        index = 0;
+        while (index < 255 && seen === new_stored) begin
+          read_entry(table_id, index, seen);
+          index++;
+        end
+        if (seen === new_stored)
+          fail($sformatf("table %0d fill cut at offset %0d (%0d edges) answered SLVERR, every entry reads the new word %h",
+                         table_id, offset, edges, new_stored));
+        else
+          $display("table %0d entry %0d reads %h after the cut fill, new %h", table_id, index - 1,
+                   seen, new_stored);
+      end
+    end else if (response === RESP_OKAY) begin
+      if (seen !== new_stored)
+        fail($sformatf("table %0d fill cut at offset %0d (%0d edges) answered OKAY, entry 255 reads %h, new %h",
+                       table_id, offset, edges, seen, new_stored));
+      for (int i = 0; i < 3; i++) begin
+        index = i == 2 ? 1 + random_below(254) : 128 * i;
+        read_entry(table_id, index, seen);
+        if (seen !== new_stored)
+          fail($sformatf("table %0d fill cut at offset %0d (%0d edges) answered OKAY, entry %0d reads %h, new %h",
+                         table_id, offset, edges, index, seen, new_stored));
+      end
+    end else begin
+      fail($sformatf("table %0d fill cut at offset %0d answered %b", table_id, offset, response));
+    end
+  endtask
+
+  task automatic table_reset_sweep();
+    logic [1:0] response;
+    int         table_id;
+    int         answer_edges;
+    int         fill_edges;
+    int         count;
+    int         write_okay;
+    int         write_error;
+    int         fill_okay;
+    int         fill_error;
+    power_up();
+    read_identity();
+    write_okay  = 0;
+    write_error = 0;
+    fill_okay   = 0;
+    fill_error  = 0;
+
+    // writes, rotating over every way and the behavior table
+    count = 0;
+    for (int edges = 2; edges <= 3; edges++)
+      for (int offset = 1; offset <= 12; offset++) begin
+        table_id = count % (num_ways + 1);
+        if (table_id == num_ways)
+          table_id = TABLE_BEHAVIOR;
+        count++;
+        cut_table_write(table_id, random_below(256), offset, edges, response);
+        if (response === RESP_OKAY)
+          write_okay++;
+        else if (response === RESP_SLVERR)
+          write_error++;
+      end
+    $display("table writes cut by a core reset: %0d OKAY, %0d SLVERR", write_okay, write_error);
+    if (write_okay == 0 || write_error == 0)
+      fail("the write sweep did not give both OKAY and SLVERR");
+
+    // fills of one way and of the behavior table, reset around the end
+    for (int pass = 0; pass < 2; pass++) begin
+      table_id = pass == 0 ? num_ways - 1 : TABLE_BEHAVIOR;
+      cut_table_fill(table_id, 0, 0, response, fill_edges);
+      for (int offset = fill_edges - 10; offset <= fill_edges + 3; offset++) begin
+        cut_table_fill(table_id, offset, 2 + pass, response, answer_edges);
+        if (response === RESP_OKAY)
+          fill_okay++;
+        else if (response === RESP_SLVERR)
+          fill_error++;
+      end
+    end
+    $display("table fills cut by a core reset: %0d OKAY, %0d SLVERR", fill_okay, fill_error);
+    if (fill_okay == 0 || fill_error == 0)
+      fail("the fill sweep did not give both OKAY and SLVERR");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: axi_reset
   // --------------------------------------------------------------------------
 
@@ -2768,8 +3238,10 @@ module srp_tb;
   initial begin : run_core_reset
     while (!run_selected)
       @(run_event);
-    if (test_name == "core_reset")
+    if (test_name == "core_reset") begin
+      table_reset_sweep();
       test_core_reset();
+    end
   end
 
   initial begin : run_axi_reset
@@ -2925,6 +3397,8 @@ module srp_tb;
     latency_max          = 0;
     latency_count        = 0;
     latency_moved        = 0;
+    for (int i = 0; i < 16; i++)
+      code_seen[i] = 0;
     rate_window          = 1'b0;
     rate_first           = 0;
     rate_last            = 0;

@@ -18,6 +18,9 @@ package srp_tb_pkg;
   localparam logic [15:0] ADDR_CONTEXTS_USED = 16'h010C;
   localparam logic [15:0] ADDR_COUNTERS      = 16'h0200;
 
+  // Block code and revision, with NUM_WAYS in [3:0]
+  localparam logic [31:0] ID_VALUE = 32'h5352_0300;
+
   localparam int NUM_COUNTERS = 9;
 
   localparam int CNT_PASSES         = 0;
@@ -63,11 +66,12 @@ package srp_tb_pkg;
   // Result codes
   // --------------------------------------------------------------------------
 
-  localparam logic [3:0] CODE_TRANSIT   = 4'd0;
-  localparam logic [3:0] CODE_BEHAVIOR  = 4'd1;
-  localparam logic [3:0] CODE_END       = 4'd2;
-  localparam logic [3:0] CODE_EXHAUSTED = 4'd4;
-  localparam logic [3:0] CODE_STALE     = 4'd5;
+  localparam logic [3:0] CODE_TRANSIT     = 4'd0;
+  localparam logic [3:0] CODE_BEHAVIOR    = 4'd1;
+  localparam logic [3:0] CODE_END         = 4'd2;
+  localparam logic [3:0] CODE_TABLE_ERROR = 4'd3;
+  localparam logic [3:0] CODE_EXHAUSTED   = 4'd4;
+  localparam logic [3:0] CODE_STALE       = 4'd5;
 
   // Handles at or above this value in bits [13:0] belong to made-up descriptors
   // only, so such a descriptor never matches a live context.
@@ -140,6 +144,15 @@ package srp_tb_pkg;
   typedef logic [$bits(rw_expect_t) - 1:0] rw_expect_bits_t;
   typedef logic [$bits(rc_expect_t) - 1:0] rc_expect_bits_t;
   typedef logic [$bits(local_t) - 1:0]     local_bits_t;
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+
+  // Code of a lookup in which no way hits
+  function automatic logic [3:0] miss_code(input lookup_t lookup);
+    return lookup.uncorrectable ? CODE_TABLE_ERROR : CODE_TRANSIT;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Random numbers

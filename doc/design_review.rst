@@ -24,10 +24,13 @@ run P1 of the run table. Three rows are faults found in the plan and
 trials of the table-error ECO of release 2.0 (result code 3,
 ``eco/table_error``). Their bench runs are those of the revised bench on
 the patched RTL, and their checks those of the ECO's sign-off
-configuration, ``signoff/srp_eco.toml``. The last four rows are faults
+configuration, ``signoff/srp_eco.toml``; the change is part of the RTL
+from release 4.0 on. Four rows that follow them are faults
 found in the limits and own checks of the 1.12 GHz speed grade
 (``srp_1120``), read against the requirements, the plan and the figures of
-the signed-off design; they are met by the speed grade's own files.
+the signed-off design; they are met by the speed grade's own files. The
+last row is a fault that the bench found in the RTL of releases 1.0 to 3.0,
+mended in release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +336,8 @@ the signed-off design; they are met by the speed grade's own files.
      - Medium
      - The estimate takes each macro's power from the design's limits file.
        On the unchanged grid it read 21.8 mV on VDD at the behavior-table
-       macro ``u_behavior.u_ram_high``, so that macro and the context-segment
-       macro ``u_context.g_segment[3]`` take VDD gap straps over the way row
-       before placement (section 12 of the plan)
+       macro ``u_behavior.u_ram_high``, so that macro takes VDD gap straps
+       over the way row before placement (section 12 of the plan)
      - Drop estimate of the speed grade's grid stage, and sign-off ir of
        ``srp_1120``
    * - Cell count called a ceiling
@@ -346,3 +348,22 @@ the signed-off design; they are met by the speed grade's own files.
        trial synthesis. The 1.06 GHz file keeps its value and comment,
        since the signed-off release is judged against it
      - Sign-off size check of ``srp_1120``
+   * - Table write answered SLVERR after it was performed
+     - A TABLE_CMD write whose entry the macro takes at the seventh ``clk``
+       edge after the handshake, with ``rst_n`` sampled low at the eighth
+       and ninth: the core reset clears the reply before the slave samples
+       it at the tenth edge, and the write is answered SLVERR although the
+       entry holds the new word. A fill whose last entry falls on the first
+       edge of the reset, at which the slave sees the cancel, is answered
+       SLVERR with all 256 entries written
+     - High
+     - The table engine flags the edge at which the macro takes an access's
+       last write. The core keeps the flag, without reset, until the slave
+       drops the request, and the slave answers a cancelled write or fill
+       OKAY when the flag or that edge's write is seen (interface
+       specification, sections 8.1 and 8.4)
+     - Bench run core_reset: a core reset of two and three cycles swept
+       over the cycles after a table write's hand-over and over the end of
+       a fill, on every way and the behavior table, each entry read back
+       against its response. It fails on the RTL before the fix and on the
+       fix without the same-edge term

@@ -649,15 +649,9 @@ changes. The following table gives the stages.
        configuration
    * - Views
      - GDS, LEF abstract, Liberty, netlist, SPEF and SDC
-   * - Functional ECO (release 2.0)
-     - The RTL and bench patches of ``eco/table_error`` applied to a copy
-       and synthesized for the equivalence check; the ECO script on the
-       signed-off final database, then the routing of the changed nets,
-       extraction, threshold pass, final stage, GDS and views in a build
-       folder of its own
    * - Sign-off
-     - ``signoff run signoff/srp.toml``, and ``signoff/srp_eco.toml`` for
-       the functional ECO
+     - ``signoff run signoff/srp.toml``, and ``signoff/srp_1120.toml`` for
+       the speed grade
 
 11 Budgets
 ==========
@@ -780,9 +774,8 @@ so no figure is measured.
 12.1 Budgets
 ------------
 
-The 1.12 GHz speed grade ``srp_1120`` (release 3.0) is a new implementation
-of release 2.0's RTL, the copy that ``make eco-source`` writes, from
-synthesis at 893 ps. It keeps the outline, the stack, the macro places, the
+The 1.12 GHz speed grade ``srp_1120`` is a second implementation of the
+block's RTL, from synthesis at 893 ps. It keeps the outline, the stack, the macro places, the
 pin sides and the bumps of ``srp``. Its stages are those of ``srp``, run
 with ``make DESIGN=srp_1120`` into ``build/srp_1120``, with the constraints
 ``constraints/srp_1120_*.sdc`` and the few settings of its own that

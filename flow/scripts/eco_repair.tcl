@@ -283,7 +283,16 @@ if {!$functional_met} {
     if {[setup_wns_ss] < 8.0} {
         repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
     }
-    repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
+    # Where the hold round follows, this pass keeps setup: in run S24 of the
+    # speed grade it put two hold buffers at the in_valid port, ahead of
+    # every branch, and the routed result lost 50 ps of setup into
+    # u_context.pending_data. The hold round buffers each failing endpoint
+    # at its own pin instead.
+    if {$eco_hold_round} {
+        repair_timing -hold -hold_margin 8 -setup_margin 8 -max_buffer_percent 5
+    } else {
+        repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
+    }
     repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
     if {[setup_wns_ss] < 5.0} {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves

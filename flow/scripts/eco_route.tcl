@@ -68,13 +68,90 @@ if {[catch {tee -variable route_log $command} message]} {
 # names again from the repaired database left the same 3 violations in
 # trial T10, and in run S12 two such rounds turned 1 spacing violation into
 # a spacing violation and a short to VSS.
-set drc_count 0
+set markers {}
 if {[file isfile $report_dir/6_eco_drc.rpt]} {
     set channel [open $report_dir/6_eco_drc.rpt]
-    foreach line [split [read $channel] "\n"] {
-        if {[string match "violation type:*" $line]} { incr drc_count }
-    }
+    set text [read $channel]
     close $channel
+    foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+        lappend markers [list $type $sources $x0 $y0 $x1 $y1 $layer]
+    }
+    set reported [llength [regexp -all -inline {violation type:} $text]]
+    if {$reported != [llength $markers]} {
+        error "eco_route.tcl: [expr {$reported - [llength $markers]}] router violations not parsed"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Supply strap ends at a violation
+# ------------------------------------------------------------------------------
+
+# In run S24 the router left two M6 spacing markers at the pin edge of
+# u_context.g_segment[1], each between a read-data jog and the end of an
+# M6 core strap of VSS that reaches 0.07 um from the macro edge to join the
+# M7 strap overhanging it. Routing those nets again did not clear such
+# markers in earlier runs, so the strap is cut back to its next V6 array
+# instead, and that end joins M7 there. A marker of any other kind stands
+# and is counted.
+set dbu [$block getDbUnitsPerMicron]
+proc v6_arrays {swire} {
+    lmap box [$swire getWires] {
+        if {![$box isVia] || ![string match via6_7* [[$box getBlockVia] getName]]} { continue }
+        set box
+    }
+}
+set trimmed 0
+set drc_count 0
+foreach marker $markers {
+    lassign $marker type sources x0 y0 x1 y1 layer
+    set supply [lindex [regexp -inline {net:(VDD|VSS)\M} $sources] 1]
+    if {$layer ne "M6" || ![string match "*Spacing*" $type] || $supply eq ""} {
+        incr drc_count
+        continue
+    }
+    set mx0 [expr {round($x0 * $dbu)}]
+    set mx1 [expr {round($x1 * $dbu)}]
+    set my0 [expr {round($y0 * $dbu)}]
+    set my1 [expr {round($y1 * $dbu)}]
+    set done 0
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {$done || [$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getWireShapeType] ne "STRIPE"} { continue }
+            if {[$box yMax] < $my0 || [$box yMin] > $my1} { continue }
+            set west [expr {[$box xMin] >= $mx0 && [$box xMin] <= $mx1}]
+            set east [expr {[$box xMax] >= $mx0 && [$box xMax] <= $mx1}]
+            if {!$west && !$east} { continue }
+            set arrays [lsort -integer -index 0 [lmap via [v6_arrays $swire] {
+                if {[$via yMin] < [$box yMin] || [$via yMax] > [$box yMax]} { continue }
+                if {[$via xMin] < [$box xMin] || [$via xMax] > [$box xMax]} { continue }
+                list [$via xMin] [$via xMax] $via
+            }]]
+            if {[llength $arrays] < 2} { continue }
+            if {$west} {
+                set cut_from [$box xMin]
+                set cut_to   [lindex $arrays 1 0]
+                set keep     [list $cut_to [$box xMax]]
+                set dropped  [lrange $arrays 0 0]
+            } else {
+                set cut_from [lindex $arrays end-1 1]
+                set cut_to   [$box xMax]
+                set keep     [list [$box xMin] $cut_from]
+                set dropped  [lrange $arrays end end]
+            }
+            set strap_layer [$box getTechLayer]
+            set strap_y0    [$box yMin]
+            set strap_y1    [$box yMax]
+            foreach entry $dropped { odb::dbSBox_destroy [lindex $entry 2] }
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $strap_layer [lindex $keep 0] $strap_y0 [lindex $keep 1] $strap_y1 STRIPE
+            puts [format "ECO: %s M6 strap at y %.3f um cut back from %.3f to %.3f um for the marker at (%.3f, %.3f)" \
+                $supply [expr {double($strap_y0) / $dbu}] [expr {double($cut_from) / $dbu}] [expr {double($cut_to) / $dbu}] $x0 $y0]
+            incr trimmed
+            set done 1
+        }
+    }
+    if {!$done} { incr drc_count }
 }
 
 # ------------------------------------------------------------------------------
@@ -100,4 +177,4 @@ if {![design_is_routed]} {
 # threshold pass (eco_threshold.tcl) writes 6_eco.odb from it.
 write_db $build_dir/6_eco_routed.odb
 write_def $build_dir/6_eco_routed.def
-puts "ECO: [llength $rerouted] nets routed again for lost pin access, $drc_count router violations left"
+puts "ECO: [llength $rerouted] nets routed again for lost pin access, $trimmed strap ends cut back, $drc_count router violations left"

@@ -104,6 +104,32 @@ proc legalize_and_open {block locked before} {
     puts "ECO: $changed nets to route again"
 }
 
+# repair_timing -hold places a buffer at its driver's side, and this session
+# times the buffer's new net without wires. In run S24 of the speed grade
+# hold869, a BUFx2 after the in_valid port buffer, was placed there and then
+# drove the 12.9 fF wire to its one load in 81.6 ps, where the repair had
+# counted a few picoseconds; setup into u_context.pending_data lost about
+# 60 ps. A hold buffer with one load is therefore moved onto that load's
+# place before legalization, so the strong driver keeps the long wire.
+proc place_hold_buffers {locked} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $locked [$inst getName]] || ![string match hold* [$inst getName]]} { continue }
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink isInputSignal]} { lappend loads $sink }
+            }
+        }
+        if {[llength $loads] != 1} { continue }
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "ECO: $moved hold buffers moved onto their load"
+}
+
 # ------------------------------------------------------------------------------
 # Hold round
 # ------------------------------------------------------------------------------
@@ -288,11 +314,19 @@ if {!$functional_met} {
     # every branch, and the routed result lost 50 ps of setup into
     # u_context.pending_data. The hold round buffers each failing endpoint
     # at its own pin instead.
+    #
+    # An input port's own net takes no hold buffer, since one there delays
+    # every path from the port. In run S24 of srp, hold904 at the in_valid
+    # port cost 18 ps of setup into u_context.pending_data, and the routed
+    # result read 29 ps of hold on every path through it.
+    set port_nets [get_nets [lmap port [all_inputs -no_clocks] {[sta::sta_to_db_port $port] getName}]]
+    set_dont_touch $port_nets
     if {$eco_hold_round} {
         repair_timing -hold -hold_margin 8 -setup_margin 8 -max_buffer_percent 5
     } else {
         repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
     }
+    unset_dont_touch $port_nets
     repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
     if {[setup_wns_ss] < 5.0} {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
@@ -341,6 +375,7 @@ if {$functional_met && $shift_hold_before >= 0.0} {
 }
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 puts [format "ECO: shift-mode hold %.1f ps" [shift_hold]]
+place_hold_buffers $locked
 legalize_and_open $block $locked $before
 global_route -end_incremental
 

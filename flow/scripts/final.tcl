@@ -53,6 +53,74 @@ if {[llength [$block getObstructions]] != 0} {
 puts "Final: $strips M2 strips taken out"
 
 # ------------------------------------------------------------------------------
+# Supply stacks at the router's last markers
+# ------------------------------------------------------------------------------
+
+# In run S24 the ECO's routing of srp left a short and a spacing marker on
+# M6 between wires at the pin edge of u_context.g_segment[1] and the M6 pads
+# of two VSS stacks that join the overhanging M7 strap to the macro's M4
+# stripe, 0.13 um inside the edge. Such a stack is taken out here, with its
+# vias and pads. The stripe keeps its other stacks, and sign-off's ir
+# judges the drop. Any other marker stands and is counted.
+set drc_file $report_dir/6_eco_drc.rpt
+if {![file isfile $drc_file]} {
+    error "final.tcl: no router report $drc_file"
+}
+set channel [open $drc_file]
+set text [read $channel]
+close $channel
+set markers [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
+if {[llength $markers] != 8 * [llength [regexp -all -inline {violation type:} $text]]} {
+    error "final.tcl: a marker of $drc_file was not parsed"
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(0.05 * $dbu)}]
+set reach_y [expr {round(0.03 * $dbu)}]
+set stacks_out 0
+set markers_left 0
+foreach {- type sources x0 y0 x1 y1 layer} $markers {
+    set supply [lindex [regexp -inline {net:(VDD|VSS)\M} $sources] 1]
+    if {$layer ne "M6" || $supply eq ""} {
+        incr markers_left
+        continue
+    }
+    set mx0 [expr {round($x0 * $dbu)}]
+    set my0 [expr {round($y0 * $dbu)}]
+    set mx1 [expr {round($x1 * $dbu)}]
+    set my1 [expr {round($y1 * $dbu)}]
+    set pad NULL
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] eq "STRIPE" || [[$box getTechLayer] getName] ne "M6"} { continue }
+            if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} { continue }
+            set pad $box
+        }
+    }
+    if {$pad eq "NULL"} {
+        incr markers_left
+        continue
+    }
+    set fx0 [expr {[$pad xMin] - $reach_x}]
+    set fx1 [expr {[$pad xMax] + $reach_x}]
+    set fy0 [expr {[$pad yMin] - $reach_y}]
+    set fy1 [expr {[$pad yMax] + $reach_y}]
+    set removed 0
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} { continue }
+            if {[$box xMin] < $fx0 || [$box xMax] > $fx1 || [$box yMin] < $fy0 || [$box yMax] > $fy1} { continue }
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    puts [format "Final: %s stack at (%.3f, %.3f) um taken out, %d shapes, for the %s marker with %s" \
+        $supply [expr {double($fx0 + $reach_x) / $dbu}] [expr {double($fy0 + $reach_y) / $dbu}] $removed $type $sources]
+    incr stacks_out
+}
+puts "Final: $stacks_out supply stacks taken out at router markers, $markers_left markers left"
+
+# ------------------------------------------------------------------------------
 # Database and DEF
 # ------------------------------------------------------------------------------
 

@@ -13,13 +13,15 @@ Simeulue-SRP interface specification and its structure in the Simeulue-SRP
 design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
-The block is signed off. The hand-off set, the views in ``views/`` and the
-figures of this document come from release run S20, a ``make signoff``
-from a clean checkout of commit d353e31 (RTL of commit 3144274) with an
-empty build folder, which ended with SIGNOFF PASS; run S19 gave the same
-views and figures. Figures that name another run (S3, S4, S11, S14 and the
-trials) come from earlier runs on the same RTL and are kept as the record
-of a finding.
+Release 4.0 (section 12) is the block of this document. It is not signed
+off, and the views in ``views/`` and ``views/srp_1120/`` come from its run
+S24. The figures of sections 2 to 11 are those of release 1.4, the last
+signed-off block: release run S20, a ``make signoff`` from a clean checkout
+of commit d353e31 (RTL of commit 3144274) with an empty build folder, which
+ended with SIGNOFF PASS. They were not measured again on S24 except where
+section 12 gives S24's figure. Figures that name another run (S3, S4, S11,
+S14 and the trials) come from earlier runs and are kept as the record of a
+finding.
 
 2 Clocks
 ========
@@ -566,9 +568,10 @@ routing run R7, pass it with no shape lost, as do those of run S20.
 11 Open items
 =============
 
-The block is signed off: no sign-off check fails in run S20. The
+Release 1.4 is signed off: no sign-off check fails in run S20. The
 following table gives the margins and weaknesses that the chip should know
-of, with their figures from run S20 and the project's pending list.
+of, with their figures from run S20 and the project's pending list. Those
+of release 4.0 are in section 12.
 
 .. list-table::
    :header-rows: 1
@@ -594,74 +597,44 @@ of, with their figures from run S20 and the project's pending list.
        (pending row ``placed_overflow``); the routing stage's global route
        ends with none
 
-12 Release 2.0: table-error ECO
-===============================
+12 Release 4.0
+==============
 
-Release 2.0 is the signed-off block of release 1.4 with one functional
-change, made as an ECO on its routed database (run record "Table-error
-ECO"). For the chip:
+Release 4.0 is the block built again from synthesis from one RTL in two
+speed grades: ``srp`` at 943 ps for the chip's standard part and
+``srp_1120`` at 893 ps for its faster part (run record "Release 4.0"). For
+the chip:
 
-- No port, pin, pin shape, outline, macro or clock-tree cell changes. The
-  abstract ``views/eco/srp.lef`` equals the release 1.4 abstract
-  ``views/srp.lef`` byte for byte.
-- A pass whose deciding lookup misses while one of its ways read a
-  double-bit error now leaves with result code 3 (Table error) where
-  release 1.4 gave code 0 (Transit). Codes 1, 2, 4 and 5, the counters,
-  the error flag ``rw_data[209]`` and the freeing of contexts are
-  unchanged, and ``rw_data[163]`` stays 0 (interface specification,
-  sections 6.2 and 6.4). Software and the rewrite stage that decode the
-  result code need the new value.
-- The ID register reads 0x5352_0204 with four ways (revision 2 in bits
-  [15:8]); release 1.4 reads 0x5352_0104 (interface specification,
-  section 8.2).
-- The ECO's hand-off set is built by ``make eco-handoff`` into
-  ``build/srp_eco/handoff``, with the same files and checks as the frozen
-  design's (section 7). Its timing models are committed under
-  ``views/eco/``, and the sign-off compares them with the ones just built.
-  Their area and many arc values differ from release 1.4's by small
-  amounts, since the ECO adds cells and its threshold pass swaps 85 cells
-  to another threshold; the chip times release 2.0 with these models.
-- Sign-off figures of release runs S21 and S22 (equal): setup +5.1 ps at SS (release 1.4:
-  +5.2 ps), hold +7.8 ps at FF and +10.5 ps at SS, port registers 42.1 ps
-  from the mean ``clk`` arrival at SS against 47.15 ps, drop 19.03 mV on
-  VDD. The ECO stage read +8.3 ps of shift-mode hold.
-- Release 2.0 is not signed off: sign-off's equiv leaves points of the
-  error-correcting code's parity trees undecided, which the project's own
-  equivalence check proves (run record "Table-error ECO", section 4).
-
-13 Release 3.0: speed grade at 1.12 GHz
-=======================================
-
-Release 3.0 is the block built again from synthesis for the chip's faster
-part, as the design ``srp_1120``. It has release 2.0's function (result
-code 3, ID revision 2) and keeps the outline, the pin names, sides, layers
-and order, the macro places and the bump grid of ``srp``, so it fits the
-same slot. For the chip:
-
-- ``clk`` runs at 893 ps and ``axi_clk`` at 1,786 ps, still ``clk``
-  divided by two with rising edges within 25 ps of each other at the pins.
-  Uncertainties and the shift-mode clocks are unchanged (section 2).
-- The external delays are 360 ps on the parser stream and the rewrite
-  result, 446 ps on the recirculation request, ``rst_n`` and the functional
+- A pass whose deciding lookup misses while a way read a double-bit error
+  leaves with result code 3 (Table error), as in release 2.0, and the ID
+  register reads 0x5352_0304 with four ways (revision 3; interface
+  specification, sections 6.4 and 8.2).
+- A table write or fill whose last entry was written before a core reset
+  took its reply is answered OKAY, and its entries stand. Every other
+  table access that a core reset cancels is answered SLVERR, and TABLE_CMD
+  reads 0 after any core reset (interface specification, sections 8.1,
+  8.2 and 8.4). Software that restores tables after a core reset can
+  trust an SLVERR to mean that the entry, or for a fill entry 255, holds
+  its old word.
+- Ports, pin names, sides, layers and order, outline, macro places and
+  bump grid are those of release 1.4. Both abstracts, ``views/srp.lef`` and
+  ``views/srp_1120/srp.lef``, equal release 1.4's byte for byte; the cell
+  and pin names are the same in both grades, so their views must not be
+  loaded together.
+- ``srp_1120`` runs ``clk`` at 893 ps and ``axi_clk`` at 1,786 ps, with
+  external delays of 360 ps on the parser stream and the rewrite result,
+  446 ps on the recirculation request, ``rst_n`` and the functional
   ``scan_*`` ports, and 985 ps on the AXI4-Lite slave and ``axi_rst_n``
-  (interface specification, section 2). The chip's paths to and from the
-  block must fit the rest of the 893 ps cycle.
-- The static drop is judged with 8.5 mW for each SRAM macro, the
-  specification's figure scaled by the access rate.
-- The hand-off set is built by ``make DESIGN=srp_1120 handoff`` into
-  ``build/srp_1120/handoff``, with the same files and checks as the 943 ps
-  block's (section 7). The timing models and the abstract are committed
-  under ``views/srp_1120/``. The abstract equals release 1.4's byte for
-  byte (run G4). The cell and pin names are those of ``srp``, so the two
-  grades' views must not be loaded together.
-- The clock insertion delay is shorter than the 943 ps block's: the mean
-  ``clk`` arrival at SS is 461.2 ps and the ``axi_clk`` mean 463.9 ps
-  (run G4), against 485.4 and 490.0 ps for release 1.4. The timing models
-  state both.
-- Release 3.0 is not signed off. On run G4's final database the sign-off
-  command fails hold at one endpoint (``in_data[464]`` into the write data
-  of ``u_context.g_segment[1]``, -11.3 ps at FF) and one M6 spacing marker
-  at the pin edge of ``u_context.g_segment[3]`` (run record "Speed grade",
-  section 4). The views in ``views/srp_1120/`` come from that database.
-  Release run S23 gave no final database of the grade (run record,
-  section 6).
+  (interface specification, section 2). Its drop is judged with 8.5 mW for
+  each SRAM macro.
+- The timing models in ``views/`` and ``views/srp_1120/`` come from run
+  S24's final databases, and the own check of the models against flat
+  timing passed on both at SS and FF. The mean register arrivals at SS are
+  514.0 ps for ``clk`` and 518.1 ps for ``axi_clk`` on ``srp``, and 473.0
+  and 461.7 ps on ``srp_1120``.
+- Release 4.0 is not signed off. Setup misses by 10.3 ps (``srp``) and
+  44.9 ps (``srp_1120``) at SS from ``in_valid`` into
+  ``u_context.pending_data``, and the static drop exceeds 21 mV at one
+  clock buffer on ``srp`` (33.9 mV on VSS) and on both rails of
+  ``srp_1120`` (22.5 and 21.9 mV). Hold, electrical rules, DRC, LVS and
+  routing pass on both (run record "Release 4.0", sections 5 to 7).

@@ -908,7 +908,10 @@ The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
   hold by 11.8 ps once routed. The round reads the extracted result,
   puts delay buffers in front of each endpoint under 4 ps, and routes the
   changed nets. On G4's routed result that endpoint read +1.1 ps once
-  routed and extracted again (run record "Speed grade", section 5); no
-  complete run has used the round yet.
-- No RTL change was needed: no path that the reports show is left without
-  a lever in the flow.
+  routed and extracted again (run record "Speed grade", section 5). In
+  run S24 it buffered three endpoints, and the final database read +4.7 ps
+  of hold at FF in the flow's timing (run record "Release 4.0").
+- No RTL change was made for timing. Run S24 of release 4.0's RTL left
+  -44.0 ps into ``u_context.pending_data`` from the ``in_valid`` port after
+  the threshold pass, behind a hold buffer of the ECO (run record "Release
+  4.0", section 5).

@@ -2,6 +2,50 @@
 Simeulue-SRP release notes
 ==============================
 
+Release 4.0
+===========
+
+Release 4.0 is one RTL (ID revision 3) built in both speed grades, ``srp``
+at 943 ps and ``srp_1120`` at 893 ps. It holds release 2.0's result code 3,
+now in the RTL, and answers a table write or fill whose last entry was
+written before a core reset took its reply with OKAY, where earlier
+releases answered SLVERR although the entry stood (interface
+specification, sections 8.1, 8.2 and 8.4). Ports, pins, outline, abstracts
+and bump grid are those of release 1.4. The table-error ECO of release 2.0
+and its make targets run at commit 5c4a1b9.
+
+Release 4.0 is **not signed off**. Run S24 built both designs from
+synthesis (``make layouts`` from an empty build folder at commit 7d24d61;
+its ECO and final stages run again at commit 84cb340), and ``make signoff
+RECORD=1`` at commit 9a0232a ran the sign-off command and the own checks
+on them (run record "Release 4.0").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``srp``
+     - ``srp_1120``
+   * - Verdict
+     - SIGNOFF FAIL, 27 checks passed
+     - SIGNOFF FAIL, 26 checks passed
+   * - Failed
+     - slack (setup -10.3 ps at SS), ir (VSS 33.9 mV)
+     - slack (setup -44.9 ps at SS), ir (VDD 22.5 mV, VSS 21.9 mV),
+       routing and record (pending rows left without a miss, since removed)
+   * - Not applicable
+     - frozen, antenna, levels, faults, record
+     - frozen, antenna, levels, faults
+   * - Own checks failed
+     - round_trip and its planted case (26 shapes of two VSS stacks that
+       the final stage takes out)
+     - none
+
+Figures of S24: hold +5.9 ps (``srp``) and +4.7 ps (``srp_1120``) at FF;
+port registers 43.0 ps and 29.2 ps from the mean ``clk`` arrival at SS;
+SLVT 6.08% and 8.47% of cells; 99.25% of flops gated; idle power 8.13% and
+8.05% of the workload; 30,352 cells at synthesis.
+
 Release 3.0
 ===========
 

@@ -1396,3 +1396,25 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - -
      - Speed grade, section 6
+   * - S24, ``srp`` (release 4.0)
+     - 7d24d61
+     - ``make layouts THREADS=8`` from an empty build folder, with the ECO and final stages of 84cb340 run again on its routed database; sign-off by ``make signoff RECORD=1`` at 9a0232a in the same build folder
+     - +6.5 (global route), -48.9 (routed), -13.4 (ECO routed), -10.2 (final)
+     - -82.8 (final)
+     - -0.9 (routed), +5.9 (final)
+     - 0
+     - 2 router violations after routing and after the ECO's routing; the final stage took out the 2 VSS stacks of the last two
+     - 6,143.7
+     - 50.99
+     - Release 4.0
+   * - S24, ``srp_1120`` (release 4.0)
+     - 7d24d61
+     - As ``srp``, at six threads
+     - +4.7 (global route), -14.8 (routed), -58.5 (ECO routed), -44.0 (final)
+     - -1,967.5 (final)
+     - -5.9 (routed), +4.7 (final)
+     - 0
+     - 0
+     - 6,170.5
+     - 51.06
+     - Release 4.0

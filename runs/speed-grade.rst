@@ -353,23 +353,9 @@ stage, views and sign-off of G6 are not recorded here.
 7 What is open
 ==============
 
-- The speed grade has no final database from the flow as committed, and
-  no sign-off: S23's ECO routing stopped on lost pin access, and G6 was
-  in its threshold pass when this record was written (section 6). G4's final
-  database, with the results of section 4, is still the grade's best.
-- Hold at one endpoint on G4's database (pending row
-  ``srp_1120:slack:hold/*``). The ECO stage's hold round (section 5)
-  repaired it on G4's routed result (+1.1 ps after routing and
-  extraction), and in G6 took the flow's extracted hold to +5.7 ps; no
-  sign-off has judged it yet.
-- One M6 spacing marker at ``u_context.g_segment[3]``'s pin edge on G4's
-  database (pending row ``srp_1120:routing:rules/Metal_Spacing/M6``). The
-  keepout of section 5 did not settle it (section 6); the settings after
-  S23 take the grade's gap straps off that macro, and G6's routing left
-  no violation there.
-- ``runs/signoff.csv`` has no ``srp_1120`` rows (pending row
-  ``srp_1120:record``).
-- The grid-stage estimate reads at or above its 21.0 mV limit for the
-  grade (21.1 mV on VDD at ``u_context.u_state_ram0`` and 21.0 mV on VSS
-  with G4's grid, 21.8 mV on VDD at ``u_context.g_segment[3]`` without its
-  gap straps); sign-off's ir judges the drop.
+G6 has no final stage: its build folder is gone. The grade was built again from release 4.0's RTL in run S24 (run
+record "Release 4.0"). There its hold passes (+4.7 ps at FF), routing
+passes with no marker at ``u_context.g_segment[3]`` (the pending rows of
+G4 are removed), and ``runs/signoff.csv`` holds its rows. Setup misses by
+44.9 ps at SS on the ``in_valid`` path, and the drop reads 22.5 mV on VDD
+and 21.9 mV on VSS against 21 mV.

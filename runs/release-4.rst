@@ -1,0 +1,255 @@
+===========
+Release 4.0
+===========
+
+1 Table write answered SLVERR after it was performed
+=====================================================
+
+A table write of way w, entry i, with the core idle, and ``rst_n`` sampled
+low at the eighth and ninth ``clk`` edges after the AW and W handshake: the
+macro took the write at the seventh edge (the grant), ``table_done`` rose
+after it and ``reply_valid`` one edge later. The core reset cleared
+``reply_valid`` at the ninth edge, before the slave sampled it at the tenth,
+and the slave answered SLVERR for every core reset that it saw in state
+CORE before the reply. A table read then returned the new word, and fills
+cut near their end behaved alike. Software that is told SLVERR believes
+that the old entry is still in the table (interface specification,
+sections 8.1 and 8.4).
+
+2 Fix
+=====
+
+The table engine gives the edge at which the macro takes the last write
+of an access (``table_last_write``: the grant of a write, or of a fill's
+entry 255). The core registers keep it in a flag without reset
+(``reply_written``) until the slave drops the request, and the slave
+answers a cancelled access OKAY when the flag is set or when the write
+falls on the same edge (``reply_writing``). A first version without the
+same-edge term still answered SLVERR for a fill whose entry 255 fell on the
+first edge of the reset, at which the slave sees the cancel. The table-error
+change of release 2.0 (result code 3) is now part of the RTL, and the ID
+reads revision 3. Both speed grades are built from this RTL.
+
+The specification now states what a response and TABLE_CMD mean in that
+window: a table write or fill whose last entry was written ends with OKAY,
+every other cancelled access with SLVERR, and TABLE_CMD is cleared by the
+reset (interface specification, sections 8.1, 8.2, 8.4 and 9.1).
+
+3 Bench
+=======
+
+Run ``core_reset`` of the bench first sweeps a core reset of two and three
+cycles over the twelve ``clk`` edges after a table write's handshake,
+rotating over the four ways and the behavior table, and over the last 13
+edges of a fill of way 3 and of the behavior table, and reads each entry
+back. OKAY must leave the new word, SLVERR the old one (for a fill,
+entry 255), and each sweep must see both answers. The sweep runs inside
+``core_reset`` because the bench holds twelve runs at most.
+
+.. code-block:: text
+
+   table writes cut by a core reset: 20 OKAY, 4 SLVERR
+   table fills cut by a core reset: 14 OKAY, 14 SLVERR
+   BENCH PASS
+
+The same bench was run on the RTL before the fix and on the first version
+of the fix (``signoff run --only bench``), and failed on both:
+
+.. code-block:: text
+
+   before the fix:  table 0 entry 68 write cut at offset 6 (2 edges) answered SLVERR,
+                    reads 000127fdbb251ba496eb6b0e2b86ec47, old 0001b302882d1384286830da526f8377
+   first version:   table 3 fill cut at offset 261 (2 edges) answered SLVERR,
+                    every entry reads the new word 0000a1c46199c86cbce308c6948d5ae2
+
+With the fix, ``signoff run signoff/srp.toml --only
+lock,design,bench,mutants,coverage`` passed: lines 97.4% and branches
+97.3% covered, 30 of 30 mutants caught (one proved equivalent) and 19 of 20
+in control logic. The surviving mutant is the one listed in the README.
+The four-state run and its planted case passed, as did the bench of
+``srp_1120`` at 0.893 ns.
+
+4 Run S24
+=========
+
+Run S24 built both designs with ``make layouts THREADS=8`` (``srp`` at
+eight threads, ``srp_1120`` at six) from a clean clone of commit 7d24d61
+with an empty build folder, through routing. Synthesis gave the same
+netlist for both grades (30,352 cells, 7,041 flops, 80 clock gates), since
+the RTL is now one. The ECO stage was then run three more times on the same
+routed databases as its scripts changed (sections 5 and 6), and the final
+stage once more; the stages before the ECO were not run again. The
+following table gives each stage's figures (setup at SS, hold at FF; the
+routed and ECO figures on the flow's own extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``srp`` (943 ps)
+     - ``srp_1120`` (893 ps)
+   * - Placement
+     - +2.0 ps, hold -35.5 ps, 49.77% utilization
+     - +23.5 ps, hold -36.4 ps, 49.86%
+   * - Grid-stage drop estimate
+     - within the limit (VSS 20.4 mV at a west row end)
+     - over the limit on both rails (VSS 21.1 mV); sign-off's ir judges
+   * - Clock tree
+     - -11.1 ps, hold +7.2 ps
+     - -15.0 ps, hold -2.9 ps
+   * - Global route, after repair
+     - +6.5 ps, hold -2.4 ps, no overflow
+     - +4.7 ps, hold +11.6 ps, no overflow
+   * - Routed, extracted
+     - -48.9 ps, hold -0.9 ps, 2 router violations
+     - -14.8 ps, hold -5.9 ps, no router violation
+   * - ECO routed (last run), extracted
+     - -13.4 ps, hold +5.9 ps, 2 router violations, 3 restarts for lost pin access
+     - -58.5 ps, hold +4.7 ps, no router violation, 1 restart, hold round 3 buffers
+   * - Threshold pass
+     - -10.2 ps (54 cells swapped)
+     - -44.0 ps (147 cells swapped)
+
+5 ECO stage: hold buffers on the in_valid paths
+===============================================
+
+The worst path of both grades after the ECO runs from the ``in_valid``
+port into ``u_context.pending_data``, about 450 ps of logic across the
+block, into registers whose clock reaches them 53 ps (``srp_1120``) and
+68 ps (``srp``) ahead of the port budget's reference arrival once 5% OCV
+is applied to both. The ECO's first round put hold buffers on
+it that it timed without their wires.
+
+- ``srp_1120``, first ECO run: setup fell from -14.8 ps (routed) to
+  -61.7 ps after the ECO's routing; the threshold pass ended at -58.4 ps.
+  Repair had put ``hold869``, a BUFx2, at the side of the port buffer
+  ``input15932``, and it drove the 12.9 fF wire to ``_29903_`` in 81.6 ps.
+  Commit 1d2d207 made the first round repair hold within an 8 ps setup
+  margin where the hold round follows; the second run put the same buffer
+  there and read -58.4 ps again. Commit 937cd67 places each new hold
+  buffer with one load on that load: the port buffer now drives the long
+  wire (29.7 fF) and ``hold869`` 2.1 fF, but the path through it still read
+  -58.5 ps after the ECO's routing and -44.0 ps after the threshold pass.
+
+  .. code-block:: text
+
+     29.7   18.0   19.0  894.6 ^ input15932/Y (BUFx12f_ASAP7_75t_SL)
+      2.1   22.3   93.5  988.1 ^ hold869/Y (BUFx2_ASAP7_75t_L)
+      ...
+                          -58.5   slack (VIOLATED)
+
+- ``srp``: the routed database read -48.9 ps, the ECO's routing -13.0 ps,
+  and the threshold pass -9.8 ps, all cells of the path being SLVT
+  already. The path carries ``hold904`` on the port's own net, 18 ps at
+  SS, which the routing stage's hold repair put there, and every hold path
+  through it reads 29 ps or more on the final database. Commit 937cd67
+  keeps the ECO's hold repair off input ports' nets, which leaves
+  ``hold904`` in place since it predates the ECO; the last run read
+  -13.4 ps after the ECO's routing and -10.2 ps after the threshold pass.
+
+Timed by ``remove_buffers hold904`` in a session on ``srp``'s final
+database with its extraction, the path reads +5.0 ps of setup at SS, the
+worst hold stays at +5.9 ps at FF, and hold through the port buffer reads
++20.5 ps (the joined net carries the two old wires, not a new route). A
+trial ECO run that took out every hold buffer on an input port's net (599
+on S24's routed database, most of them on ``in_data``) was stopped before
+its routing, since the hold repair that follows would have to rebuild the
+rest. Not tried: taking out only the port-net buffers on failing setup
+paths whose hold allows it, keeping the routing stage's hold repair off
+input ports' nets, and delaying the capture clock of
+``u_context.pending_data``, whose hold slack is 32.9 ps at FF.
+
+6 Pin edge of u_context.g_segment[1]
+=====================================
+
+``srp``'s routing left two M6 markers at the pin edge of
+``u_context.g_segment[1]``, each between a read-data jog and the west end
+of a VSS M6 core strap that stops 0.07 um from the macro edge under the
+overhanging M7 strap:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:VSS net:net100
+       bbox = (82.6910, 124.1600) - (82.7320, 124.1920) on Layer M6
+   violation type: Metal Spacing
+       srcs: net:VSS net:u_context.g_segment\[1\].u_ram.rdata\[231\]
+       bbox = (82.7320, 126.1760) - (82.8350, 126.2160) on Layer M6
+
+The ECO's routing restarted three times for lost pin access (a scan
+enable, then ``rd_out[11]`` and ``rd_out[21]`` of the same macro) and left
+both. Since commit 1d2d207 the ECO's routing cuts such a strap end back to
+its next V6 array, 2 um further east. In the last ECO run the routing
+changed, and the markers it left were on the M6 pads of two VSS stacks
+0.13 um inside the edge, one of them a short:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:VSS net:net423
+       bbox = (82.3990, 125.2050) - (82.5330, 125.2160) on Layer M6
+   violation type: Metal Spacing
+       srcs: net:VSS net:net100
+       bbox = (82.3990, 126.0270) - (82.5330, 126.0800) on Layer M6
+
+Since commit 84cb340 the final stage takes out such a stack (five shapes,
+from the M7 strap's via down to the macro's M4 stripe) and counts any other
+marker as left:
+
+.. code-block:: text
+
+   Final: VSS stack at (82.399, 125.205) um taken out, 5 shapes, for the Short marker with net:VSS net:net423
+   Final: VSS stack at (82.399, 125.973) um taken out, 5 shapes, for the Metal Spacing marker with net:VSS net:net100
+   Final: 2 supply stacks taken out at router markers, 0 markers left
+
+Sign-off's routing, drc and ir checks judge the result (section 7).
+
+7 Sign-off
+==========
+
+``make signoff RECORD=1 THREADS=8`` at commit 9a0232a (the views of S24
+committed) ran in S24's build folder. No stage ran again, since every
+stage's inputs were unchanged, and the bump-source steps left both
+configurations as they were. The sign-off command gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL srp (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, levels, faults, record
+       fail setup/func/SS: -0.010265 ns (at least 0), in_valid to u_context.pending_data[56]$_DFFE_PP_/D; 13 of 15990 endpoints miss
+       fail drop/VSS: 4.8489 % (at most 3), 33.9 mV at clkbuf_1_1__f_g_way[0].u_way.region_clk (113.94, 48.06)
+   SIGNOFF FAIL srp_1120 (not signed off): 26 passed; failed: routing, ir, slack, record; not applicable: frozen, antenna, levels, faults
+       fail setup/func/SS: -0.044872 ns (at least 0), in_valid to u_context.pending_data[77]$_DFFE_PP_/D; 102 of 15990 endpoints miss
+       fail drop/VDD: 3.2111 % (at most 3), 22.5 mV at clkbuf_1_0__f_output_clk (194.076, 52.11)
+       fail drop/VSS: 3.1261 % (at most 3), 21.9 mV at hold18132 (2.403, 95.04)
+
+``srp_1120``'s routing, slack and record checks also failed on the pending
+rows of G4 (hold at ``in_data[464]``, the M6 marker at
+``u_context.g_segment[3]``, no recorded row), under which nothing fails
+now; those rows are removed, and ``runs/signoff.csv`` holds the grade's
+rows from this run. Hold passes on both designs in both modes (+5.9 and
++4.7 ps at FF), as do routing, DRC and LVS on ``srp`` after the final
+stage took out the two VSS stacks of section 6.
+
+On ``srp`` the drop over the limit is local: 7 nodes of the VSS rail at
+y = 48.06 um, from the row end at x = 113.45 um to x = 116.15 um in the
+channel between ``g_way[0]`` and ``g_way[1]``, where a first-level clock
+buffer of the ``g_way[0]`` region clock sits; the next worst node reads
+20.4 mV. The grid there is release 1.4's, which read 18.6 mV on VSS in S20
+with another placement. It was not analysed further in this run.
+
+Own checks: every check passed on ``srp_1120``. On ``srp``, ``round_trip``
+failed (26 shapes differ between the routed and the final database: the
+two stacks that the final stage took out), and its planted case failed
+with it, since the databases already differ and the planted shape was
+caught only in the GDS.
+
+8 What is open
+==============
+
+- Setup of both grades on the ``in_valid`` path (section 5), and the drop
+  of both (section 7). Both stand as pending rows with their figures.
+- The stack removal of section 6 belongs in the ECO's routing, ahead of
+  the routed database, so that the round trip holds.
+- No run has been made from an empty build folder with the ECO and final
+  stages of commit 84cb340 throughout, and none of ``make signoff`` from
+  a clean checkout at this release.

@@ -237,6 +237,11 @@ buffer of the ``g_way[0]`` region clock sits; the next worst node reads
 20.4 mV. The grid there is release 1.4's, which read 18.6 mV on VSS in S20
 with another placement. It was not analysed further in this run.
 
+With the pending rows that this record adds, ``signoff run --only
+slack,ir`` on the same databases (and routing and record for
+``srp_1120``) reads OPEN on slack and ir of both designs, and passes
+routing and record.
+
 Own checks: every check passed on ``srp_1120``. On ``srp``, ``round_trip``
 failed (26 shapes differ between the routed and the final database: the
 two stacks that the final stage took out), and its planted case failed

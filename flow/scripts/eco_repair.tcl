@@ -175,15 +175,11 @@ if {$eco_round == 2} {
                 puts [format "ECO hold round: %s keeps %.1f ps of setup, no further buffer" $name [get_property $pin slack_max]]
                 break
             }
-            # At the net's driving cell, or at the pin where a port drives
-            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-            if {$driver ne ""} {
-                lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
-            } else {
-                set box [[sta::sta_to_db_pin $pin] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
+            # At the endpoint's pin, so that the driver keeps its extracted
+            # wire and only the short new net is timed without wires
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
                 -buffer_name eco_hold_$added -net_name eco_hold_net_$added \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -215,6 +211,71 @@ set clock_tolerance 10.0
 set functional_met [expr {$setup_before >= 0.0 && $hold_before >= 0.0 && abs($difference_before) <= $clock_tolerance}]
 
 # ------------------------------------------------------------------------------
+# Hold buffers on input ports' own nets
+# ------------------------------------------------------------------------------
+
+# A hold buffer on an input port's own net delays every path from the port,
+# and the hold repair of the clock-tree and routing stages can put one there
+# (hold904 on in_valid, from the routing stage, in run S24 of srp). Kept
+# off ports' nets, the tree's repair stopped at -26.6 ps of hold (trial
+# T22), so such a buffer is taken out here instead, where setup through it
+# is short of setup_guard and its hold paths keep hold_margin_eco without
+# its delay (get_property reads ps). Its nets lose their wires ahead of incremental global routing, which stops
+# with GRT-0703 on a net that a removed buffer joined.
+set setup_guard     16.0
+set hold_margin_eco 8.0
+proc path_point_arrival {path_end pin} {
+    foreach point [get_property $path_end points] {
+        if {[get_full_name [get_property $point pin]] eq $pin} { return [get_property $point arrival] }
+    }
+    error "eco_repair.tcl: $pin is not on the path through it"
+}
+set port_buffers {}
+if {!$functional_met} {
+    foreach port [all_inputs -no_clocks] {
+        set bterm [sta::sta_to_db_port $port]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} { continue }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match hold* [$inst getName]] || ![$iterm isInputSignal]} { continue }
+            set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+            if {[llength $outputs] != 1 || [llength [[[lindex $outputs 0] getNet] getBTerms]] > 0} { continue }
+            set output [get_pins "[$inst getName]/[[[lindex $outputs 0] getMTerm] getName]"]
+            set setup_slack [get_property $output slack_max]
+            if {$setup_slack >= $setup_guard} { continue }
+            set hold_path [lindex [find_timing_paths -through $output -path_delay min -group_path_count 1 -sort_by_slack] 0]
+            if {$hold_path eq ""} { continue }
+            set delay [expr {[path_point_arrival $hold_path [get_full_name $output]] \
+                             - [path_point_arrival $hold_path [get_full_name $port]]}]
+            set hold_after [expr {[get_property $hold_path slack] - $delay}]
+            set verdict [expr {$hold_after >= $hold_margin_eco ? "taken out" : "kept"}]
+            puts [format "ECO: %s on %s: setup %.1f ps through it, hold %.1f ps less %.1f ps of delay, %s" \
+                [$inst getName] [$bterm getName] $setup_slack [get_property $hold_path slack] $delay $verdict]
+            if {$hold_after >= $hold_margin_eco} { lappend port_buffers [list [$inst getName] [$bterm getName]] }
+        }
+    }
+    # remove_buffers keeps a buffer that a port drives (RSZ-0097), so the
+    # loads are moved onto the port's net by hand.
+    foreach entry $port_buffers {
+        set inst [$block findInst [lindex $entry 0]]
+        set input_net  [[$block findBTerm [lindex $entry 1]] getNet]
+        set output_net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output_net [$iterm getNet] }
+        }
+        foreach net [list $input_net $output_net] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        set loads [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        odb::dbInst_destroy $inst
+        foreach iterm $loads { $iterm connect $input_net }
+        odb::dbNet_destroy $output_net
+    }
+    puts "ECO: [llength $port_buffers] hold buffers taken off input ports' nets"
+}
+
+# ------------------------------------------------------------------------------
 # Connections before repair
 # ------------------------------------------------------------------------------
 
@@ -227,6 +288,17 @@ set locked [lock_placed $block]
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
+
+# The nets that the taken-out buffers joined: each load is connected again,
+# which marks the net for incremental routing.
+foreach entry $port_buffers {
+    set net [[$block findBTerm [lindex $entry 1]] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 
 # ------------------------------------------------------------------------------
 # axi_clk against clk
@@ -275,6 +347,32 @@ while {abs($difference) > $clock_tolerance && $clock_steps < 4} {
 puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f ps from that of clk at SS" \
     $clock_steps $difference]
 
+# ------------------------------------------------------------------------------
+# Capture clock of u_context's pending registers
+# ------------------------------------------------------------------------------
+
+# The in_valid port reaches u_context's pending registers through about
+# 450 ps of logic, and their gated clock comes 53 ps (speed grade) and 68 ps
+# ahead of the port budget's reference at SS. On run S24's routed databases
+# the 126 registers of that branch launch paths with at least 102 ps
+# (speed grade) and 209 ps of setup slack, and their inputs keep 13.5 and
+# 12.1 ps of hold at FF, so a buffer after the gate moves the branch's clock
+# later: 17.6 ps at SS on the speed grade's worst endpoint there. Its new
+# nets are short and timed without wires.
+set capture_gate u_context.u_gate_buffer.u_icg
+if {!$functional_met} {
+    set gate_inst [$block findInst $capture_gate]
+    set gated_net [[$gate_inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated_net getITerms] {
+        expr {[$iterm isInputSignal] ? [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+    }]
+    lassign [$gate_inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -buffer_name capture_delay_0 -net_name capture_delay_net_0 \
+        -location [list [expr {double($x) / $dbu + 1.0}] [expr {double($y) / $dbu}]]
+    puts "ECO: BUFx4 after $capture_gate, ahead of [llength $loads] clock loads"
+}
+
 # Sign-off read setup 3.5 ps and hold 3.4 ps worse than the flow's own
 # extracted timing in run S4, so both margins cover that with some room.
 #
@@ -285,8 +383,12 @@ puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f
 # before the ECO where the repair had reported every endpoint met; in S8
 # the worst path ran through clone873, a clone that repair had timed
 # without its wires (154.4 ps to its output once routed). Setup repair here
-# therefore only sizes cells, swaps pins and swaps threshold voltage: each
-# keeps the nets whose extracted parasitics the timing reads. Hold repair
+# therefore only sizes cells and swaps threshold voltage: each keeps the
+# nets and pins whose extracted parasitics the timing reads. A pin swap
+# moves a net onto a pin that its extraction does not hold, which times
+# the wire to it as zero: in run S24 of the speed grade one on _29903_ hid
+# 54 ps of the in_valid port buffer's wire, and hold repair then put a
+# 32 ps buffer on the path. Hold repair
 # still adds delay buffers, whose own wires are short and make hold only
 # later once routed.
 #
@@ -294,20 +396,20 @@ puts [format "ECO: axi_clk root changed by %d buffers, mean axi_clk arrival %.1f
 # timing here is exact; trial T9 closed setup on run S10's routed database
 # (-27.0 ps to +10.4 ps, on the derived platform's extraction rules) with
 # 18 swaps. Setup is therefore repaired by
-# threshold swaps first, and sizing and pin swaps take only what is left.
+# threshold swaps first, and sizing takes only what is left.
 proc setup_wns_ss {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]} }
 #
-# Sizing and pin swaps follow whenever the swaps leave setup short of the
+# Sizing follows whenever the swaps leave setup short of the
 # margin, not only when they leave it negative: the ECO's routing costs
 # setup (7.5 ps in S13, 4.8 ps in S15), and in run S15 the swaps reached
 # +0.4 ps against the 8 ps margin, no other move ran, and the final stage
 # read -4.4 ps.
 if {!$functional_met} {
     repair_design -slew_margin 5 -cap_margin 5
-    set setup_moves "sizeup,swap,vt_swap"
-    repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence vt_swap
+    set setup_moves "sizeup,vt_swap"
+    repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence vt_swap -skip_pin_swap
     if {[setup_wns_ss] < 8.0} {
-        repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves
+        repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence $setup_moves -skip_pin_swap
     }
     # Where the hold round follows, this pass keeps setup: in run S24 of the
     # speed grade it put two hold buffers at the in_valid port, ahead of
@@ -319,17 +421,40 @@ if {!$functional_met} {
     # every path from the port. In run S24 of srp, hold904 at the in_valid
     # port cost 18 ps of setup into u_context.pending_data, and the routed
     # result read 29 ps of hold on every path through it.
+    #
+    # The pass times a buffer at a load of an extracted net with the
+    # driver's slew and without the wire to it, so a net is closed to it
+    # where its setup slack is short of setup_guard plus the buffer's extra
+    # delay at the net's worst load slew (slew_cost, BUFx2 at SS). In run
+    # S24 of the speed grade hold869 went in on such a net at +8.2 ps, and
+    # routed it cost 32 ps behind a 150 ps input slew.
     set port_nets [get_nets [lmap port [all_inputs -no_clocks] {[sta::sta_to_db_port $port] getName}]]
+    set slew_cost 0.15
+    set guarded_nets {}
+    foreach driver [get_pins -hierarchical -filter "direction == output" *] {
+        set slack [get_property $driver slack_max]
+        if {$slack eq "INF" || $slack >= $setup_guard + 40.0} { continue }
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net eq ""} { continue }
+        set slew 0.0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+        if {$slack < $setup_guard + $slew_cost * $slew} { lappend guarded_nets $net }
+    }
+    puts "ECO: [llength $guarded_nets] nets short of their setup guard closed to hold repair"
     set_dont_touch $port_nets
+    if {[llength $guarded_nets] > 0} { set_dont_touch $guarded_nets }
     if {$eco_hold_round} {
         repair_timing -hold -hold_margin 8 -setup_margin 8 -max_buffer_percent 5
     } else {
         repair_timing -hold -hold_margin 8 -allow_setup_violations -max_buffer_percent 5
     }
+    if {[llength $guarded_nets] > 0} { unset_dont_touch $guarded_nets }
     unset_dont_touch $port_nets
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -skip_pin_swap
     if {[setup_wns_ss] < 5.0} {
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence $setup_moves -skip_pin_swap
     }
 }
 

@@ -103,11 +103,12 @@ proc v6_arrays {swire} {
 }
 set trimmed 0
 set drc_count 0
+set unmended {}
 foreach marker $markers {
     lassign $marker type sources x0 y0 x1 y1 layer
     set supply [lindex [regexp -inline {net:(VDD|VSS)\M} $sources] 1]
     if {$layer ne "M6" || ![string match "*Spacing*" $type] || $supply eq ""} {
-        incr drc_count
+        lappend unmended $marker
         continue
     }
     set mx0 [expr {round($x0 * $dbu)}]
@@ -151,7 +152,62 @@ foreach marker $markers {
             set done 1
         }
     }
-    if {!$done} { incr drc_count }
+    if {!$done} { lappend unmended $marker }
+}
+
+# ------------------------------------------------------------------------------
+# Supply stacks at a violation
+# ------------------------------------------------------------------------------
+
+# In run S24 the ECO's routing of srp left a short and a spacing marker on
+# M6 between wires at the pin edge of u_context.g_segment[1] and the M6 pads
+# of two VSS stacks that join the overhanging M7 strap to the macro's M4
+# stripe, 0.13 um inside the edge. Such a stack is taken out here, with its
+# vias and pads, ahead of the routed database, so that the routed and the
+# final database hold the same shapes. The stripe keeps its other stacks,
+# and sign-off's ir judges the drop. Any other marker stands and is counted.
+set reach_x [expr {round(0.05 * $dbu)}]
+set reach_y [expr {round(0.03 * $dbu)}]
+set stacks_out 0
+foreach marker $unmended {
+    lassign $marker type sources x0 y0 x1 y1 layer
+    set supply [lindex [regexp -inline {net:(VDD|VSS)\M} $sources] 1]
+    if {$layer ne "M6" || $supply eq ""} {
+        incr drc_count
+        continue
+    }
+    set mx0 [expr {round($x0 * $dbu)}]
+    set my0 [expr {round($y0 * $dbu)}]
+    set mx1 [expr {round($x1 * $dbu)}]
+    set my1 [expr {round($y1 * $dbu)}]
+    set pad NULL
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] eq "STRIPE" || [[$box getTechLayer] getName] ne "M6"} { continue }
+            if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} { continue }
+            set pad $box
+        }
+    }
+    if {$pad eq "NULL"} {
+        incr drc_count
+        continue
+    }
+    set fx0 [expr {[$pad xMin] - $reach_x}]
+    set fx1 [expr {[$pad xMax] + $reach_x}]
+    set fy0 [expr {[$pad yMin] - $reach_y}]
+    set fy1 [expr {[$pad yMax] + $reach_y}]
+    set removed 0
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} { continue }
+            if {[$box xMin] < $fx0 || [$box xMax] > $fx1 || [$box yMin] < $fy0 || [$box yMax] > $fy1} { continue }
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    puts [format "ECO: %s stack at (%.3f, %.3f) um taken out, %d shapes, for the %s marker with %s" \
+        $supply [expr {double($fx0 + $reach_x) / $dbu}] [expr {double($fy0 + $reach_y) / $dbu}] $removed $type $sources]
+    incr stacks_out
 }
 
 # ------------------------------------------------------------------------------
@@ -177,4 +233,4 @@ if {![design_is_routed]} {
 # threshold pass (eco_threshold.tcl) writes 6_eco.odb from it.
 write_db $build_dir/6_eco_routed.odb
 write_def $build_dir/6_eco_routed.def
-puts "ECO: [llength $rerouted] nets routed again for lost pin access, $trimmed strap ends cut back, $drc_count router violations left"
+puts "ECO: [llength $rerouted] nets routed again for lost pin access, $trimmed strap ends cut back, $stacks_out supply stacks taken out, $drc_count router violations left"

@@ -97,13 +97,26 @@ proc slot_offset {index} {
   return [expr {$slot_origin + $index * $slot}]
 }
 
-# Macro columns, with a margin for the rows beside each macro
-set spans {}
+# Macro columns, with a margin for the rows beside each macro. A rail takes
+# a stack only where a strap lies wholly over it, and the rows stop up to
+# 2.054 um from a macro (the 2 um halo, rounded out to the site). With
+# fine_margin alone, rows ended with only one net's strap over them: in
+# run S24 srp's VSS rails between g_way[0] and g_way[1] hung 6 um past
+# their last stack, and a first-level clock buffer there dropped 33.9 mV;
+# in the speed grade VDD's last strap west of g_way[3] overhung the row
+# end by 0.04 um, took no stack, and its clock buffer dropped 22.5 mV.
+# row_end_margin leaves room for two whole slots, one of each net, over
+# the rows at every macro side: 2.054 + 2 * 1.152 + 0.544 = 4.902 um. The
+# core's west and east edges are row ends too (srp's VSS rails hung 6.4 um
+# past their first coarse strap there), and take the same columns.
+set row_end_margin 5.0
+set spans [list [list [expr {$core_x0 - $row_end_margin}] [expr {$core_x0 + $row_end_margin}]] \
+                [list [expr {$core_x1 - $row_end_margin}] [expr {$core_x1 + $row_end_margin}]]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
-  lappend spans [list [expr {double([$box xMin]) / $dbu - $fine_margin}] \
-                      [expr {double([$box xMax]) / $dbu + $fine_margin}]]
+  lappend spans [list [expr {double([$box xMin]) / $dbu - $row_end_margin}] \
+                      [expr {double([$box xMax]) / $dbu + $row_end_margin}]]
 }
 set columns {}
 foreach span [lsort -real -index 0 $spans] {

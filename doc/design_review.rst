@@ -29,8 +29,9 @@ from release 4.0 on. Four rows that follow them are faults
 found in the limits and own checks of the 1.12 GHz speed grade
 (``srp_1120``), read against the requirements, the plan and the figures of
 the signed-off design; they are met by the speed grade's own files. The
-last row is a fault that the bench found in the RTL of releases 1.0 to 3.0,
-mended in release 4.0.
+next row is a fault that the bench found in the RTL of releases 1.0 to 3.0,
+mended in release 4.0, and the last a fault of the power grid that
+sign-off's drop check found in release 4.0's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +368,15 @@ mended in release 4.0.
        a fill, on every way and the behavior table, each entry read back
        against its response. It fails on the RTL before the fix and on the
        fix without the same-edge term
+   * - Row ends with one rail's strap
+     - The fine M7 columns reached 4 um past each macro, and the rows stop
+       2 um from it, so at some row ends only one rail had a strap wholly
+       over the rows. A rail takes a stack only there, and the other rail
+       hung up to 6.4 um past its last stack (between ``g_way[0]`` and
+       ``g_way[1]``, and at the core's west edge). A clock buffer at such
+       a row end dropped 33.9 mV on VSS, against 21 mV
+     - High
+     - The fine columns reach 5 um past each macro and the core's west and
+       east edges, which leaves a strap of each rail over the rows at every
+       row end (plan, section 8)
+     - Sign-off ir of ``srp`` and ``srp_1120`` in run S25

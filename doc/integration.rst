@@ -13,13 +13,14 @@ Simeulue-SRP interface specification and its structure in the Simeulue-SRP
 design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
-Release 4.0 (section 12) is the block of this document. It is not signed
-off, and the views in ``views/`` and ``views/srp_1120/`` come from its run
-S24. The figures of sections 2 to 11 are those of release 1.4, the last
-signed-off block: release run S20, a ``make signoff`` from a clean checkout
-of commit d353e31 (RTL of commit 3144274) with an empty build folder, which
-ended with SIGNOFF PASS. They were not measured again on S24 except where
-section 12 gives S24's figure. Figures that name another run (S3, S4, S11,
+Release 4.0 (section 12) is the block of this document, and the views in
+``views/`` and ``views/srp_1120/`` come from its run S25. Its ``srp`` passes
+sign-off on S25's databases; its speed grade does not. The figures of
+sections 2 to 11 are those of release 1.4, the last block signed off by a
+``make signoff`` from a clean checkout: release run S20, at commit d353e31
+(RTL of commit 3144274) with an empty build folder, which ended with
+SIGNOFF PASS. They were not measured again on S25 except where section 5
+or 12 gives S25's figure. Figures that name another run (S3, S4, S11,
 S14 and the trials) come from earlier runs and are kept as the record of a
 finding.
 
@@ -260,7 +261,9 @@ every output with a 4 fF load. The following table gives the interfaces.
 
 The functional interfaces keep their budgets in shift mode. The abstract
 holds 515 pins on the west edge, 324 on the east, 114 on the south and 37 on
-the north. VDD and VSS are pins on the M7 straps.
+the north. VDD and VSS are pins on the coarse M7 straps over the logic. The
+fine straps over the macros and along the core's west and east edges belong
+to the same nets but are not pins.
 
 5 Power
 =======
@@ -269,15 +272,15 @@ The block is fed from package bumps on a 40 µm grid that starts 20 µm from
 the die's lower-left corner, six columns by four rows. A bump is VDD where
 its column and row numbers add up to an even number, and VSS elsewhere, so
 each rail has 12 bumps. Each bump feeds the M7 straps of its rail under a
-pad 20 µm wide, and those feed points (126 on VDD and 129 on VSS in run
-S20) are the supply sources of the block's drop sign-off.
+pad 20 µm wide, and those feed points (126 on VDD and 131 on VSS in run
+S25) are the supply sources of the block's drop sign-off.
 
 The block's static drop is held to 3% of the 0.7 V supply (21 mV) on each
 rail, counted from ideal bumps with 8 mW for every SRAM macro. In the chip
 hierarchy the drop of the package and of the chip's own grid up to the bumps
 adds to the block's, and the chip must budget it from its own share. In run
-S20 the block drops 19.0 mV (2.72%) on VDD, at the behaviour-table SRAM
-``u_behavior.u_ram_high``, and 18.6 mV (2.66%) on VSS.
+S25 the block drops 18.9 mV (2.71%) on VDD, at the behaviour-table SRAM
+``u_behavior.u_ram_high``, and 16.4 mV (2.35%) on VSS, at ``g_way[3]``.
 
 The following table gives the power figures of run S20. All of them are
 estimates, because the SRAM models are typical-only.
@@ -618,7 +621,10 @@ the chip:
   its old word.
 - Ports, pin names, sides, layers and order, outline, macro places and
   bump grid are those of release 1.4. Both abstracts, ``views/srp.lef`` and
-  ``views/srp_1120/srp.lef``, equal release 1.4's byte for byte; the cell
+  ``views/srp_1120/srp.lef``, equal each other, and release 1.4's but for
+  five M7 supply pin shapes (three of VDD, two of VSS): the coarse straps
+  along the core's west and east edges and beside ``g_way[2]`` and the
+  behavior table, which the fine columns of the grid now replace. The cell
   and pin names are the same in both grades, so their views must not be
   loaded together.
 - ``srp_1120`` runs ``clk`` at 893 ps and ``axi_clk`` at 1,786 ps, with
@@ -628,13 +634,13 @@ the chip:
   (interface specification, section 2). Its drop is judged with 8.5 mW for
   each SRAM macro.
 - The timing models in ``views/`` and ``views/srp_1120/`` come from run
-  S24's final databases, and the own check of the models against flat
+  S25's final databases, and the own check of the models against flat
   timing passed on both at SS and FF. The mean register arrivals at SS are
-  514.0 ps for ``clk`` and 518.1 ps for ``axi_clk`` on ``srp``, and 473.0
-  and 461.7 ps on ``srp_1120``.
-- Release 4.0 is not signed off. Setup misses by 10.3 ps (``srp``) and
-  44.9 ps (``srp_1120``) at SS from ``in_valid`` into
-  ``u_context.pending_data``, and the static drop exceeds 21 mV at one
-  clock buffer on ``srp`` (33.9 mV on VSS) and on both rails of
-  ``srp_1120`` (22.5 and 21.9 mV). Hold, electrical rules, DRC, LVS and
-  routing pass on both (run record "Release 4.0", sections 5 to 7).
+  501.4 ps for ``clk`` and 499.4 ps for ``axi_clk`` on ``srp``, and 479.6
+  and 482.7 ps on ``srp_1120``.
+- ``srp`` passes sign-off on S25's databases: setup +5.8 ps at SS, hold
+  +7.5 ps at FF, drop 18.9 mV on VDD and 16.4 mV on VSS. ``srp_1120`` is
+  not signed off: setup misses by 27.3 ps at SS from ``in_valid`` into
+  ``ce_in`` of ``u_context.g_segment[0]``, and one pin has 376.1 ps of
+  slew against 320 ps. Hold, drop, DRC, LVS and routing pass on both (run
+  record "Release 4.0", sections 10 and 11).

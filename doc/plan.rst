@@ -543,8 +543,12 @@ strap every 2.2 µm keeps one macro within the limit, but over the whole core
 it would take half of M6 and M7, which the west-to-east buses need. The grid
 is therefore not uniform:
 
-- Over each macro and its halo, 0.544 µm M7 straps at about 2.2 µm for
-  each rail. M6 straps of their own go over the two context-state macros,
+- Over each macro and 5 µm on either side of it, 0.544 µm M7 straps at
+  about 2.2 µm for each rail. A rail takes a stack only where a strap lies
+  wholly over it, and the rows stop up to 2.05 µm from a macro, so 5 µm
+  leaves at least one strap of each rail over the rows at every row end
+  beside a macro. The core's west and east edges take the same straps
+  for 5 µm. M6 straps of their own go over the two context-state macros,
   and one rail's 0.288 µm straps on every third stripe over each
   context-segment pair. Over the way row M6 is the only horizontal signal
   layer, and straps there sent the west-to-east buses round the row
@@ -910,8 +914,9 @@ The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
   changed nets. On G4's routed result that endpoint read +1.1 ps once
   routed and extracted again (run record "Speed grade", section 5). In
   run S24 it buffered three endpoints, and the final database read +4.7 ps
-  of hold at FF in the flow's timing (run record "Release 4.0").
-- No RTL change was made for timing. Run S24 of release 4.0's RTL left
-  -44.0 ps into ``u_context.pending_data`` from the ``in_valid`` port after
-  the threshold pass, behind a hold buffer of the ECO (run record "Release
-  4.0", section 5).
+  of hold at FF in the flow's timing; in run S25 it found no endpoint
+  under 4 ps (run record "Release 4.0").
+- No RTL change was made for timing. Run S25 of release 4.0's RTL left
+  -26.8 ps after the threshold pass from the ``in_valid`` port into
+  ``ce_in`` of ``u_context.g_segment[0]``, behind two hold buffers of the
+  ECO's first round (run record "Release 4.0", section 10).

@@ -10,15 +10,16 @@ at 943 ps and ``srp_1120`` at 893 ps. It holds release 2.0's result code 3,
 now in the RTL, and answers a table write or fill whose last entry was
 written before a core reset took its reply with OKAY, where earlier
 releases answered SLVERR although the entry stood (interface
-specification, sections 8.1, 8.2 and 8.4). Ports, pins, outline, abstracts
-and bump grid are those of release 1.4. The table-error ECO of release 2.0
+specification, sections 8.1, 8.2 and 8.4). Ports, pins, outline and bump
+grid are those of release 1.4. The table-error ECO of release 2.0
 and its make targets run at commit 5c4a1b9.
 
-Release 4.0 is **not signed off**. Run S24 built both designs from
-synthesis (``make layouts`` from an empty build folder at commit 7d24d61;
-its ECO and final stages run again at commit 84cb340), and ``make signoff
-RECORD=1`` at commit 9a0232a ran the sign-off command and the own checks
-on them (run record "Release 4.0").
+Run S25 built both designs again from the power grid on, with a grid that
+reaches every row end with both rails and the ECO of commit 5150cdf
+(``make layouts`` in a copy of S24's build folder, whose synthesis and
+floorplan were unchanged). ``make signoff RECORD=1`` at that commit ran the
+sign-off command and the own checks on them (run record "Release 4.0",
+sections 8 to 11).
 
 .. list-table::
    :header-rows: 1
@@ -27,24 +28,33 @@ on them (run record "Release 4.0").
      - ``srp``
      - ``srp_1120``
    * - Verdict
-     - SIGNOFF FAIL, 27 checks passed
-     - SIGNOFF FAIL, 26 checks passed
-   * - Failed
-     - slack (setup -10.3 ps at SS), ir (VSS 33.9 mV)
-     - slack (setup -44.9 ps at SS), ir (VDD 22.5 mV, VSS 21.9 mV),
-       routing and record (pending rows left without a miss, since removed)
+     - SIGNOFF FAIL on ``rebuilt`` alone, the views of S25 not yet
+       committed; with them committed (commit bf679dd), SIGNOFF PASS
+     - SIGNOFF FAIL (ir on a pending row left without a miss, since
+       removed); with this release's pending rows, SIGNOFF OPEN, 27 checks passed
+   * - Open
+     - none
+     - slack (setup -27.3 ps at SS), electrical (slew 376.1 ps at one pin)
    * - Not applicable
      - frozen, antenna, levels, faults, record
-     - frozen, antenna, levels, faults
+     - frozen, antenna, levels, faults, record
    * - Own checks failed
-     - round_trip and its planted case (26 shapes of two VSS stacks that
-       the final stage takes out)
+     - none
      - none
 
-Figures of S24: hold +5.9 ps (``srp``) and +4.7 ps (``srp_1120``) at FF;
-port registers 43.0 ps and 29.2 ps from the mean ``clk`` arrival at SS;
-SLVT 6.08% and 8.47% of cells; 99.25% of flops gated; idle power 8.13% and
-8.05% of the workload; 30,352 cells at synthesis.
+``srp`` passes sign-off on S25's databases. Release 4.0 is **not signed
+off** as a whole: the speed grade misses setup and slew, and no ``make
+signoff`` from a clean checkout with an empty build folder has run at this
+release.
+
+Figures of S25: setup +5.8 ps (``srp``) and -27.3 ps (``srp_1120``) at SS;
+hold +7.5 ps and +5.8 ps at FF; drop 18.9 and 16.4 mV (``srp``), 19.3 and
+17.4 mV (``srp_1120``) on VDD and VSS; port registers 41.8 ps and 37.5 ps
+from the mean ``clk`` arrival at SS; SLVT 5.69% and 8.51% of cells; 99.25%
+of flops gated; idle power 8.09% and 8.07% of the workload; 30,352 cells at
+synthesis. The abstracts list five fewer M7 supply pin shapes than release
+1.4's: the coarse straps that the wider fine columns replace along the
+core's west and east edges and beside ``g_way[2]`` and the behavior table.
 
 Release 3.0
 ===========

@@ -248,13 +248,189 @@ two stacks that the final stage took out), and its planted case failed
 with it, since the databases already differ and the planted shape was
 caught only in the GDS.
 
-8 What is open
-==============
+8 Grid at the row ends
+======================
 
-- Setup of both grades on the ``in_valid`` path (section 5), and the drop
-  of both (section 7). Both stand as pending rows with their figures.
-- The stack removal of section 6 belongs in the ECO's routing, ahead of
-  the routed database, so that the round trip holds.
-- No run has been made from an empty build folder with the ECO and final
-  stages of commit 84cb340 throughout, and none of ``make signoff`` from
-  a clean checkout at this release.
+The drop of section 7 sat on a VSS rail that hung past its last stack. The
+rows stop 2.0 um from a macro (the 2 um halo, rounded out to the site), and
+a rail takes a stack only where an M7 strap lies wholly over it. The fine
+M7 columns reached 4 um past each macro, so where the column's last slot
+was a VDD strap, VSS was fed only from the next coarse strap. On S24's
+``srp`` the VSS rail at y = 48.06 um ran from the row end at x = 113.4 um
+to its first stack at x = 119.45 um, and the first-level clock buffer of
+the ``g_way[0]`` region clock stood at its end. The speed grade's VDD
+hotspot was the same fault at the east end of the rows west of ``g_way[3]``:
+the last VDD strap overhung the row end by 0.04 um and took no stack, so
+the rail reached back 7 um to its stack at x = 187.4 um. The core's west
+edge had VSS 6.4 um from the row start, where the grade's VSS hotspot sat
+among the input ports' hold buffers.
+
+Since commit 5150cdf the fine columns reach 5 um past each macro and past
+the core's west and east edges, which leaves room for two whole slots, one
+of each rail, over the rows (2.054 + 2 x 1.152 + 0.544 = 4.902 um). The
+grid stage then put VSS stacks at x = 114.85 um on that rail and VDD
+stacks at 113.69 um; at the west edge VDD and VSS stand at 3.10 and
+4.25 um. The three VDD and two VSS coarse straps that the wider columns
+replace were supply pins, so the abstract lists five fewer M7 pin shapes;
+every other line of it is unchanged.
+
+9 ECO trials on S24's routed databases (T22, T23)
+=================================================
+
+Trial T22 kept the clock-tree stage's hold repair off the input ports'
+nets, as the ECO's is. The repair then stopped after 163 buffers with hold
+at -26.6 ps at FF (TNS -1,313.8 ps), where S24's tree stage had placed
+1,654 and reached +10.0 ps, so the tree and routing stages keep their
+repair as it was, and the ECO takes out what it must.
+
+Trial T23 ran the ECO, final and GDS stages of the working tree on copies
+of S24's routed databases, at eight and six threads as S24. Each variant
+changed the ECO scripts after reading the last one's paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - ``srp``
+     - ``srp_1120``
+   * - Port-net hold buffers with setup under 16 ps taken out by
+       ``remove_buffers``; nets under 16 ps of setup closed to hold repair
+     - ``remove_buffers`` kept all three (RSZ-0097, "functions as a
+       feedthrough port buffer"); ECO routed -13.5 ps with ``hold904``
+     - ``hold869`` again in front of ``_29903_/B``: the net was not under
+       the guard when hold repair ran
+   * - Buffers taken out by hand; the guard grows by 0.15 ps per ps of the
+       net's worst load slew
+     - not run to the end
+     - ``hold869`` moved to the next stage (``_29903_/Y``), ECO routed
+       -45.1 ps. A pin swap on ``_29903_`` had put ``in_valid`` on pin B,
+       which the extraction did not hold, so the 54 ps wire to it was
+       timed as zero
+   * - No pin swaps in setup repair; a BUFx4 after
+       ``u_context.u_gate_buffer``'s clock gate
+     - ECO routed -0.7 ps, threshold pass and final +6.8 ps, hold +5.9 ps
+     - ECO routed -12.2 ps at ``u_context.g_segment[0]``'s ``ce_in``,
+       threshold pass -12.2 ps (every cell of the path SLVT)
+
+The clock buffer rests on the branch's own figures on S24's routed
+databases: the 126 registers behind ``u_context.u_gate_buffer`` launch
+paths with at least 209 ps (``srp``) and 102 ps (``srp_1120``) of setup
+slack, and their inputs keep 12.1 and 13.5 ps of hold at FF. Timed in a
+session on the grade's routed database, the buffer took the worst
+``pending_data`` endpoint from -12.8 to +4.8 ps and moved the branch's
+launched slack from 102.7 to 84.1 ps.
+
+10 Run S25
+==========
+
+Run S25 ran ``make layouts THREADS=8`` (``srp`` at eight threads,
+``srp_1120`` at six) at commit 5150cdf in a copy of S24's build folder.
+Synthesis and the floorplan did not run again, since their inputs were
+unchanged; every stage from the grid on did. The placement, the clock tree
+and their figures equal S24's, while routing differs, since the new
+stacks close tracks at the row ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``srp`` (943 ps)
+     - ``srp_1120`` (893 ps)
+   * - Grid-stage drop estimate
+     - VDD 20.6 mV at ``u_context.g_segment[3]``, VSS 19.0 mV
+     - VDD 21.8 mV at ``u_context.g_segment[3]``, VSS 20.0 mV
+   * - Placement, clock tree
+     - as S24 (+2.0 ps; -11.1 ps, hold +7.2 ps)
+     - as S24 (+23.5 ps; -15.0 ps, hold -2.9 ps)
+   * - Global route, after repair
+     - +6.7 ps, hold +1.7 ps, no overflow
+     - +3.6 ps, hold +12.0 ps, no overflow
+   * - Routed, extracted
+     - -32.5 ps, hold 0.0 ps, no router violation
+     - -26.3 ps, hold -7.6 ps, no router violation
+   * - ECO
+     - 1 port-net hold buffer taken out (``hold777``, ``in_data[511]``),
+       1,525 nets closed to hold repair, 87 hold buffers
+     - 1 taken out (``hold212``, ``in_data[387]``), 643 nets closed,
+       83 hold buffers
+   * - ECO routed, extracted
+     - +2.3 ps, hold +7.5 ps, no restart, no router violation
+     - -43.4 ps, hold +5.8 ps, 2 restarts for lost pin access, no router
+       violation; the hold round found nothing under 4 ps
+   * - Threshold pass, final
+     - +5.8 ps (1 cell swapped), hold +7.5 ps
+     - -26.8 ps (2 cells swapped), hold +5.8 ps
+
+No hold buffer stood on ``in_valid``'s own net in either grade of S25.
+The grade's worst path after the ECO runs from ``in_valid`` through two
+hold buffers that its first round put in front of ``rebuffer16515``, at
+the far end of the port buffer's 122 ps-slew wire, into ``ce_in`` of
+``u_context.g_segment[0]``:
+
+.. code-block:: text
+
+   28.0   12.0   19.5  900.7 v input15932/Y (BUFx12f_ASAP7_75t_SL)
+         122.2   39.7  940.4 v hold1038/A (BUFx2_ASAP7_75t_L)
+    9.6   54.6   61.7 1002.1 v hold1038/Y (BUFx2_ASAP7_75t_L)
+          60.1    9.6 1011.6 v hold1007/A (BUFx2_ASAP7_75t_L)
+    0.6   11.6   33.9 1045.5 v hold1007/Y (BUFx2_ASAP7_75t_L)
+   ...
+                      -43.4   slack (VIOLATED)
+
+The guard closes a net whose setup slack is short of 16 ps plus 0.15 ps
+for each ps of its worst load slew, 34 ps here, and the repair saw more:
+a buffer at a load of an extracted net is timed without the wire to it and
+with its driver's slew, so the two buffers looked free. Routed they cost
+95.6 ps, of which the threshold pass won back 16.6 ps by swapping them to
+SLVT.
+
+11 Sign-off of S25
+==================
+
+``make signoff RECORD=1 THREADS=8`` ran in the checkout of commit 5150cdf
+in S25's build folder, with three changes not yet committed: the pending
+rows of ``srp`` for setup, drop and the round trip taken out, the bump
+sources that the run itself writes, and S25's views, which were copied into
+``views/`` a minute after the run began. No stage ran again. ``srp``'s
+``rebuilt`` check had already read the old views, the grade's read the new
+ones:
+
+.. code-block:: text
+
+   SIGNOFF FAIL srp (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+       fail views/srp.lef: differs from build/srp/views/srp.lef
+   SIGNOFF FAIL srp_1120 (not signed off): 26 passed; failed: ir, electrical; open: slack; not applicable: frozen, antenna, levels, faults, record
+       fail slew/func/SS: 1 pins over; worst place15718/A 0.3761 ns (at most 0.32)
+       fail setup/func/SS: -0.027332 ns (at least 0), in_valid to u_context.g_segment[0].u_ram.u_macro/ce_in; 3 of 15990 endpoints miss
+       fail pending/drop/*: nothing fails under the pending row srp_1120:ir:drop/*: remove the row
+
+Every own check passed on both designs, besides the rows that carry the
+sign-off command and its verdict: among them ``round_trip`` and its
+planted case on ``srp``, since the ECO's routing now takes out its supply
+stacks ahead of the routed database (none in S25). The drop passed on both
+designs (VDD 18.9 mV and VSS 16.4 mV on ``srp``, 19.3 and 17.4 mV on
+``srp_1120``), and so did hold (+7.5 and +5.8 ps at FF), routing, DRC and
+LVS.
+
+With the views committed (commit bf679dd) and the speed grade's pending
+rows brought up to date (its drop row removed, rows for setup and slew
+with S25's figures), ``signoff run --record`` ran again on both
+configurations with the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS srp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF OPEN srp_1120 (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+12 What is open
+===============
+
+- Setup of ``srp_1120`` (-27.3 ps) behind two hold buffers of the ECO's
+  first round (section 10). The guard's slew term covered the slew at the
+  buffers' loads but not the wire left in front of them; a larger term or
+  a guard on the wire delay to each load is the next step.
+- Slew of ``srp_1120`` at ``place15718/A`` (376.1 ps), on a 170 um net of
+  the BUFx2 repeater ``wire963`` that no earlier database of the grade
+  had over the limit; not analysed further.
+- No ``make signoff`` from a clean checkout with an empty build folder has
+  run at this release.

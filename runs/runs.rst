@@ -1418,3 +1418,48 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,170.5
      - 51.06
      - Release 4.0
+   * - T22, clock-tree hold trial
+     - 7d24d61
+     - Clock-tree stage of S25's settings with the hold repair kept off input ports' nets, ``srp``, eight threads; stopped, and the change taken back
+     - -11.1
+     - -77.2
+     - -20.6 at FF (163 hold buffers, repair stopped at -26.6)
+     - -
+     - -
+     - -
+     - -
+     - Release 4.0, section 9
+   * - T23, ECO trials on S24's databases
+     - 7d24d61
+     - ECO, final and GDS stages of the working tree on copies of S24's routed databases (eight and six threads), three variants of the ECO scripts
+     - ``srp``: -13.5 (first variant, ECO routed), -0.7 (last, ECO routed), +6.8 (last, final); ``srp_1120``: -45.1 (second), -12.2 (last, final)
+     - -
+     - ``srp`` +5.9, ``srp_1120`` +4.3 at FF (last variant)
+     - -
+     - 0 router violations after the stack removal
+     - -
+     - -
+     - Release 4.0, section 9
+   * - S25, ``srp`` (release 4.0)
+     - 7d24d61
+     - ``make layouts THREADS=8`` at 5150cdf in a copy of S24's build folder (synthesis and floorplan unchanged, every stage from the grid on run again); ``make signoff RECORD=1`` in the same folder, and ``signoff run --record`` again at bf679dd with S25's views committed: SIGNOFF PASS, 29 checks pass, every own check passes
+     - +6.7 (global route), -32.5 (routed), +2.3 (ECO routed), +5.8 (final and sign-off)
+     - 0 (final)
+     - 0.0 (routed), +7.5 (final and sign-off)
+     - 0
+     - 0 after routing and after the ECO's routing
+     - 6,138.7
+     - 50.97
+     - Release 4.0, sections 8 to 11
+   * - S25, ``srp_1120`` (release 4.0)
+     - 7d24d61
+     - As ``srp``, at six threads; sign-off with the grade's pending rows of bf679dd: not signed off, setup and slew open
+     - +3.6 (global route), -26.3 (routed), -43.4 (ECO routed), -26.8 (final), -27.3 (sign-off)
+     - -39.5 (final), -41 (sign-off)
+     - -7.6 (routed), +5.8 (final and sign-off)
+     - 0
+     - 0 after routing and after the ECO's routing
+     - 6,174.8
+     - 51.07
+     - Release 4.0, sections 10 and 11
+

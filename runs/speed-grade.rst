@@ -358,4 +358,7 @@ record "Release 4.0"). There its hold passes (+4.7 ps at FF), routing
 passes with no marker at ``u_context.g_segment[3]`` (the pending rows of
 G4 are removed), and ``runs/signoff.csv`` holds its rows. Setup misses by
 44.9 ps at SS on the ``in_valid`` path, and the drop reads 22.5 mV on VDD
-and 21.9 mV on VSS against 21 mV.
+and 21.9 mV on VSS against 21 mV. Run S25, with the grid reaching every
+row end and the ECO of commit 5150cdf, read 19.3 and 17.4 mV, and setup
+-27.3 ps into ``ce_in`` of ``u_context.g_segment[0]`` (run record
+"Release 4.0", sections 10 and 11).

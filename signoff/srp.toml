@@ -177,5 +177,5 @@ to_ns    = "busy_end_ns"
 # the M7 straps under their pads.
 # bump sources: written by flow/scripts/bump_sources.tcl from the grid, do not edit
 sources.VDD = [["M7", 28.496, 20.000], ["M7", 26.192, 20.000], ["M7", 23.888, 20.000], ["M7", 21.584, 20.000], ["M7", 19.280, 20.000], ["M7", 16.976, 20.000], ["M7", 14.672, 20.000], ["M7", 12.368, 20.000], ["M7", 29.072, 100.000], ["M7", 27.920, 100.000], ["M7", 26.768, 100.000], ["M7", 25.616, 100.000], ["M7", 24.464, 100.000], ["M7", 23.312, 100.000], ["M7", 22.160, 100.000], ["M7", 21.008, 100.000], ["M7", 19.856, 100.000], ["M7", 18.704, 100.000], ["M7", 17.552, 100.000], ["M7", 16.400, 100.000], ["M7", 15.248, 100.000], ["M7", 14.096, 100.000], ["M7", 12.944, 100.000], ["M7", 28.496, 100.000], ["M7", 26.192, 100.000], ["M7", 23.888, 100.000], ["M7", 21.584, 100.000], ["M7", 19.280, 100.000], ["M7", 16.976, 100.000], ["M7", 14.672, 100.000], ["M7", 12.368, 100.000], ["M7", 69.392, 60.000], ["M7", 68.240, 60.000], ["M7", 67.088, 60.000], ["M7", 65.936, 60.000], ["M7", 64.784, 60.000], ["M7", 63.632, 60.000], ["M7", 62.480, 60.000], ["M7", 61.328, 60.000], ["M7", 60.176, 60.000], ["M7", 59.024, 60.000], ["M7", 57.872, 60.000], ["M7", 56.720, 60.000], ["M7", 55.568, 60.000], ["M7", 54.416, 60.000], ["M7", 53.264, 60.000], ["M7", 52.112, 60.000], ["M7", 50.960, 60.000], ["M7", 69.968, 60.000], ["M7", 67.664, 60.000], ["M7", 65.360, 60.000], ["M7", 63.056, 60.000], ["M7", 60.752, 60.000], ["M7", 58.448, 60.000], ["M7", 56.144, 60.000], ["M7", 53.840, 60.000], ["M7", 51.536, 60.000], ["M7", 69.968, 140.000], ["M7", 67.664, 140.000], ["M7", 65.360, 140.000], ["M7", 63.056, 140.000], ["M7", 60.752, 140.000], ["M7", 58.448, 140.000], ["M7", 56.144, 140.000], ["M7", 53.840, 140.000], ["M7", 51.536, 140.000], ["M7", 109.136, 20.000], ["M7", 106.832, 20.000], ["M7", 104.528, 20.000], ["M7", 102.224, 20.000], ["M7", 99.920, 20.000], ["M7", 97.616, 20.000], ["M7", 95.312, 20.000], ["M7", 93.008, 20.000], ["M7", 90.704, 20.000], ["M7", 109.136, 100.000], ["M7", 106.832, 100.000], ["M7", 104.528, 100.000], ["M7", 102.224, 100.000], ["M7", 99.920, 100.000], ["M7", 97.616, 100.000], ["M7", 95.312, 100.000], ["M7", 93.008, 100.000], ["M7", 90.704, 100.000], ["M7", 148.304, 60.000], ["M7", 146.000, 60.000], ["M7", 143.696, 60.000], ["M7", 141.392, 60.000], ["M7", 139.088, 60.000], ["M7", 136.784, 60.000], ["M7", 134.480, 60.000], ["M7", 132.176, 60.000], ["M7", 148.304, 140.000], ["M7", 146.000, 140.000], ["M7", 143.696, 140.000], ["M7", 141.392, 140.000], ["M7", 139.088, 140.000], ["M7", 136.784, 140.000], ["M7", 134.480, 140.000], ["M7", 132.176, 140.000], ["M7", 173.648, 20.000], ["M7", 171.344, 20.000], ["M7", 187.472, 20.000], ["M7", 178.256, 20.000], ["M7", 173.648, 100.000], ["M7", 171.344, 100.000], ["M7", 187.472, 100.000], ["M7", 178.256, 100.000], ["M7", 228.944, 60.000], ["M7", 226.640, 60.000], ["M7", 224.336, 60.000], ["M7", 222.032, 60.000], ["M7", 219.728, 60.000], ["M7", 217.424, 60.000], ["M7", 215.120, 60.000], ["M7", 212.816, 60.000], ["M7", 210.512, 60.000], ["M7", 228.944, 140.000], ["M7", 226.640, 140.000], ["M7", 224.336, 140.000], ["M7", 222.032, 140.000], ["M7", 219.728, 140.000], ["M7", 217.424, 140.000], ["M7", 215.120, 140.000], ["M7", 212.816, 140.000], ["M7", 210.512, 140.000]]
-sources.VSS = [["M7", 29.072, 60.000], ["M7", 27.920, 60.000], ["M7", 26.768, 60.000], ["M7", 25.616, 60.000], ["M7", 24.464, 60.000], ["M7", 23.312, 60.000], ["M7", 22.160, 60.000], ["M7", 21.008, 60.000], ["M7", 19.856, 60.000], ["M7", 18.704, 60.000], ["M7", 17.552, 60.000], ["M7", 16.400, 60.000], ["M7", 15.248, 60.000], ["M7", 14.096, 60.000], ["M7", 12.944, 60.000], ["M7", 29.648, 60.000], ["M7", 27.344, 60.000], ["M7", 25.040, 60.000], ["M7", 22.736, 60.000], ["M7", 20.432, 60.000], ["M7", 18.128, 60.000], ["M7", 15.824, 60.000], ["M7", 13.520, 60.000], ["M7", 29.648, 140.000], ["M7", 27.344, 140.000], ["M7", 25.040, 140.000], ["M7", 22.736, 140.000], ["M7", 20.432, 140.000], ["M7", 18.128, 140.000], ["M7", 15.824, 140.000], ["M7", 13.520, 140.000], ["M7", 68.816, 20.000], ["M7", 66.512, 20.000], ["M7", 64.208, 20.000], ["M7", 61.904, 20.000], ["M7", 59.600, 20.000], ["M7", 57.296, 20.000], ["M7", 54.992, 20.000], ["M7", 52.688, 20.000], ["M7", 50.384, 20.000], ["M7", 69.392, 100.000], ["M7", 68.240, 100.000], ["M7", 67.088, 100.000], ["M7", 65.936, 100.000], ["M7", 64.784, 100.000], ["M7", 63.632, 100.000], ["M7", 62.480, 100.000], ["M7", 61.328, 100.000], ["M7", 60.176, 100.000], ["M7", 59.024, 100.000], ["M7", 57.872, 100.000], ["M7", 56.720, 100.000], ["M7", 55.568, 100.000], ["M7", 54.416, 100.000], ["M7", 53.264, 100.000], ["M7", 52.112, 100.000], ["M7", 50.960, 100.000], ["M7", 68.816, 100.000], ["M7", 66.512, 100.000], ["M7", 64.208, 100.000], ["M7", 61.904, 100.000], ["M7", 59.600, 100.000], ["M7", 57.296, 100.000], ["M7", 54.992, 100.000], ["M7", 52.688, 100.000], ["M7", 50.384, 100.000], ["M7", 107.984, 60.000], ["M7", 105.680, 60.000], ["M7", 103.376, 60.000], ["M7", 101.072, 60.000], ["M7", 98.768, 60.000], ["M7", 96.464, 60.000], ["M7", 94.160, 60.000], ["M7", 91.856, 60.000], ["M7", 107.984, 140.000], ["M7", 105.680, 140.000], ["M7", 103.376, 140.000], ["M7", 101.072, 140.000], ["M7", 98.768, 140.000], ["M7", 96.464, 140.000], ["M7", 94.160, 140.000], ["M7", 91.856, 140.000], ["M7", 149.456, 20.000], ["M7", 147.152, 20.000], ["M7", 144.848, 20.000], ["M7", 142.544, 20.000], ["M7", 140.240, 20.000], ["M7", 137.936, 20.000], ["M7", 135.632, 20.000], ["M7", 133.328, 20.000], ["M7", 149.456, 100.000], ["M7", 147.152, 100.000], ["M7", 144.848, 100.000], ["M7", 142.544, 100.000], ["M7", 140.240, 100.000], ["M7", 137.936, 100.000], ["M7", 135.632, 100.000], ["M7", 133.328, 100.000], ["M7", 172.496, 60.000], ["M7", 170.192, 60.000], ["M7", 184.016, 60.000], ["M7", 174.800, 60.000], ["M7", 172.496, 140.000], ["M7", 170.192, 140.000], ["M7", 184.016, 140.000], ["M7", 174.800, 140.000], ["M7", 228.368, 20.000], ["M7", 226.064, 20.000], ["M7", 223.760, 20.000], ["M7", 221.456, 20.000], ["M7", 219.152, 20.000], ["M7", 216.848, 20.000], ["M7", 214.544, 20.000], ["M7", 227.792, 20.000], ["M7", 225.488, 20.000], ["M7", 223.184, 20.000], ["M7", 220.880, 20.000], ["M7", 218.576, 20.000], ["M7", 216.272, 20.000], ["M7", 213.968, 20.000], ["M7", 211.664, 20.000], ["M7", 227.792, 100.000], ["M7", 225.488, 100.000], ["M7", 223.184, 100.000], ["M7", 220.880, 100.000], ["M7", 218.576, 100.000], ["M7", 216.272, 100.000], ["M7", 213.968, 100.000], ["M7", 211.664, 100.000]]
+sources.VSS = [["M7", 29.072, 60.000], ["M7", 27.920, 60.000], ["M7", 26.768, 60.000], ["M7", 25.616, 60.000], ["M7", 24.464, 60.000], ["M7", 23.312, 60.000], ["M7", 22.160, 60.000], ["M7", 21.008, 60.000], ["M7", 19.856, 60.000], ["M7", 18.704, 60.000], ["M7", 17.552, 60.000], ["M7", 16.400, 60.000], ["M7", 15.248, 60.000], ["M7", 14.096, 60.000], ["M7", 12.944, 60.000], ["M7", 29.648, 60.000], ["M7", 27.344, 60.000], ["M7", 25.040, 60.000], ["M7", 22.736, 60.000], ["M7", 20.432, 60.000], ["M7", 18.128, 60.000], ["M7", 15.824, 60.000], ["M7", 13.520, 60.000], ["M7", 11.216, 60.000], ["M7", 29.648, 140.000], ["M7", 27.344, 140.000], ["M7", 25.040, 140.000], ["M7", 22.736, 140.000], ["M7", 20.432, 140.000], ["M7", 18.128, 140.000], ["M7", 15.824, 140.000], ["M7", 13.520, 140.000], ["M7", 11.216, 140.000], ["M7", 68.816, 20.000], ["M7", 66.512, 20.000], ["M7", 64.208, 20.000], ["M7", 61.904, 20.000], ["M7", 59.600, 20.000], ["M7", 57.296, 20.000], ["M7", 54.992, 20.000], ["M7", 52.688, 20.000], ["M7", 50.384, 20.000], ["M7", 69.392, 100.000], ["M7", 68.240, 100.000], ["M7", 67.088, 100.000], ["M7", 65.936, 100.000], ["M7", 64.784, 100.000], ["M7", 63.632, 100.000], ["M7", 62.480, 100.000], ["M7", 61.328, 100.000], ["M7", 60.176, 100.000], ["M7", 59.024, 100.000], ["M7", 57.872, 100.000], ["M7", 56.720, 100.000], ["M7", 55.568, 100.000], ["M7", 54.416, 100.000], ["M7", 53.264, 100.000], ["M7", 52.112, 100.000], ["M7", 50.960, 100.000], ["M7", 68.816, 100.000], ["M7", 66.512, 100.000], ["M7", 64.208, 100.000], ["M7", 61.904, 100.000], ["M7", 59.600, 100.000], ["M7", 57.296, 100.000], ["M7", 54.992, 100.000], ["M7", 52.688, 100.000], ["M7", 50.384, 100.000], ["M7", 107.984, 60.000], ["M7", 105.680, 60.000], ["M7", 103.376, 60.000], ["M7", 101.072, 60.000], ["M7", 98.768, 60.000], ["M7", 96.464, 60.000], ["M7", 94.160, 60.000], ["M7", 91.856, 60.000], ["M7", 107.984, 140.000], ["M7", 105.680, 140.000], ["M7", 103.376, 140.000], ["M7", 101.072, 140.000], ["M7", 98.768, 140.000], ["M7", 96.464, 140.000], ["M7", 94.160, 140.000], ["M7", 91.856, 140.000], ["M7", 149.456, 20.000], ["M7", 147.152, 20.000], ["M7", 144.848, 20.000], ["M7", 142.544, 20.000], ["M7", 140.240, 20.000], ["M7", 137.936, 20.000], ["M7", 135.632, 20.000], ["M7", 133.328, 20.000], ["M7", 149.456, 100.000], ["M7", 147.152, 100.000], ["M7", 144.848, 100.000], ["M7", 142.544, 100.000], ["M7", 140.240, 100.000], ["M7", 137.936, 100.000], ["M7", 135.632, 100.000], ["M7", 133.328, 100.000], ["M7", 174.800, 60.000], ["M7", 172.496, 60.000], ["M7", 170.192, 60.000], ["M7", 184.016, 60.000], ["M7", 174.800, 140.000], ["M7", 172.496, 140.000], ["M7", 170.192, 140.000], ["M7", 184.016, 140.000], ["M7", 228.368, 20.000], ["M7", 226.064, 20.000], ["M7", 223.760, 20.000], ["M7", 221.456, 20.000], ["M7", 219.152, 20.000], ["M7", 216.848, 20.000], ["M7", 214.544, 20.000], ["M7", 227.792, 20.000], ["M7", 225.488, 20.000], ["M7", 223.184, 20.000], ["M7", 220.880, 20.000], ["M7", 218.576, 20.000], ["M7", 216.272, 20.000], ["M7", 213.968, 20.000], ["M7", 211.664, 20.000], ["M7", 227.792, 100.000], ["M7", 225.488, 100.000], ["M7", 223.184, 100.000], ["M7", 220.880, 100.000], ["M7", 218.576, 100.000], ["M7", 216.272, 100.000], ["M7", 213.968, 100.000], ["M7", 211.664, 100.000]]
 # end of bump sources

@@ -8,7 +8,7 @@ programmed through an AXI4-Lite slave. The block is one flat level in ASAP7 on a
 M7, with M8 and M9 removed) with 12 SRAM macros. One RTL is built in two speed grades: `srp` at 943 ps
 (1.06 GHz) and `srp_1120` at 893 ps (1.12 GHz).
 
-![Routed layout of srp, run S24, M2 to M5](runs/routed.png)
+![Routed layout of srp, run S25, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
 `doc/plan.rst`, the chip's obligations in `doc/integration.rst`, the review findings in
@@ -21,21 +21,24 @@ Release 4.0 is the RTL of this tree (ID revision 3): the table-error change of r
 is part of it, and a table write or fill whose last entry was written before a core reset took its reply
 is answered OKAY (`doc/interface.rst`, sections 8.1 and 8.4). Both speed grades are built from it.
 
-**Release 4.0 is not signed off.** Run S24 built both grades from synthesis (`make layouts` from an empty build folder at commit 7d24d61, eight and six threads; its
-ECO and final stages were run again at commit 84cb340 on the same routed databases), and `make signoff
-RECORD=1` at commit 9a0232a ran the sign-off command and every own check on them in that build folder,
-with no stage run again (`runs/release-4.rst`):
+Run S25 built both grades again from the power grid on (`make layouts THREADS=8` at commit 5150cdf in a copy
+of S24's build folder, whose synthesis and floorplan were unchanged), with the grid reaching every row end
+with both rails and the ECO changes of that commit. `make signoff RECORD=1 THREADS=8` in that checkout then
+ran the sign-off command and every own check on them, with no stage run again, and `signoff run --record`
+ran again on both configurations once S25's views were committed and the speed grade's pending rows brought
+up to date (`runs/release-4.rst`, sections 8 to 11):
 
-| Design | Verdict | Failed checks |
+| Design | Verdict | Failed or open checks |
 |---|---|---|
-| `srp` | SIGNOFF FAIL, 27 checks passed | slack: setup -10.3 ps at SS on 13 endpoints, `in_valid` into `u_context.pending_data`; ir: 33.9 mV on VSS (4.85%) at one clock buffer at a row end between `g_way[0]` and `g_way[1]` |
-| `srp_1120` | SIGNOFF FAIL, 26 checks passed | slack: setup -44.9 ps at SS on 102 endpoints on the same path; ir: 22.5 mV on VDD and 21.9 mV on VSS; routing and record only on pending rows that S24 left without a miss, now removed |
+| `srp` | `make signoff`: SIGNOFF FAIL, 28 checks passed, failed on `rebuilt` alone (S25's views were not yet committed); run again: **SIGNOFF PASS, 29 checks passed** | none |
+| `srp_1120` | `make signoff`: SIGNOFF FAIL, 26 checks passed (ir failed on a pending row left without a miss); run again: SIGNOFF OPEN, 27 checks passed | slack: setup -27.3 ps at SS on 3 endpoints, `in_valid` into `ce_in` of `u_context.g_segment[0]`; electrical: one pin at 376.1 ps of slew against 320 ps |
 
-Hold, routing, DRC, LVS, equivalence, the bench, coverage and mutants pass on both. Of the own checks,
-`round_trip` fails on `srp` (the final stage takes out two VSS stacks at router markers, so 26 shapes
-differ from the routed database), and its planted case `trip_bad` fails with it, since the databases
-already differ and the planted shape is caught only in the GDS. Besides the rows that carry the sign-off
-command and its verdict, every other own check passed on both designs. Each miss stands in `signoff/pending` with its figure and cause.
+**`srp`, the 1.06 GHz block, passes sign-off on S25's databases.** Besides the rows that carry the sign-off
+command and its verdict, every own check passed on both designs, `round_trip` and its planted case among
+them.
+Release 4.0 as a whole is not signed off: the speed grade misses setup and slew, and no `make signoff` from
+a clean checkout with an empty build folder has run at this release. Each miss of the speed grade stands in
+`signoff/pending` with its figure and cause.
 
 The last signed-off database is release 1.4 (commit d353e31, RTL of commit 3144274, release run S20),
 which has the table-access fault above. The table-error ECO of release 2.0 (`eco/table_error`,
@@ -44,34 +47,34 @@ not part of the build or of CI since the change is in the RTL.
 
 ## Targets
 
-The following table gives each target of the specification against the figures of run S24 (`make
-layouts` from an empty build folder at commit 7d24d61 with the ECO and final stages of commit 84cb340;
-`runs/release-4.rst`), with the sign-off command's and the own checks' figures of `make signoff` on it.
-Timing is on extracted parasitics. The limits of `srp_1120` are those of `signoff/srp_1120.limits.toml` (893 ps, port registers within 44.65 ps, 8.5 mW per SRAM).
+The following table gives each target of the specification against the figures of run S25 (`make
+layouts` at commit 5150cdf; `runs/release-4.rst`), with the sign-off command's and the own checks' figures
+of `make signoff` on it. Timing is on extracted parasitics. The limits of `srp_1120` are those of
+`signoff/srp_1120.limits.toml` (893 ps, port registers within 44.65 ps, 8.5 mW per SRAM).
 
-| Target | Specification | `srp`, 943 ps (S24) | `srp_1120`, 893 ps (S24) |
+| Target | Specification | `srp`, 943 ps (S25) | `srp_1120`, 893 ps (S25) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | slack at least 0 | **missed**, -10.3 ps on 13 endpoints, `in_valid` into `u_context.pending_data` | **missed**, -44.9 ps on 102 endpoints, the same path |
-| Hold at SS and FF | slack at least 0 | met in both modes (+5.9 ps at FF, +17.8 ps at SS) | met in both modes (+4.7 ps at FF, +19.6 ps at SS) |
-| Slew and capacitance at every corner | at most 320 ps | met (288.8 ps at SS; 13.8 fF against 23.0 fF) | met (296.2 ps at SS; 13.6 fF against 23.0 fF) |
-| AXI4-Lite clock, `clk` divided by two | means within 25 ps | 1,886 ps: met, means 4.1 ps apart at SS (514.0 and 518.1 ps) | 1,786 ps: met, 11.3 ps apart at SS (473.0 and 461.7 ps) |
-| Port registers against the mean clock arrival | within 5% of the period | met, 43.0 ps at SS against 47.15 ps | met, 29.2 ps at SS against 44.65 ps |
-| Clock-pin slew at TT | at most 60 ps | met, 46.6 ps | met, 54.8 ps |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | slack at least 0 | met, +5.8 ps | **missed**, -27.3 ps on 3 endpoints, `in_valid` into `ce_in` of `u_context.g_segment[0]` |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.5 ps at FF, +22.1 ps at SS) | met in both modes (+5.8 ps at FF, +9.0 ps at SS) |
+| Slew and capacitance at every corner | at most 320 ps | met (301.1 ps at SS; 13.8 fF against 23.0 fF) | **missed** at one pin (376.1 ps at SS on `place15718/A`); 14.1 fF against 23.0 fF |
+| AXI4-Lite clock, `clk` divided by two | means within 25 ps | 1,886 ps: met, means 2.0 ps apart at SS (501.4 and 499.4 ps) | 1,786 ps: met, 3.1 ps apart at SS (479.6 and 482.7 ps) |
+| Port registers against the mean clock arrival | within 5% of the period | met, 41.8 ps at SS against 47.15 ps | met, 37.5 ps at SS against 44.65 ps |
+| Clock-pin slew at TT | at most 60 ps | met, 45.8 ps | met, 49.4 ps |
 | Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | 16 chains, shift simulation passes on the final netlist |
 | Latency, active segments to decision | at most 11 cycles | 11 | 11 (bench at 0.893 ns) |
 | Pass rate, sustained workload | 100% | 100% | 100% |
-| SLVT share of cells | at most 28% | 6.08% (own check) | 8.47% (own check) |
+| SLVT share of cells | at most 28% | 5.69% (own check) | 8.51% (own check) |
 | Flops behind clock gates | at least 90% | 99.25% (own check) | 99.25% (own check) |
-| Idle standard-cell power against the workload | at most 15% | 8.13% (own check) | 8.05% (own check) |
-| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), own check passes; 50.99% final | the same die, own check passes; 51.06% final |
+| Idle standard-cell power against the workload | at most 15% | 8.09% (own check) | 8.07% (own check) |
+| Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), own check passes; 50.97% final | the same die, own check passes; 51.07% final |
 | Signal layers | M2 to M7 | no shape above M7 in the GDS (own check) | no shape above M7 in the GDS (own check) |
-| Static IR drop, fed from the bumps | at most 3% (21 mV) per rail | 8 mW per SRAM: VDD 20.3 mV (2.90%); VSS **missed**, 33.9 mV (4.85%) at one clock buffer | 8.5 mW per SRAM: **missed**, VDD 22.5 mV (3.21%), VSS 21.9 mV (3.13%) |
+| Static IR drop, fed from the bumps | at most 3% (21 mV) per rail | 8 mW per SRAM: met, VDD 18.9 mV (2.71%), VSS 16.4 mV (2.35%) | 8.5 mW per SRAM: met, VDD 19.3 mV (2.75%), VSS 17.4 mV (2.49%) |
 | SRAM macros | 12 | 12 | 12 |
 | Line and branch coverage | at least 90% | 97.4% and 97.3% | 97.4% and 97.3% |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | 30 of 30 (one proved equivalent), 19 of 20 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,352 cells at synthesis (S24). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,352 cells at synthesis (S24 and S25). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 
@@ -79,22 +82,16 @@ fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs
 
 The misses of release 4.0 stand in `signoff/pending` with their figures (`runs/release-4.rst`):
 
-- Setup of both grades, from the `in_valid` port through about 450 ps of logic into
-  `u_context.pending_data`, whose registers are clocked 53 to 68 ps ahead of the port budget's reference
-  arrival once OCV is applied. On `srp` the path carries `hold904`, which the routing stage's hold repair
-  put on the port's own net (18 ps at SS), and the flow's timing of S24's final database without it reads
-  +5.0 ps. On `srp_1120` it carries `hold869`, a hold buffer of the ECO's first round (93.5 ps with its
-  input wire). The ECO stage now keeps its own hold repair off input ports' nets and places a new hold
-  buffer with one load on that load; neither removed the miss in S24.
-- Static drop: `srp` drops 33.9 mV on VSS at one first-level clock buffer at the west end of a row in the
-  channel between `g_way[0]` and `g_way[1]` (7 nodes of that rail segment over the limit, the next worst
-  node 20.4 mV); `srp_1120` drops 22.5 mV on VDD and 21.9 mV on VSS at 8.5 mW per SRAM. The grid is
-  release 1.4's, which read 19.0 and 18.6 mV in S20 with another placement.
-- The final stage takes out a supply stack whose M6 pad carries one of the ECO routing's last markers
-  (two on `srp` in S24). The routed and final databases then differ by 26 shapes, so the own checks
-  `round_trip` and its planted case fail on `srp`; the removal belongs in the ECO's routing.
+- Setup of the speed grade: -27.3 ps at SS on 3 endpoints, from the `in_valid` port into `ce_in` of
+  `u_context.g_segment[0]`. The ECO's first round put two hold buffers at the far end of the port buffer's
+  long wire (122 ps of slew there), timed without that wire and with the driver's slew, and routed they
+  cost 95.6 ps; the threshold pass won back 16.6 ps. The guard that closes setup-critical nets to that
+  repair (16 ps plus 0.15 ps per ps of the net's worst load slew, 34 ps here) did not cover the net. The
+  same ECO on S24's routed database read -12.2 ps, with every cell of that path SLVT already.
+- Slew of the speed grade: `place15718/A` at 376.1 ps at SS against 320 ps, on a net of about 170 um
+  that the BUFx2 repeater `wire963` drives; S24's database of the grade had no pin over the limit.
 - `signoff/pending` also keeps two rows for weaknesses of the flow that no sign-off check judges
-  (`eco_repair`, `placed_overflow`), with figures of run S19.
+  (`eco_repair`, `placed_overflow`).
 - One mutant survives the bench: the core reset term of the slot scheduler's tracking clock gate
   inverted. The registers behind that gate that have a reset also keep it open, so the term makes no
   difference at the ports; the prover could not settle it.
@@ -104,12 +101,18 @@ The misses of release 4.0 stand in `signoff/pending` with their figures (`runs/r
   (`flow/scripts/route_input.tcl`, `doc/integration.rst` section 10).
 - The ECO's detailed routing can stop with DRT-1231 on a pin of a net that repair did not touch. The
   stage then destroys that net's wires and starts the router again from the repaired database in a new
-  session, up to 30 times; S24 needed three restarts on `srp` (a scan enable, then two read-data pins of
-  `u_context.g_segment[1]`) and one on `srp_1120`.
+  session, up to 30 times; S25 needed none on `srp` and two on `srp_1120`.
 - The ECO's repair times its new and changed nets without wires (pending row `eco_repair`), which is how
-  the hold buffers above were misjudged. The threshold pass on the routed result swaps cells and the
-  registers that end failing paths to SLVT, which changes no wire; on S24's `in_valid` path every cell was
-  SLVT already.
+  the speed grade's hold buffers above were misjudged. Its setup repair therefore makes only threshold
+  swaps and sizing, no pin swaps. The threshold pass on the routed result swaps cells and the registers
+  that end failing paths to SLVT, which changes no wire.
+- The ECO takes out a hold buffer that the tree or routing stage put on an input port's own net where
+  setup through it is short and its hold paths allow, and it moves the clock of `u_context`'s 126 pending
+  registers later with one buffer after their clock gate, since their paths from `in_valid` were the
+  worst of S24 and the paths that they launch keep over 100 ps of slack
+  (`flow/scripts/eco_repair.tcl`).
+- The ECO's routing takes out a supply stack whose M6 pad carries one of its last markers, ahead of the
+  routed database, so that the routed and final databases match (none in S25).
 - Every extraction of the flow reads the kit's extraction rules and the platform's technology, as
   sign-off does. Every extracted-timing session reads the constraints again after its SPEF, since the
   port budgets refer to a register picked at the mean clock arrival from the parasitics loaded.

@@ -426,11 +426,47 @@ configurations with the same databases:
 ===============
 
 - Setup of ``srp_1120`` (-27.3 ps) behind two hold buffers of the ECO's
-  first round (section 10). The guard's slew term covered the slew at the
-  buffers' loads but not the wire left in front of them; a larger term or
-  a guard on the wire delay to each load is the next step.
+  first round (section 10). With a slew term of 0.5 ps per ps, trial T24
+  closed it on S25's routed database (section 13). The script is shared
+  with ``srp``, so the change needs ``srp``'s ECO and sign-off again.
 - Slew of ``srp_1120`` at ``place15718/A`` (376.1 ps), on a 170 um net of
   the BUFx2 repeater ``wire963`` that no earlier database of the grade
   had over the limit; not analysed further.
 - No ``make signoff`` from a clean checkout with an empty build folder has
   run at this release.
+
+13 Trial T24: a larger slew term in the guard
+=============================================
+
+Trial T24 ran the ECO, final and GDS stages of commit 6799fe9 with the
+guard's slew term raised from 0.15 to 0.5 ps for each ps of a net's worst
+load slew, on a copy of S25's routed database of ``srp_1120`` at six
+threads. Sign-off's slack, electrical and ir checks then ran on its final
+database (``signoff run --only slack,electrical,ir``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S25 (0.15)
+     - T24 (0.5)
+   * - Nets closed to hold repair
+     - 643
+     - 1,571
+   * - Single-load hold buffers of the first round, moved onto their load
+     - 83
+     - 80
+   * - Setup at SS, sign-off
+     - -27.3 ps
+     - +1.5 ps
+   * - Hold at FF, sign-off
+     - +5.8 ps
+     - +5.8 ps
+   * - Slew at ``place15718/A``, SS
+     - 376.1 ps
+     - 373.6 ps
+
+The larger term closed the grade's setup. The slew miss stands with
+either term, so it does not come from the ECO's hold repair. T24 was not
+run on ``srp``, whose ECO reads the same script.
+

@@ -1462,4 +1462,15 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - 6,174.8
      - 51.07
      - Release 4.0, sections 10 and 11
+   * - T24, ECO guard trial
+     - 7d24d61
+     - ECO, final and GDS stages of 6799fe9 with the hold-repair guard's slew term at 0.5 in place of 0.15, on a copy of S25's routed ``srp_1120`` database, six threads; ``signoff run --only slack,electrical,ir``
+     - +1.5 (final and sign-off)
+     - 0
+     - +5.8 at FF
+     - -
+     - 0 router violations after the ECO's routing
+     - -
+     - -
+     - Release 4.0, section 13
 

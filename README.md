@@ -86,8 +86,9 @@ The misses of release 4.0 stand in `signoff/pending` with their figures (`runs/r
   `u_context.g_segment[0]`. The ECO's first round put two hold buffers at the far end of the port buffer's
   long wire (122 ps of slew there), timed without that wire and with the driver's slew, and routed they
   cost 95.6 ps; the threshold pass won back 16.6 ps. The guard that closes setup-critical nets to that
-  repair (16 ps plus 0.15 ps per ps of the net's worst load slew, 34 ps here) did not cover the net. The
-  same ECO on S24's routed database read -12.2 ps, with every cell of that path SLVT already.
+  repair (16 ps plus 0.15 ps per ps of the net's worst load slew, 34 ps here) did not cover the net. With
+  0.5 ps per ps, trial T24 read +1.5 ps at sign-off on S25's routed database of the grade; the script is
+  shared with `srp`, so that change needs `srp`'s ECO and sign-off again.
 - Slew of the speed grade: `place15718/A` at 376.1 ps at SS against 320 ps, on a net of about 170 um
   that the BUFx2 repeater `wire963` drives; S24's database of the grade had no pin over the limit.
 - `signoff/pending` also keeps two rows for weaknesses of the flow that no sign-off check judges

@@ -278,10 +278,11 @@ every other line of it is unchanged.
 =================================================
 
 Trial T22 kept the clock-tree stage's hold repair off the input ports'
-nets, as the ECO's is. The repair then stopped after 163 buffers with hold
-at -26.6 ps at FF (TNS -1,313.8 ps), where S24's tree stage had placed
-1,654 and reached +10.0 ps, so the tree and routing stages keep their
-repair as it was, and the ECO takes out what it must.
+nets, as the ECO's is. The repair then stopped after 163 buffers at
+-26.6 ps by its own count (TNS -1,313.8 ps), and the stage read -20.6 ps
+of hold at FF, where S24's tree stage had placed 1,654 buffers and reached
++10.0 ps. The tree and routing stages therefore keep their repair as it
+was, and the ECO takes out what it must.
 
 Trial T23 ran the ECO, final and GDS stages of the working tree on copies
 of S24's routed databases, at eight and six threads as S24. Each variant

@@ -404,8 +404,74 @@ proc setup_wns_ss {} { expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS]
 # setup (7.5 ps in S13, 4.8 ps in S15), and in run S15 the swaps reached
 # +0.4 ps against the 8 ps margin, no other move ran, and the final stage
 # read -4.4 ps.
+# ------------------------------------------------------------------------------
+# Long wires over the slew limit
+# ------------------------------------------------------------------------------
+
+# repair_design times a net that it splits without wires, so on a long
+# extracted wire it buffers at the driver's side. In run S25 of the speed
+# grade it put wire963, a BUFx2, 21 um from wire8737 (a BUFx12f) on the
+# 220 um net8736 and moved the two far loads onto it; routed, the BUFx2
+# drove about 170 um and place15718/A read 376.1 ps at SS against the
+# cells' 320 ps limit, where the routed net had read 331.5 ps. A load whose
+# extracted slew breaks the limit, and whose slew comes for the most part
+# from the wire (the load's slew at least twice its driver's), therefore
+# takes a repeater half way between the driver's pin and its loads, so that
+# each half of the wire is about half as long. A
+# BUFx6f drives the far half: the BUFx12f's whole wire read 331.5 ps, and
+# a wire's own slew grows about with the square of its length. Both nets
+# of a split lose their extraction and are timed without wires until the
+# final stage extracts them, so a repeater goes in only where the limit
+# itself is broken: on the speed grade's S25 routed database a threshold of
+# 95% of the limit also took net13289 (309.6 ps, 17.3 ps of setup).
+# Loads over the limit for their driver's slew, and those within
+# slew_margin of it, are left to repair_design, which sizes a driver up
+# with its extracted wire.
+set slew_limit  320.0
+set slew_margin 0.05
+proc wire_slew_repeaters {block slew_limit} {
+    set dbu [$block getDbUnitsPerMicron]
+    set far_loads [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "INF" || $slew < $slew_limit} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { continue }
+        if {$slew < 2.0 * [get_property $driver slew_max]} { continue }
+        dict lappend far_loads [get_full_name $driver] $pin
+    }
+    set added 0
+    dict for {driver_name loads} $far_loads {
+        set driver [get_pins $driver_name]
+        set box [[sta::sta_to_db_pin $driver] getBBox]
+        set xd [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set yd [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set xl 0.0
+        set yl 0.0
+        set worst 0.0
+        foreach pin $loads {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set xl [expr {$xl + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+            set yl [expr {$yl + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set x [expr {($xd + $xl) / 2.0 / $dbu}]
+        set y [expr {($yd + $yl) / 2.0 / $dbu}]
+        set slack_before [get_property $driver slack_max]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+            -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added -location [list $x $y]
+        puts [format "ECO: eco_repeater_%d at (%.1f, %.1f) um after %s, ahead of %d loads (worst %.1f ps); setup at the driver %.1f ps before, %.1f ps without the new wires" \
+            $added $x $y $driver_name [llength $loads] $worst $slack_before [get_property $driver slack_max]]
+        incr added
+    }
+    puts "ECO: $added repeaters on long wires over the slew limit"
+}
+
 if {!$functional_met} {
-    repair_design -slew_margin 5 -cap_margin 5
+    wire_slew_repeaters $block $slew_limit
+    repair_design -slew_margin [expr {100 * $slew_margin}] -cap_margin 5
     set setup_moves "sizeup,vt_swap"
     repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence vt_swap -skip_pin_swap
     if {[setup_wns_ss] < 8.0} {
@@ -427,9 +493,13 @@ if {!$functional_met} {
     # where its setup slack is short of setup_guard plus the buffer's extra
     # delay at the net's worst load slew (slew_cost, BUFx2 at SS). In run
     # S24 of the speed grade hold869 went in on such a net at +8.2 ps, and
-    # routed it cost 32 ps behind a 150 ps input slew.
+    # routed it cost 32 ps behind a 150 ps input slew. With a slew term of
+    # 0.15 ps per ps, run S25 of the speed grade put hold1038 and hold1007 at
+    # the far end of the in_valid port buffer's 122 ps-slew wire, and routed
+    # they cost 95.6 ps (sign-off -27.3 ps); with 0.5, the same ECO on S25's
+    # routed database (trial T24) read +1.5 ps at sign-off.
     set port_nets [get_nets [lmap port [all_inputs -no_clocks] {[sta::sta_to_db_port $port] getName}]]
-    set slew_cost 0.15
+    set slew_cost 0.5
     set guarded_nets {}
     foreach driver [get_pins -hierarchical -filter "direction == output" *] {
         set slack [get_property $driver slack_max]

@@ -615,10 +615,10 @@ the chip:
 - A table write or fill whose last entry was written before a core reset
   took its reply is answered OKAY, and its entries stand. Every other
   table access that a core reset cancels is answered SLVERR, and TABLE_CMD
-  reads 0 after any core reset (interface specification, sections 8.1,
-  8.2 and 8.4). Software that restores tables after a core reset can
-  trust an SLVERR to mean that the entry, or for a fill entry 255, holds
-  its old word.
+  reads 0 after a core reset until a command is performed after it
+  (interface specification, sections 8.1, 8.2 and 8.4). Software that
+  restores tables after a core reset can trust an SLVERR to mean that the
+  entry, or for a fill entry 255, holds its old word.
 - Ports, pin names, sides, layers and order, outline, macro places and
   bump grid are those of release 1.4. Both abstracts, ``views/srp.lef`` and
   ``views/srp_1120/srp.lef``, equal each other, and release 1.4's but for

@@ -591,10 +591,14 @@ A request that meets the first or the last cycle of a core reset may end
 with OKAY or SLVERR. A write answered SLVERR was not performed or, for a
 fill, was stopped before its last entry (section 8.4). A table write or fill
 answered OKAY was performed, and its entries stand. For the registers that
-a core reset clears (CONTROL, KEY_BITS and TABLE_CMD), a write answered OKAY
+a core reset clears (CONTROL and KEY_BITS), a write answered OKAY
 whose BVALID rises at or before the second ``clk`` edge with ``rst_n`` low
 was performed before the reset, which then clears it. One answered OKAY
 later than that was performed after the reset and stands.
+
+TABLE_CMD reads 0 after a core reset until a command handed over after the
+reset is performed (section 8.2), whatever the response of a command that
+the core held.
 
 8.2 Register map
 ----------------
@@ -711,8 +715,8 @@ counter held between the request and the response.
 ------------------
 
 A write to TABLE_CMD starts a table access with the staging entry,
-whatever its WSTRB. A field whose byte has no strobe keeps the value of the
-last command performed. The write response comes when the access has been
+whatever its WSTRB. A field whose byte has no strobe keeps its value in
+TABLE_CMD (section 8.2). The write response comes when the access has been
 performed.
 
 .. list-table::

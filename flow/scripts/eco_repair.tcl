@@ -462,8 +462,10 @@ proc wire_slew_repeaters {block slew_limit} {
         set slack_before [get_property $driver slack_max]
         insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
             -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added -location [list $x $y]
-        puts [format "ECO: eco_repeater_%d at (%.1f, %.1f) um after %s, ahead of %d loads (worst %.1f ps); setup at the driver %.1f ps before, %.1f ps without the new wires" \
-            $added $x $y $driver_name [llength $loads] $worst $slack_before [get_property $driver slack_max]]
+        # insert_buffer may append a number to the name given
+        set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+        puts [format "ECO: repeater %s at (%.1f, %.1f) um after %s, ahead of %d loads (worst %.1f ps); setup at the driver %.1f ps before, %.1f ps without the new wires" \
+            [get_full_name $repeater] $x $y $driver_name [llength $loads] $worst $slack_before [get_property $driver slack_max]]
         incr added
     }
     puts "ECO: $added repeaters on long wires over the slew limit"

@@ -14,13 +14,12 @@ design plan. The block uses M1 to M7 over its whole area, with the power
 grid on M6 and M7, so the chip routes no wire across it.
 
 Release 4.0 (section 12) is the block of this document, and the views in
-``views/`` and ``views/srp_1120/`` come from its run S25. Its ``srp`` passes
-sign-off on S25's databases; its speed grade does not. The figures of
-sections 2 to 11 are those of release 1.4, the last block signed off by a
-``make signoff`` from a clean checkout: release run S20, at commit d353e31
-(RTL of commit 3144274) with an empty build folder, which ended with
-SIGNOFF PASS. They were not measured again on S25 except where section 5
-or 12 gives S25's figure. Figures that name another run (S3, S4, S11,
+``views/`` and ``views/srp_1120/`` come from its release run S27, a
+``make signoff`` from a clean checkout with an empty build folder, which
+ended with SIGNOFF PASS on both speed grades. The figures of sections 2 to
+11 are those of release 1.4 (release run S20, at commit d353e31, RTL of
+commit 3144274). They were not measured again on S27 except where section
+5 or 12 gives S27's figure. Figures that name another run (S3, S4, S11,
 S14 and the trials) come from earlier runs and are kept as the record of a
 finding.
 
@@ -273,13 +272,13 @@ the die's lower-left corner, six columns by four rows. A bump is VDD where
 its column and row numbers add up to an even number, and VSS elsewhere, so
 each rail has 12 bumps. Each bump feeds the M7 straps of its rail under a
 pad 20 µm wide, and those feed points (126 on VDD and 131 on VSS in run
-S25) are the supply sources of the block's drop sign-off.
+S27) are the supply sources of the block's drop sign-off.
 
 The block's static drop is held to 3% of the 0.7 V supply (21 mV) on each
 rail, counted from ideal bumps with 8 mW for every SRAM macro. In the chip
 hierarchy the drop of the package and of the chip's own grid up to the bumps
 adds to the block's, and the chip must budget it from its own share. In run
-S25 the block drops 18.9 mV (2.71%) on VDD, at the behaviour-table SRAM
+S27 the block drops 18.9 mV (2.71%) on VDD, at the behaviour-table SRAM
 ``u_behavior.u_ram_high``, and 16.4 mV (2.35%) on VSS, at ``g_way[3]``.
 
 The following table gives the power figures of run S20. All of them are
@@ -634,13 +633,11 @@ the chip:
   (interface specification, section 2). Its drop is judged with 8.5 mW for
   each SRAM macro.
 - The timing models in ``views/`` and ``views/srp_1120/`` come from run
-  S25's final databases, and the own check of the models against flat
+  S27's final databases, and the own check of the models against flat
   timing passed on both at SS and FF. The mean register arrivals at SS are
   501.4 ps for ``clk`` and 499.4 ps for ``axi_clk`` on ``srp``, and 479.6
   and 482.7 ps on ``srp_1120``.
-- ``srp`` passes sign-off on S25's databases: setup +5.8 ps at SS, hold
-  +7.5 ps at FF, drop 18.9 mV on VDD and 16.4 mV on VSS. ``srp_1120`` is
-  not signed off: setup misses by 27.3 ps at SS from ``in_valid`` into
-  ``ce_in`` of ``u_context.g_segment[0]``, and one pin has 376.1 ps of
-  slew against 320 ps. Hold, drop, DRC, LVS and routing pass on both (run
-  record "Release 4.0", sections 10 and 11).
+- Both grades pass sign-off on S27's databases: ``srp`` with setup
+  +5.8 ps at SS, hold +7.5 ps at FF and a drop of 18.9 mV on VDD and
+  16.4 mV on VSS; ``srp_1120`` with +1.5 ps, +5.8 ps, 19.3 mV and 17.4 mV
+  (run record "Release 4.0", section 15).

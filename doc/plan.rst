@@ -914,9 +914,16 @@ The settings are those of ``srp_1120`` in ``flow/scripts/common.tcl``;
   changed nets. On G4's routed result that endpoint read +1.1 ps once
   routed and extracted again (run record "Speed grade", section 5). In
   run S24 it buffered three endpoints, and the final database read +4.7 ps
-  of hold at FF in the flow's timing; in run S25 it found no endpoint
-  under 4 ps (run record "Release 4.0").
-- No RTL change was made for timing. Run S25 of release 4.0's RTL left
-  -26.8 ps after the threshold pass from the ``in_valid`` port into
-  ``ce_in`` of ``u_context.g_segment[0]``, behind two hold buffers of the
-  ECO's first round (run record "Release 4.0", section 10).
+  of hold at FF in the flow's timing; in runs S25 to S27 it found no
+  endpoint under 4 ps (run record "Release 4.0").
+- The ECO's first round closes to hold repair every net whose setup slack
+  is short of 16 ps plus 0.5 ps for each ps of its worst load slew, since
+  a hold buffer at a load of an extracted net is timed without the wire to
+  it: with 0.15 ps per ps, run S25 left -26.8 ps from the ``in_valid`` port
+  into ``ce_in`` of ``u_context.g_segment[0]``, behind two such buffers.
+  A load whose extracted slew breaks the limit, mostly in its wire, takes
+  a repeater half way along the wire (run record "Release 4.0", sections
+  10, 13 and 14).
+- No RTL change was made for timing. Release run S27 of release 4.0's RTL
+  meets setup at +1.5 ps at SS on this grade (run record "Release 4.0",
+  section 15).

@@ -14,12 +14,10 @@ specification, sections 8.1, 8.2 and 8.4). Ports, pins, outline and bump
 grid are those of release 1.4. The table-error ECO of release 2.0
 and its make targets run at commit 5c4a1b9.
 
-Run S25 built both designs again from the power grid on, with a grid that
-reaches every row end with both rails and the ECO of commit 5150cdf
-(``make layouts`` in a copy of S24's build folder, whose synthesis and
-floorplan were unchanged). ``make signoff RECORD=1`` at that commit ran the
-sign-off command and the own checks on them (run record "Release 4.0",
-sections 8 to 11).
+Release run S27 (``make signoff RECORD=1 THREADS=8`` on a clean checkout of
+commit 7e41cb9's files with an empty build folder) built both designs from
+synthesis, ran the sign-off command in full on each and every own check
+(run record "Release 4.0", section 15).
 
 .. list-table::
    :header-rows: 1
@@ -28,29 +26,21 @@ sections 8 to 11).
      - ``srp``
      - ``srp_1120``
    * - Verdict
-     - SIGNOFF FAIL on ``rebuilt`` alone, the views of S25 not yet
-       committed; with them committed (commit bf679dd), SIGNOFF PASS
-     - SIGNOFF FAIL (ir on a pending row left without a miss, since
-       removed); with this release's pending rows, SIGNOFF OPEN, 27 checks passed
-   * - Open
-     - none
-     - slack (setup -27.3 ps at SS), electrical (slew 376.1 ps at one pin)
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 29 checks passed
    * - Not applicable
-     - frozen, antenna, levels, faults, record
-     - frozen, antenna, levels, faults, record
+     - frozen, antenna, levels, faults, record (the run recorded)
+     - frozen, antenna, levels, faults, record (the run recorded)
    * - Own checks failed
      - none
      - none
 
-``srp`` passes sign-off on S25's databases. Release 4.0 is **not signed
-off** as a whole: the speed grade misses setup and slew, and no ``make
-signoff`` from a clean checkout with an empty build folder has run at this
-release.
+Release 4.0 is **signed off** in both speed grades.
 
-Figures of S25: setup +5.8 ps (``srp``) and -27.3 ps (``srp_1120``) at SS;
+Figures of S27: setup +5.8 ps (``srp``) and +1.5 ps (``srp_1120``) at SS;
 hold +7.5 ps and +5.8 ps at FF; drop 18.9 and 16.4 mV (``srp``), 19.3 and
 17.4 mV (``srp_1120``) on VDD and VSS; port registers 41.8 ps and 37.5 ps
-from the mean ``clk`` arrival at SS; SLVT 5.69% and 8.51% of cells; 99.25%
+from the mean ``clk`` arrival at SS; SLVT 5.69% and 8.50% of cells; 99.25%
 of flops gated; idle power 8.09% and 8.07% of the workload; 30,352 cells at
 synthesis. The abstracts list five fewer M7 supply pin shapes than release
 1.4's: the coarse straps that the wider fine columns replace along the

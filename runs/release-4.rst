@@ -426,15 +426,9 @@ configurations with the same databases:
 12 What is open
 ===============
 
-- Setup of ``srp_1120`` (-27.3 ps) behind two hold buffers of the ECO's
-  first round (section 10). With a slew term of 0.5 ps per ps, trial T24
-  closed it on S25's routed database (section 13). The script is shared
-  with ``srp``, so the change needs ``srp``'s ECO and sign-off again.
-- Slew of ``srp_1120`` at ``place15718/A`` (376.1 ps), on a 170 um net of
-  the BUFx2 repeater ``wire963`` that no earlier database of the grade
-  had over the limit; not analysed further.
-- No ``make signoff`` from a clean checkout with an empty build folder has
-  run at this release.
+Sections 14 and 15 close the three items that stood here after S25: the
+speed grade's setup and slew, and the release run from a clean checkout.
+Section 15 gives what stays open.
 
 13 Trial T24: a larger slew term in the guard
 =============================================
@@ -471,3 +465,162 @@ The larger term closed the grade's setup. The slew miss stands with
 either term, so it does not come from the ECO's hold repair. T24 was not
 run on ``srp``, whose ECO reads the same script.
 
+
+14 Run S26: a repeater on the grade's long wire, the guard at 0.5
+=================================================================
+
+The slew miss of S25's speed grade came from the ECO's ``repair_design``.
+On the routed database ``net8736`` ran about 220 um from ``wire8737``, a
+BUFx12f at (2.5, 150.1) um, to ``hold168`` beside it,
+``u_input.held_handle[13]`` at (18.3, 59.1) and ``place15718`` at
+(113.5, 57.0), and ``place15718/A`` read 331.5 ps at SS against 320 ps,
+with 15.8 ps at the driver. ``repair_design`` times a net that it splits
+without wires, so it put ``wire963``, a BUFx2, at (13.8, 129.1), 21 um from
+the driver, and moved the two far loads onto it; routed, the BUFx2 drove
+about 170 um and the pin read 376.1 ps. The routed database of ``srp``
+had no pin over the limit.
+
+Commit 566aca9 gives the ECO a step ahead of ``repair_design``: a load
+whose extracted slew breaks the limit and is at least twice its driver's
+takes a BUFx6f half way between the driver's pin and its loads. A
+threshold of 95% of the limit, tried on S25's routed database, also took
+``net13289`` (309.6 ps, 17.3 ps of setup), and both nets of a split lose
+their extraction, so the step takes only nets over the limit. The same
+commit raises the guard's slew term to 0.5 ps per ps (section 13).
+
+Run S26 ran ``make layouts THREADS=8`` at commit 566aca9 in a copy of
+S25's build folder; only the ECO and the stages after it ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``srp`` (943 ps)
+     - ``srp_1120`` (893 ps)
+   * - ECO
+     - no repeater, 3,047 nets closed to hold repair (1,525 in S25), the
+       same 83 hold buffers and 5 for shift mode: ``6_eco.odb`` is byte
+       for byte S25's, so the final stage did not run again
+     - ``eco_repeater_0961`` on ``net8736`` at (58.3, 103.7) um, ahead of
+       ``place15718/A``; 1,571 nets closed, 77 hold buffers and 5 for
+       shift mode, 80 of them moved onto their one load
+   * - ECO routed, extracted
+     - +2.3 ps, hold +7.5 ps
+     - +1.5 ps, hold +5.8 ps, 2 restarts for lost pin access, no router
+       violation; the hold round found nothing under 4 ps
+   * - Threshold pass, final
+     - +5.8 ps, hold +7.5 ps (S25's database)
+     - +1.5 ps (no cell swapped), hold +5.8 ps
+
+On the grade's final database ``place15718/A`` reads 95.7 ps at SS, the
+repeater's input 99.9 ps and ``u_input.held_handle[13]`` 90.3 ps, and no
+pin is over the limit; the slowest is ``place13143/A`` at 300.9 ps, on a net that the
+ECO did not touch.
+
+``signoff run signoff/srp_1120.toml -j 6`` (without ``--record``) then
+ran on the grade's S26 databases, with S26's views in ``views/srp_1120/``
+and the grade's setup and slew rows taken out of ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL srp_1120 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+       fail setup_slack_ns: 0.001487, recorded as -0.027332 (within 0.0179)
+
+Every check passed but ``record``, which compares the figures with those
+recorded from S25. Sign-off read setup +1.5 ps and hold +5.8 ps.
+
+15 Release run S27
+==================
+
+Run S27 ran ``make signoff RECORD=1 THREADS=8`` (``srp`` at eight threads,
+``srp_1120`` at six, nice 10) on a clean clone of commit 566aca9 with an
+empty build folder, from 16:49 to 20:13 beside other runs. The checkout
+was brought to commit 7e41cb9 before its ECO stage started and before the
+sign-off read ``views/`` and ``signoff/pending``; the commits between them
+change the ECO's log line for its repeaters, documents, the grade's views
+and its pending rows, and no input of synthesis, the floorplan, the grid,
+placement, the clock tree or routing. Every stage of both designs ran from
+synthesis.
+
+The placed and routed databases of both designs equal S25's byte for byte,
+the ECO and final databases S26's (``srp``'s also S25's), and the views
+equal those committed at 7e41cb9. The sign-off command gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS srp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS srp_1120: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and every own check passed: 23 rows for ``srp`` (the bump sources, the
+sign-off command, its verdict, scan and its planted case, four-state,
+floorplan, GDS layers and its planted case, round trip and its planted
+case, the set-up rebuild, SLVT share, gating, utilization and idle power
+with their planted cases, clocks, and the views with their planted case)
+and 13 for ``srp_1120``. The target ended with status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``srp`` (943 ps)
+     - ``srp_1120`` (893 ps)
+   * - Setup at SS
+     - +5.8 ps, ``u_scheduler.decide_tag[2]`` to ``u_rw_queue.g_head[1].held[28]``
+     - +1.5 ps, ``u_context.g_segment[2]``'s ``rd_out[53]`` to ``addr_in[6]`` of ``g_way[3]``
+   * - Hold at FF, at SS
+     - +7.5 ps, +22.1 ps
+     - +5.8 ps, +8.8 ps
+   * - Slew at SS, capacitance
+     - 301.1 ps, 13.8 fF
+     - 300.9 ps, 14.1 fF
+   * - Drop, VDD and VSS
+     - 18.9 mV (2.71%), 16.4 mV (2.35%)
+     - 19.3 mV (2.75%), 17.4 mV (2.49%)
+   * - Port registers from the mean ``clk`` arrival at SS
+     - 41.8 ps (limit 47.15 ps)
+     - 37.5 ps (limit 44.65 ps)
+   * - Clock-pin slew at TT
+     - 45.8 ps
+     - 49.3 ps
+   * - SLVT share, gated flops, final utilization, idle power
+     - 5.69%, 99.25%, 50.97%, 8.09%
+     - 8.50%, 99.25%, 51.07%, 8.07%
+
+``runs/signoff.csv`` holds the figures that the run recorded. The picture
+of the grade's final GDS, ``runs/speed-grade.png``, is from S27; that of
+``srp``, ``runs/routed.png``, is the same file as S25's.
+
+.. image:: speed-grade.png
+   :alt: Final layout of srp_1120, run S27
+
+Nothing of the release stays open under a sign-off check. The pending
+rows ``eco_repair`` and ``placed_overflow`` keep two weaknesses of the flow
+that no check judges, and one mutant survives the bench (README, "Open
+items").
+
+16 A failing bump-source step fails make signoff
+================================================
+
+``make signoff`` writes each own check's row to ``own.txt`` or
+``own_grade.txt`` and fails at its last line on any FAIL there; the
+bump-source row of ``srp`` goes to ``own.txt``. To see it fail the target
+once, ``make signoff -o layouts RECORD=1 THREADS=8`` ran in S26's checkout
+and build folder (commit 7e41cb9 with this record's changes not yet
+committed) with ``OPENROAD`` set to a wrapper whose call of
+``flow/scripts/bump_sources.tcl`` for ``srp`` exits 1 and which runs
+OpenROAD for every other call. ``tests/cases/sources_planted_openroad.sh``
+holds its logic and message; the run used an uncommitted copy of it with
+another comment. ``-o layouts`` kept the layout stages from running. The
+target ran every step and ended:
+
+.. code-block:: text
+
+   planted: bump_sources.tcl of srp fails
+   sources          FAIL
+   ...
+   make: *** [Makefile:420: signoff] Error 1
+
+Every other row, 35 in all, passed, and both sign-off runs read SIGNOFF
+PASS with 29 checks; make's exit status was 2. The figures that
+``RECORD=1`` wrote to ``runs/signoff.csv`` in that checkout were not
+committed from it.

@@ -1474,3 +1474,47 @@ macros counted in the utilization. A dash marks a figure that the stage does not
      - -
      - Release 4.0, section 13
 
+   * - S26, ``srp`` (release 4.0)
+     - 7d24d61
+     - ``make layouts THREADS=8`` at 566aca9 in a copy of S25's build folder (the ECO and the stages after it run again); the ECO's result is byte for byte S25's, so the final stage did not run again
+     - +2.3 (ECO routed), +5.8 (final)
+     - 0 (final)
+     - +7.5 (final)
+     - -
+     - 0 after the ECO's routing
+     - 6,138.7
+     - 50.97
+     - Release 4.0, section 14
+   * - S26, ``srp_1120`` (release 4.0)
+     - 7d24d61
+     - As ``srp``, at six threads; ``signoff run`` without ``--record`` on its final database: every check passes but ``record`` (S25's recorded setup)
+     - -26.3 (routed), +1.5 (ECO routed, final and sign-off)
+     - 0 (final)
+     - -7.6 (routed), +5.8 (final and sign-off)
+     - -
+     - 0 after the ECO's routing
+     - 6,174.6
+     - -
+     - Release 4.0, section 14
+   * - S27, ``srp`` (release 4.0, release run)
+     - 7d24d61
+     - ``make signoff RECORD=1 THREADS=8`` on a clean checkout with an empty build folder, at the files of 7e41cb9: every stage from synthesis, SIGNOFF PASS, 29 checks pass, every own check passes; placed and routed databases equal S25's, final database S25's and S26's
+     - +6.7 (global route), -32.5 (routed), +2.3 (ECO routed), +5.8 (final and sign-off)
+     - 0 (final)
+     - 0.0 (routed), +7.5 (final and sign-off)
+     - 0
+     - 0 after routing and after the ECO's routing
+     - 6,138.7
+     - 50.97
+     - Release 4.0, section 15
+   * - S27, ``srp_1120`` (release 4.0, release run)
+     - 7d24d61
+     - As ``srp``, at six threads: SIGNOFF PASS, 29 checks pass, every own check passes; databases equal S26's
+     - +3.6 (global route), -26.3 (routed), +1.5 (ECO routed, final and sign-off)
+     - 0 (final)
+     - -7.6 (routed), +5.8 (final and sign-off)
+     - 0
+     - 0 after routing and after the ECO's routing
+     - 6,174.6
+     - 51.07
+     - Release 4.0, section 15

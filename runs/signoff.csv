@@ -25,18 +25,18 @@ srp_1120,bench_idle_end_ns,12535.9
 srp_1120,bench_idle_start_ns,9856.93
 srp_1120,bench_latency_cycles,11
 srp_1120,bench_pass_rate_pct,100
-srp_1120,cell_area_um2,6174.82
+srp_1120,cell_area_um2,6174.6
 srp_1120,core_area_um2,38668.5
 srp_1120,die_area_um2,40422.8
 srp_1120,excepted_endpoints,0
 srp_1120,exceptions,1
-srp_1120,hold_slack_ns,0.005834
+srp_1120,hold_slack_ns,0.005835
 srp_1120,period_ns,0.893
 srp_1120,power_mw,159.432
-srp_1120,setup_slack_ns,-0.027332
+srp_1120,setup_slack_ns,0.001487
 srp_1120,synth_cells,30352
 srp_1120,timed_endpoints,39793
-srp_1120,wire_length_um,609830
+srp_1120,wire_length_um,609787
 srp_eco,bench_busy_end_ns,10298.5
 srp_eco,bench_busy_start_ns,4640.5
 srp_eco,bench_cycles,14140

@@ -8,7 +8,7 @@ programmed through an AXI4-Lite slave. The block is one flat level in ASAP7 on a
 M7, with M8 and M9 removed) with 12 SRAM macros. One RTL is built in two speed grades: `srp` at 943 ps
 (1.06 GHz) and `srp_1120` at 893 ps (1.12 GHz).
 
-![Routed layout of srp, run S25, M2 to M5](runs/routed.png)
+![Routed layout of srp, run S27, M2 to M5](runs/routed.png)
 
 The specification is in `doc/interface.rst`, the plan with its floorplan, clocking and budgets in
 `doc/plan.rst`, the chip's obligations in `doc/integration.rst`, the review findings in
@@ -21,49 +21,42 @@ Release 4.0 is the RTL of this tree (ID revision 3): the table-error change of r
 is part of it, and a table write or fill whose last entry was written before a core reset took its reply
 is answered OKAY (`doc/interface.rst`, sections 8.1 and 8.4). Both speed grades are built from it.
 
-Run S25 built both grades again from the power grid on (`make layouts THREADS=8` at commit 5150cdf in a copy
-of S24's build folder, whose synthesis and floorplan were unchanged), with the grid reaching every row end
-with both rails and the ECO changes of that commit. `make signoff RECORD=1 THREADS=8` in that checkout then
-ran the sign-off command and every own check on them, with no stage run again, and `signoff run --record`
-ran again on both configurations once S25's views were committed and the speed grade's pending rows brought
-up to date (`runs/release-4.rst`, sections 8 to 11):
+Run S27 is the release run: `make signoff RECORD=1 THREADS=8` on a clean checkout with an empty build
+folder, at the files of commit 7e41cb9. It built both designs from synthesis and ran the sign-off command in
+full on each and every own check (`runs/release-4.rst`, section 15):
 
 | Design | Verdict | Failed or open checks |
 |---|---|---|
-| `srp` | `make signoff`: SIGNOFF FAIL, 28 checks passed, failed on `rebuilt` alone (S25's views were not yet committed); run again: **SIGNOFF PASS, 29 checks passed** | none |
-| `srp_1120` | `make signoff`: SIGNOFF FAIL, 26 checks passed (ir failed on a pending row left without a miss); run again: SIGNOFF OPEN, 27 checks passed | slack: setup -27.3 ps at SS on 3 endpoints, `in_valid` into `ce_in` of `u_context.g_segment[0]`; electrical: one pin at 376.1 ps of slew against 320 ps |
+| `srp` | **SIGNOFF PASS**, 29 checks passed | none |
+| `srp_1120` | **SIGNOFF PASS**, 29 checks passed | none |
 
-**`srp`, the 1.06 GHz block, passes sign-off on S25's databases.** Besides the rows that carry the sign-off
-command and its verdict, every own check passed on both designs, `round_trip` and its planted case among
-them.
-Release 4.0 as a whole is not signed off: the speed grade misses setup and slew, and no `make signoff` from
-a clean checkout with an empty build folder has run at this release. Each miss of the speed grade stands in
-`signoff/pending` with its figure and cause.
+**Release 4.0 is signed off in both speed grades.** Every own check passed on both designs, the
+bump-source steps, `round_trip` and the planted cases among them. Its databases equal those of run S26
+(`make layouts` at commit 566aca9 in a copy of S25's build folder), and `srp`'s equal S25's.
 
-The last signed-off database is release 1.4 (commit d353e31, RTL of commit 3144274, release run S20),
-which has the table-access fault above. The table-error ECO of release 2.0 (`eco/table_error`,
-`signoff/srp_eco.toml`, `tests/eco`, `views/eco`) and its make targets run at commit 5c4a1b9; they are
-not part of the build or of CI since the change is in the RTL.
+The table-error ECO of release 2.0 (`eco/table_error`, `signoff/srp_eco.toml`, `tests/eco`, `views/eco`)
+and its make targets run at commit 5c4a1b9; they are not part of the build or of CI since the change is
+in the RTL.
 
 ## Targets
 
-The following table gives each target of the specification against the figures of run S25 (`make
-layouts` at commit 5150cdf; `runs/release-4.rst`), with the sign-off command's and the own checks' figures
-of `make signoff` on it. Timing is on extracted parasitics. The limits of `srp_1120` are those of
-`signoff/srp_1120.limits.toml` (893 ps, port registers within 44.65 ps, 8.5 mW per SRAM).
+The following table gives each target of the specification against the figures of release run S27
+(`runs/release-4.rst`, section 15), from the sign-off command and the own checks of its `make signoff`.
+Timing is on extracted parasitics. The limits of `srp_1120` are those of `signoff/srp_1120.limits.toml`
+(893 ps, port registers within 44.65 ps, 8.5 mW per SRAM).
 
-| Target | Specification | `srp`, 943 ps (S25) | `srp_1120`, 893 ps (S25) |
+| Target | Specification | `srp`, 943 ps (S27) | `srp_1120`, 893 ps (S27) |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | slack at least 0 | met, +5.8 ps | **missed**, -27.3 ps on 3 endpoints, `in_valid` into `ce_in` of `u_context.g_segment[0]` |
-| Hold at SS and FF | slack at least 0 | met in both modes (+7.5 ps at FF, +22.1 ps at SS) | met in both modes (+5.8 ps at FF, +9.0 ps at SS) |
-| Slew and capacitance at every corner | at most 320 ps | met (301.1 ps at SS; 13.8 fF against 23.0 fF) | **missed** at one pin (376.1 ps at SS on `place15718/A`); 14.1 fF against 23.0 fF |
+| Core clock, setup at SS (0.63 V, 100 C) with 5% OCV | slack at least 0 | met, +5.8 ps | met, +1.5 ps |
+| Hold at SS and FF | slack at least 0 | met in both modes (+7.5 ps at FF, +22.1 ps at SS) | met in both modes (+5.8 ps at FF, +8.8 ps at SS) |
+| Slew and capacitance at every corner | at most 320 ps | met (301.1 ps at SS; 13.8 fF against 23.0 fF) | met (300.9 ps at SS; 14.1 fF against 23.0 fF) |
 | AXI4-Lite clock, `clk` divided by two | means within 25 ps | 1,886 ps: met, means 2.0 ps apart at SS (501.4 and 499.4 ps) | 1,786 ps: met, 3.1 ps apart at SS (479.6 and 482.7 ps) |
 | Port registers against the mean clock arrival | within 5% of the period | met, 41.8 ps at SS against 47.15 ps | met, 37.5 ps at SS against 44.65 ps |
-| Clock-pin slew at TT | at most 60 ps | met, 45.8 ps | met, 49.4 ps |
+| Clock-pin slew at TT | at most 60 ps | met, 45.8 ps | met, 49.3 ps |
 | Scan shift | 100 MHz, 16 chains | 16 chains, shift simulation passes on the final netlist | 16 chains, shift simulation passes on the final netlist |
 | Latency, active segments to decision | at most 11 cycles | 11 | 11 (bench at 0.893 ns) |
 | Pass rate, sustained workload | 100% | 100% | 100% |
-| SLVT share of cells | at most 28% | 5.69% (own check) | 8.51% (own check) |
+| SLVT share of cells | at most 28% | 5.69% (own check) | 8.50% (own check) |
 | Flops behind clock gates | at least 90% | 99.25% (own check) | 99.25% (own check) |
 | Idle standard-cell power against the workload | at most 15% | 8.09% (own check) | 8.07% (own check) |
 | Floorplan | 3:2, 48% starting utilization | 246.24 x 164.16 um die (40,423 um2), own check passes; 50.97% final | the same die, own check passes; 51.07% final |
@@ -74,24 +67,13 @@ of `make signoff` on it. Timing is on extracted parasitics. The limits of `srp_1
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 30 of 30 (one proved equivalent), 19 of 20 | 30 of 30 (one proved equivalent), 19 of 20 |
 
 The specification estimates about 50,000 cells. The design holds its full function, four lookup ways
-and 12 macros in 30,352 cells at synthesis (S24 and S25). Five or six ways were not taken: trial synthesis gave
+and 12 macros in 30,352 cells at synthesis (S24 to S27). Five or six ways were not taken: trial synthesis gave
 about 1,600 cells a way, and a row of five or six 84 um way macros with their facing channels does not
 fit a 3:2 core at 48% starting utilization, by about 17 um with five ways (`runs/synthesis-ways.rst`).
 
 ## Open items
 
-The misses of release 4.0 stand in `signoff/pending` with their figures (`runs/release-4.rst`):
-
-- Setup of the speed grade: -27.3 ps at SS on 3 endpoints, from the `in_valid` port into `ce_in` of
-  `u_context.g_segment[0]`. The ECO's first round put two hold buffers at the far end of the port buffer's
-  long wire (122 ps of slew there), timed without that wire and with the driver's slew, and routed they
-  cost 95.6 ps; the threshold pass won back 16.6 ps. The guard that closes setup-critical nets to that
-  repair (16 ps plus 0.15 ps per ps of the net's worst load slew, 34 ps here) did not cover the net. With
-  0.5 ps per ps, trial T24 read +1.5 ps at sign-off on S25's routed database of the grade; the script is
-  shared with `srp`, so that change needs `srp`'s ECO and sign-off again.
-- Slew of the speed grade: `place15718/A` at 376.1 ps at SS against 320 ps, on a net of about 170 um
-  that the BUFx2 repeater `wire963` drives; S24's database of the grade had no pin over the limit.
-- `signoff/pending` also keeps two rows for weaknesses of the flow that no sign-off check judges
+- `signoff/pending` keeps two rows for weaknesses of the flow that no sign-off check judges
   (`eco_repair`, `placed_overflow`).
 - One mutant survives the bench: the core reset term of the slot scheduler's tracking clock gate
   inverted. The registers behind that gate that have a reset also keep it open, so the term makes no
@@ -102,18 +84,21 @@ The misses of release 4.0 stand in `signoff/pending` with their figures (`runs/r
   (`flow/scripts/route_input.tcl`, `doc/integration.rst` section 10).
 - The ECO's detailed routing can stop with DRT-1231 on a pin of a net that repair did not touch. The
   stage then destroys that net's wires and starts the router again from the repaired database in a new
-  session, up to 30 times; S25 needed none on `srp` and two on `srp_1120`.
-- The ECO's repair times its new and changed nets without wires (pending row `eco_repair`), which is how
-  the speed grade's hold buffers above were misjudged. Its setup repair therefore makes only threshold
-  swaps and sizing, no pin swaps. The threshold pass on the routed result swaps cells and the registers
-  that end failing paths to SLVT, which changes no wire.
+  session, up to 30 times; S27 needed none on `srp` and two on `srp_1120`.
+- The ECO's repair times its new and changed nets without wires (pending row `eco_repair`). Its setup
+  repair therefore makes only threshold swaps and sizing, no pin swaps; nets short of 16 ps of setup plus
+  0.5 ps for each ps of their worst load slew are closed to its hold repair; and a load over the slew
+  limit whose slew comes mostly from the wire takes a BUFx6f half way along the wire before
+  `repair_design`, which would buffer it at the driver (in S27 one on the speed grade, none on `srp`).
+  The threshold pass on the routed result swaps cells and the registers that end failing paths to SLVT,
+  which changes no wire.
 - The ECO takes out a hold buffer that the tree or routing stage put on an input port's own net where
   setup through it is short and its hold paths allow, and it moves the clock of `u_context`'s 126 pending
   registers later with one buffer after their clock gate, since their paths from `in_valid` were the
   worst of S24 and the paths that they launch keep over 100 ps of slack
   (`flow/scripts/eco_repair.tcl`).
 - The ECO's routing takes out a supply stack whose M6 pad carries one of its last markers, ahead of the
-  routed database, so that the routed and final databases match (none in S25).
+  routed database, so that the routed and final databases match (none in S27).
 - Every extraction of the flow reads the kit's extraction rules and the platform's technology, as
   sign-off does. Every extracted-timing session reads the constraints again after its SPEF, since the
   port budgets refer to a register picked at the mean clock arrival from the parasitics loaded.
@@ -158,7 +143,7 @@ under it.
 | `make handoff` | the hand-off set in `build/srp/handoff`: GDS, abstract, timing models, netlists, SPEF for each corner, constraints of each mode and scan chains, with checksums |
 | `make check-views` | the timing models against flat timing of the routed netlist at the ports, at SS and FF, and the same check on a planted model |
 | `make views-update` | copies the rebuilt abstract and timing models into `views/`, to be committed after each full run |
-| `make signoff` | every stage of both designs from a clean checkout (`make layouts`: `srp` at `THREADS`, the speed grade beside it at `THREADS_1120`, default 6), `signoff run` in full on `signoff/srp.toml` and `signoff/srp_1120.toml`, and the project's own checks on both final databases; the speed grade's checks run beside those of `srp` at `THREADS_1120`, and the target fails if any own check fails, the bump-source steps included |
+| `make signoff` | every stage of both designs from a clean checkout (`make layouts`: `srp` at `THREADS`, the speed grade beside it at `THREADS_1120`, default 6), `signoff run` in full on `signoff/srp.toml` and `signoff/srp_1120.toml`, and the project's own checks on both final databases; the speed grade's checks run beside those of `srp` at `THREADS_1120`, and the target fails if any own check fails, the bump-source steps included (seen once with `tests/cases/sources_planted_openroad.sh` in place of OpenROAD, `runs/release-4.rst` section 16) |
 | `make DESIGN=srp_1120 TARGET` | any stage target above (`synth` to `handoff`, `views-update`, `check-views`) for the 1.12 GHz speed grade, in `build/srp_1120` with its own keys; `make speed-grade` builds its hand-off set at `THREADS_1120` |
 | `make early` | `signoff run --early` on the placed database |
 
